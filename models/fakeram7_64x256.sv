@@ -1,0 +1,20 @@
+// Simulation model of the fakeram7_64x256 single-port SRAM.
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  fmc_ram_model #(.WIDTH(256), .ADDR_BITS(6)) u_array (
+    .rd_out  (rd_out),
+    .addr_in (addr_in),
+    .we_in   (we_in),
+    .wd_in   (wd_in),
+    .clk     (clk),
+    .ce_in   (ce_in)
+  );
+
+endmodule
