@@ -1,0 +1,894 @@
+storsjon-fmc plan
+=================
+
+storsjon-fmc is the far-memory front end of one host port of a memory-pooling
+NIC, built in ASAP7 for a 1.0 GHz core clock. It translates 46-bit host
+addresses to 40-bit pool addresses through a 512-entry translation cache and
+serves 64-byte reads from a 64 KB, 4-way line cache split into four
+line-interleaved banks. Read misses become remote line fetches. Writes go
+through to the remote fabric without allocating and invalidate the line. A
+remap shootdown removes the translations and lines of a pool page. The NIC
+carries two front ends, which share no state.
+
+What is seen at the ports and registers, and every number that verification
+checks, is given in the storsjon-fmc interface specification. What the
+surroundings must provide is in the storsjon-fmc integration notes. This plan
+gives the design behind them.
+
+Levels and units
+----------------
+
+The design is built at two levels. The bank is hardened once and placed four
+times.
+
+==============  ========  ==========================  =====================  ======================
+Level           Module    Instances                   Clocks                 Modes
+==============  ========  ==========================  =====================  ======================
+bank partition  fmc_bank  u_bank0 to u_bank3, west    clk                    func, shift, bist
+                          to east
+top             fmc_top                               clk, apb_pclk          func, shift, bist
+==============  ========  ==========================  =====================  ======================
+
+The bank has one parameter, ``MISS_ENTRIES`` (waiting reads per bank), 16 by
+default and legal from 8 to 24. It is never overridden. The default is set
+from trial synthesis, and any other value is rejected at elaboration.
+
+Top units (about 16,000 cells):
+
+* ``fmc_host_in`` registers the host request. A write takes a write-data entry
+  from the free list and writes its beat there.
+* ``fmc_xlate`` holds the translation cache (4 ways of 128 sets) and the
+  8-entry linked translation miss table. It issues one walk per page with the
+  table entry as walk id.
+* ``fmc_wdb`` is the write-data buffer (64 beats) and its free list.
+* ``fmc_dist`` is a registered broadcast bus to the four banks with a valid
+  and a ready per bank. Pool address bits [7:6] pick the bank.
+* ``fmc_merge`` merges the four bank response links, each through a 2-entry
+  skid, and the top's own responses (write completions and faults) into the
+  host response port, round-robin, one beat per cycle.
+* ``fmc_rarb`` arbitrates the banks' remote queues onto the remote request
+  port, round-robin, and returns fill beats to the banks on a registered
+  broadcast bus.
+* ``fmc_shootdown``, ``fmc_apb``, ``fmc_bist_ctrl`` and the top's
+  ``fmc_march`` engine.
+
+Bank units (about 24,000 cells):
+
+* ``fmc_bank_in``, the boundary registers and a 4-entry request queue
+* ``fmc_tag``, the tag arrays, way compare, fill-buffer compare and victim
+  choice
+* ``fmc_data``, the data arrays and beat select
+* ``fmc_fill``, two fill buffers of one line each
+* ``fmc_mshr``, the miss table and the pending lines
+* ``fmc_bank_rsp``, the response queue
+* ``fmc_bank_rr``, the remote queue, which carries fetches and write-throughs
+  in one order
+* ``fmc_sd_walk``, the shootdown walk, and the bank's ``fmc_march`` engine
+
+Shared wrappers in ``rtl/common`` hide every kit cell that the RTL names: the
+SRAMs (``fmc_sram_*``), the BIST collar (``fmc_collar``), the March engine
+(``fmc_march``), the clock gate (``fmc_clock_gate``), the two-flop
+synchronizer (``fmc_sync``) and the reset synchronizer (``fmc_reset_sync``).
+
+Read-hit pipeline
+-----------------
+
+E0 is the edge at which the host request is taken. The edges below are those of
+a read that hits in the translation cache and in the line cache, with no
+contention.
+
+====  ===================================================================  ==========================
+Edge  Registered at this edge                                              Unit
+====  ===================================================================  ==========================
+E0    host request in the input register                                   fmc_host_in
+E1    translation SRAMs capture the index, request in the lookup stage     fmc_xlate
+E2    translation and miss table compare, pool address in the              fmc_xlate, fmc_dist
+      distribution register
+E3    request in the bank boundary register, after the distribution bus    fmc_dist, fmc_bank_in
+E4    tag SRAMs capture the set (the bank's slot)                          fmc_tag
+E5    tag and fill-buffer compare, way select, data SRAMs capture          fmc_tag
+      {set, way}
+E6    line read, beat selected, bank response register                     fmc_data, fmc_bank_rsp
+E7    merge input register at the top                                      fmc_merge
+E8    host response register drives the first beat                         fmc_merge
+====  ===================================================================  ==========================
+
+That is 8 cycles against the limit of 11. We keep the 3 spare cycles for
+repeater registers on the distribution bus and on the 256-bit bank response
+buses, which run up to the length of the south strip. A register is added only
+where placed timing shows that the wire does not fit in the top's share of the
+cycle (see `Budgets`_), and each one adds a cycle to every read.
+
+Throughput follows from three rates:
+
+* each bank starts one lookup per cycle and the translation cache one lookup
+  per cycle
+* the host response port carries one beat per cycle, so a 64-byte read needs
+  2 cycles of it
+* a bank response link has registered valid and ready at both ends, and the
+  2-entry skid at the merge lets it carry a beat in every cycle in which the
+  merge takes from it
+
+The block therefore sustains one 64-byte hit every 2 cycles when reads spread
+over the banks, as a stream of consecutive lines does. A stream that stays in
+one bank depends on that bank's link and response queue alone, and the
+testbench reports its rate as well. A bank on its own has sent 64 beats in 64
+cycles with ``rsp_ready`` held high.
+
+Bank pipeline
+-------------
+
+A request passes three stages after the boundary register. Each stage is named
+by the cycle in which its logic works.
+
+=====  ===============================================================  =========================================
+Stage  Logic in this cycle                                              Captured at the edge that ends it
+=====  ===============================================================  =========================================
+B      request in the boundary register                                 request queue, or straight to Q
+Q      choice of the owner of the next tag slot                         tag SRAMs capture the set, T register
+T      tag read data, way compare, fill-buffer compare, pending-line    data SRAMs capture {set, way}, miss
+       compare, victim choice                                           table, fill buffers, remote queue
+D      data read, fill-buffer mux, beat select                          response queue or output register
+=====  ===============================================================  =========================================
+
+The edge at the end of Q is the bank's slot, and exactly one operation owns
+each slot. A read with no wait has its slot at E4. Only the way bits of the data
+SRAM address come from the T compare. The set bits and the chip enable come
+from the T register. A read that misses still reads the data SRAMs and drops
+the result.
+
+Tables and queues
+~~~~~~~~~~~~~~~~~
+
+==================  =================  ================================================================
+Table               Entries            Contents
+==================  =================  ================================================================
+request queue       4                  op, line, beat, host tag, mask, write-data entry
+T register          1                  kind (read, write, marker, install, walk read, idle) and request
+D register          1                  kind (array hit, buffer hit, install), beat, tag, buffer, set, way
+tag SRAM            64 sets per way    valid, 26-bit line tag, one reserved bit written 0
+fill buffer         2                  line, critical beat, beat valid [1:0], stale, installing, victim
+                                       way, two beats of data
+pending line        4, in order        line, critical beat, victim way
+miss entry          MISS_ENTRIES       host tag, beat, link to a buffer or a pending line, first beat sent
+reply pick          1                  buffer, beat, host tag, last
+response queue      6 beats            data, tag, last (the output register is its head)
+remote queue        8                  write, line, beat, buffer, host tag, mask, write-data entry
+shootdown           1                  active, pool page, set counter, phase, writes-ahead count
+==================  =================  ================================================================
+
+A pending line is a missed line that has no fill buffer yet, so its fetch has
+not left. A miss entry is a waiting read, linked to either a fill buffer or a
+pending line. A line has at most one live copy in the bank: in the array, in a
+fill buffer that is not stale, or as a pending line.
+
+Slot owner
+~~~~~~~~~~
+
+In each cycle Q picks the owner of the next slot in this order:
+
+1. a forced slot: the invalidation of a write in T, the first walk read after
+   a marker in T, or the walk write after a walk read in T
+2. the init walk after reset
+3. a requested install
+4. the next read of a running shootdown walk
+5. the request at the head, if none of the stall rules below holds
+
+Nothing overtakes the head, so installs, invalidations, init and the walk take
+slots from lookups, which stall and never bypass them. A slot with no owner is
+idle.
+
+Read
+~~~~
+
+A read issues only when the response queue has at least 3 free beats (it
+reserves 2 and one is kept for miss replies), when a miss entry and a pending
+line are free (counting one for a read already in T), and when the reply
+engine has not asked for a free cycle. In T it looks, in this order, for:
+
+1. a valid way with an equal tag: an array hit, read from the data SRAMs
+2. a fill buffer of the line that is busy and neither stale nor installing:
+   a buffer hit when both beats have landed, else a miss entry linked to the
+   buffer
+3. a pending line of the line: a miss entry linked to it
+4. none of these: a new pending line (with the read's beat as critical beat
+   and a victim from this tag read) and a miss entry linked to it
+
+A hit puts both beats in the response queue at the end of D, the addressed
+beat first. When the queue is empty the addressed beat goes straight into the
+output register, which is E6.
+
+Write
+~~~~~
+
+A write owns two slots in a row, the lookup and the invalidation. At the
+edge after its lookup slot it writes 0 into every way that hit, marks stale
+every busy fill buffer of its line, and pushes the write-through into the
+remote queue. The next lookup has its slot two edges after the write's lookup
+and sees both the invalid tag and the stale flag.
+
+A write stays at the head of the request queue until it commits in T. In T it
+also checks the pending lines, which are registers, so a read that pushed a
+pending line in the cycle before is seen. When its line is pending, the write
+is cancelled. It writes nothing, returns its remote queue reservation, leaves
+its invalidation slot idle and issues again later, with the requests behind it
+waiting. The fetch of the line therefore enters the remote queue before the
+write. A write issues only when the remote queue has 2 free entries, counting
+those reserved, and it produces no bank response.
+
+The invalidation path runs from the tag SRAM outputs through the compare to
+the tag SRAM chip enables. It has the same shape as the one-cycle tag path and
+the same budget, and so has the write slot of the shootdown walk.
+
+Fill buffers
+~~~~~~~~~~~~
+
+Fill beats are registered at the boundary and written into their buffer in
+the next cycle, the critical beat (``fill_last`` clear) into its slot and the
+other beat into the other. A beat for a buffer that is not busy is dropped.
+A buffer manager takes at most one of these actions per edge:
+
+* allocate: the oldest pending line gets the lower free buffer when no write
+  is in T and the remote queue has room. Its fetch is pushed into the remote
+  queue and its miss entries are relinked to the buffer. The buffer is stale
+  from the start when its line is in the pool page of a running shootdown or
+  of a marker that is in T at that edge.
+* free a stale buffer once both beats have landed, no miss entry is linked to
+  it and no reply is being picked from it. A stale buffer is never installed.
+* request an install when a pending line waits, no buffer is free, and a
+  buffer is full, not stale, not installing and has no linked entry or reply.
+  The request is registered, and Q takes it one cycle later only if the buffer
+  is still busy and not stale and no other buffer is installing.
+
+An install at slot m writes the victim's tag at m and marks the buffer as
+installing, so that lookups no longer match it. It writes the data SRAMs at
+m+1 and frees the buffer. A lookup with its slot at m-1 reads the old tag and
+the old data, and every later lookup sees the new line. Q reads the stale flag
+in the cycle before the install's slot. A write that could mark the buffer
+stale owns that slot itself, so the flag is final by then.
+
+A full buffer that is not stale stays until it is needed, and reads that match
+it are buffer hits. This keeps hits going under misses, as in the line-fill
+circuit of R. Mehra and J.D. Garside, "A Line Fill Circuit for a
+Micropipelined, Asynchronous Microprocessor".
+
+The victim is the lowest invalid way of the read's own tag read, else a
+round-robin counter. A way is skipped when a busy buffer of the same set that
+is not stale already has it as victim.
+
+Miss replies
+~~~~~~~~~~~~
+
+The reply engine has two stages. The pick stage chooses, round-robin, a miss
+entry whose next beat has landed (the addressed beat first, then the other),
+when no read is in T and the response queue has a free beat. The second stage
+reads that beat from the buffer into the response queue. A pick that was held
+back by a read in T blocks reads at Q for one cycle, so replies cannot be
+starved. Because of this, a miss reply never meets hit beats at the same edge.
+
+Shootdown in the bank
+~~~~~~~~~~~~~~~~~~~~~
+
+The marker issues at Q in order with the requests, one at a time. In T it
+marks stale every busy fill buffer of pool page P and starts the walk, and it
+loads the writes-ahead count with the number of entries left in the remote
+queue after that edge. An entry that leaves at that same edge is not counted,
+or the count would never reach 0 with the queue empty.
+The walk reads a set and writes 0 into the ways that hold a line of P, in two
+slots back to back, for all 64 sets. An install may take a slot between two
+sets. Head requests wait until the walk has read its last set. While the
+shootdown is active,
+every buffer allocated for a line of P is stale.
+
+The bank reports done with a one-cycle pulse on ``sd_done`` once the walk has
+ended, no pending line or busy buffer belongs to P and every write that was in
+its remote queue at the marker has left it.
+
+Reset, init and BIST in the bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reset clears every valid bit, flag, counter and table. The init walk then
+writes 0 into one set of all four tag SRAMs per cycle (64 cycles), and
+``req_ready`` stays low until it ends. It is first high 65 edges after the
+first edge at which the bank's ``rst_n`` is high. Data arrays, buffer data and queue
+payloads are not reset.
+
+``bist_start`` is registered at the boundary. From the next cycle the bank
+lowers ``req_ready``, serves the requests it already holds, and marks every
+busy fill buffer stale in every cycle of the drain. A read can still sit in the
+bank's request queue at that point, because the top waits only for its own
+stages, and its buffer may even be allocated at the edge that starts the drain.
+Marking in every cycle makes that buffer stale one edge later. Without it a
+read that misses during the drain leaves a full buffer that nothing frees, and
+BIST never starts. The March engine
+starts once the request queue, the stages, the miss table, the pending lines
+and the remote queue are empty, every buffer is free and no shootdown is
+active. A shootdown in progress at that point completes and pulses
+``sd_done`` before the engine runs. ``bist_done``, ``bist_fail`` and
+``bist_fail_sram`` hold until ``bist_start`` falls, and ``req_ready`` then
+rises with the tags at 0. No init walk follows BIST.
+
+Bank port flow control
+~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ======================================================================================
+Port        Rule
+==========  ======================================================================================
+req         ready from a flop, high outside reset, init and BIST when the request queue will hold
+            at most 2 entries after this edge, so one more request can arrive after it falls
+rsp         the output register is the head of the 6-beat response queue
+rr          the output register is the head of the 8-entry remote queue
+fill        no ready, every beat is taken
+==========  ======================================================================================
+
+The response queue is sized to the round trip of the bank response link,
+which has registered valid and ready at both ends. The top never sends
+``req_op`` 3, which the bank would take as a marker. The data and tag of the response and remote queue
+outputs are not reset and mean something only with their valid.
+
+The remote queue carries fetches and write-throughs. The top adds the bank
+bits to the line address and reads the write beat from the write-data buffer.
+
+=================  ====================================  ==========================
+Field              Fetch                                 Write-through
+=================  ====================================  ==========================
+rr_write           0                                     1
+rr_line            {pool [39:14], pool [13:8]}           same
+rr_beat            critical beat                         beat written
+rr_buf             fill buffer                           0
+rr_tag             0                                     host tag
+rr_wmask, rr_wbuf  0                                     from the request
+=================  ====================================  ==========================
+
+How the ordering rules are met
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Order of effect. A read behind a write sees the invalidation and no stale
+  buffer, so it misses and its fetch follows the write-through in the one
+  remote queue. A read ahead of the write reads the old tag, or a buffer whose
+  fetch left before the write.
+* A write cannot race an install. The slot after a write's lookup is always
+  its invalidation, and the stale mark is written at that same edge, so an
+  install chosen in Q one cycle later sees it.
+* A write cannot pass the fetch of a read that waits without a buffer,
+  because it is cancelled and retried while the line is pending.
+* Stale buffers drain on their own. Shootdown and BIST therefore never wait for
+  a later miss to empty a buffer.
+* The remote fabric must keep the order of all requests to one line (write
+  after write, write after fetch and fetch after write), since the remote port
+  has no write response and the block cannot enforce it.
+
+Top
+---
+
+The top's tables and registers:
+
+=========================  ==============  ===========================================================
+Table                      Size            Notes
+=========================  ==============  ===========================================================
+host input queue           2 requests      input register and one skid, plus one write beat register
+translation cache          4 x 128         word: valid (bit 0), tag host [45:28], pool page, rest 0
+translation victim         1 counter       round-robin over the ways, advanced at each write
+translation miss table     8 entries       the entry number is the walk id
+request store              16 slots        shared by all lists of the miss table
+replay queue               8 entries       lists in the order their walk results came
+walk request and result    1 each          at most one walk request and one result every 2 cycles
+write-data buffer          64 entries      busy map, lowest free entry chosen a cycle ahead
+distribution register      1               a marker waits until all four banks have taken it
+merge skid                 2 beats a bank  ready from a flop, low when the skid will be full
+remote arbiter             1 a bank        plus one output register and a 2-entry completion queue
+fill bus register          1 beat          broadcast to the banks, one-hot valid from the id
+=========================  ==============  ===========================================================
+
+Translation
+~~~~~~~~~~~
+
+The host input queue takes one request per cycle and at most one write every 2
+cycles, because the write beat register holds the data until it is in the
+write-data SRAM. A write goes on to translation only after its beat is in the
+SRAM.
+
+The lookup stage starts one lookup per cycle. It compares the page with the
+translation miss table as it stands, so the compare already includes an entry
+allocated by the request just ahead, and a page never has two lists. A request
+whose page matches an open entry joins that entry's list even when the
+translation cache hits, so requests to one page leave in the order they were
+taken. The lookup stage stalls, and the host queue then fills, while a list is
+being replayed, while a marker waits for the distribution register, while the
+distribution register is full, or when no request-store slot or miss-table
+entry is free. It stalls on a full table even for a hit.
+
+A walk result owns the translation SRAM port for one cycle, also for a fault or
+a dropped result. A good result is written into one way and its list is
+replayed ahead of new lookups, one request per cycle, one list at a time. A
+fault answers the list with error beats, at most one every 2 cycles, and is not
+cached. A result for an entry that is not waiting for one is ignored. A request
+that missed on a translation read which a later write made stale is looked up
+again rather than allocating, so a page never holds two ways.
+
+Distribution and merge
+~~~~~~~~~~~~~~~~~~~~~~
+
+The distribution register holds one request until its bank takes it, so a bank
+that is not ready stops the others. The merge takes one beat per cycle,
+round-robin over six sources: the four bank skids, write completions and
+translation faults.
+
+Write-data buffer and remote arbiter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write-data buffer has one SRAM port, which host writes and remote-write
+reads share with alternating priority. The remote arbiter takes at most one
+request every 2 cycles from each bank and serves the banks round-robin. A write
+reads its beat from the SRAM first, so writes leave at most one every 2 cycles.
+``rf_req_addr`` is {``rr_line``, bank, ``rr_beat``, 5'b0}. A write's completion
+beat is queued when it transfers on the remote port, and its entry is freed one
+cycle later. A write that takes a translation fault also frees its entry. Either
+way the write is then retired.
+
+Every write holds a place in its bank's write quota from acceptance until it is
+retired. A write whose bank has used its quota is refused at the host port
+while reads go on, so that writes held by a stalled remote port cannot fill a
+bank's queues and stop its reads. The bank bits of the host address equal those
+of the pool address, so the host port knows the bank before translation.
+
+Shootdown
+~~~~~~~~~
+
+``sd_req_ready`` is high when the unit is idle, init has ended and no BIST run
+is on, and stays low from the transfer until one cycle after the acknowledge is
+taken. After the transfer:
+
+1. New lookups stop and the lookup stage drains.
+2. Two translation port cycles read the set of the host page in all four ways
+   and write 0 into every way whose valid tag matches. In the read cycle an
+   entry of the host page whose walk has left is marked to drop its next result
+   and walk again, reusing its walk id only after the old result is back. An
+   entry whose result is already in is closed, so no new request joins it.
+3. The write-data entries busy at that point are recorded. They are every write
+   taken before the shootdown and every later write that may have used the old
+   translation.
+4. Once no closed list is left, the marker enters the distribution register,
+   behind replays and ahead of new lookups.
+5. ``sd_ack_valid`` rises when the marker has left, all four banks have pulsed
+   ``sd_done`` since, and every recorded entry has been freed.
+
+Memories
+--------
+
+==============  =================  ==========  =============================================================
+Use             Macro              Count       Organisation
+==============  =================  ==========  =============================================================
+line data       fakeram_256x128    4 per bank  address {set, way}, SRAM k holds bytes 16k to 16k+15 of the line
+line tags       fakeram7_64x28     4 per bank  one per way, address set
+translation     fakeram7_128x64    4 at top    one per way, address host [27:21]: valid, 18-bit tag,
+                                               19-bit pool page, the rest written 0
+write data      fakeram7_64x256    1 at top    one write beat per entry
+==============  =================  ==========  =============================================================
+
+That is 4 x 8 + 5 = 37 macros. Each is single-port and sits behind its wrapper
+and a collar. In functional mode the collar adds one 2:1 mux at each SRAM input
+and nothing on read data, which goes straight to its first flop or to the tag
+compare. The kit ships no usable simulation model for these macros, so we
+write our own in ``models/``. A write replaces the word and shows it on the
+read data in the next cycle. Contents are unknown until written. Read data is
+held only for the cycle after the read and is unknown after an edge with the
+chip enable low, so the RTL must take it in that cycle. Timing rests on the kit's typical-only SRAM Liberty,
+so every SRAM figure below is an estimate.
+
+Clocking and resets
+-------------------
+
+The core runs on ``clk`` (1.0 ns) and the APB registers on ``apb_pclk``
+(10 ns), asynchronous to ``clk``. Each level has one clock tree for ``clk``.
+Clock gates are ``fmc_clock_gate`` instances (a kit ICG with its test enable
+on ``scan_en`` or ``test_mode``).
+
+Every signal that crosses between the domains goes through ``fmc_sync``:
+
+* single status bits of the core go through their own synchronizer
+* multi-bit status fields are held stable by the core and read only while a
+  synchronized flag says that they are valid
+* the BIST command crosses by a request and acknowledge handshake
+
+In func and bist every path between ``clk`` and ``apb_pclk``, and every path
+from the two reset pins, is held to 1000 ps by a maximum delay that ignores
+clock latency, with no hold check. The bound keeps the skew between the bits of
+a crossing well below one cycle of either clock. In shift the two clocks are
+one phase and the reset pins are ordinary inputs.
+
+Every flop has a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. ``rst_n`` and ``apb_presetn`` each pass through an
+``fmc_reset_sync`` in their own domain, which samples the pin with two flops
+and so synchronizes assertion as well as release. An asynchronous assertion
+would reach the data inputs of synchronous-reset flops at an arbitrary time
+and could leave ``rf_req_valid`` or ``walk_req_valid`` metastable, and a ready
+gated straight by the pin could fall inside a neighbour's setup window. In
+``test_mode`` the synchronizer passes its input through so that the tester
+controls the reset.
+
+The synchronized core reset clears every ready output through an AND with the
+synchronizer's output flop, and the core registers are reset from the same
+flop one edge later. A ready therefore falls before the logic behind it is in
+reset, and no port takes a transfer while that logic is held. The same reset
+reaches the banks as their ``rst_n``.
+
+A generation bit at the top inverts at each core reset and goes into every
+fetch and walk id. It is cleared when both resets are asserted together, so it
+is never unknown after power-on. Fills and walk results of the other
+generation are taken and dropped.
+
+Modes
+-----
+
+=====  ======  ====================  ==========================================================
+Mode   clk     apb_pclk              Settings
+=====  ======  ====================  ==========================================================
+func   1.0 ns  10 ns, asynchronous   ``scan_en`` and ``test_mode`` 0
+bist   1.0 ns  10 ns, asynchronous   as func, with the collar selects held at BIST
+shift  10 ns   10 ns, same source    ``scan_en`` and ``test_mode`` 1, both clocks timed as one phase
+=====  ======  ====================  ==========================================================
+
+Floorplan
+---------
+
+The four banks sit in a row along the north edge and the top's logic and
+SRAMs form a strip along the south. Every bank pin is on the bank's south edge,
+facing the strip.
+
+===============  ===============  ==========================================================
+Item             Size (um)        Place
+===============  ===============  ==========================================================
+die              744 x 179
+bank partition   176 x 104 each   a row 5 um from the north, west and east edges, 10 um
+                                  channels between banks
+south strip      744 x 70         the top's logic and its 5 SRAMs
+===============  ===============  ==========================================================
+
+The row fits exactly: 5 + 4 x 176 + 3 x 10 + 5 = 744 um, and
+179 - 5 - 104 = 70 um are left for the strip.
+
+Bank
+~~~~
+
+The first outline assumes 24,000 cells of about 0.18 um2 each after scan and
+repair, and asks cells and macros to fill 56% of it:
+
+================================  ===================================  ===========
+Item                              Arithmetic                           Area (um2)
+================================  ===================================  ===========
+data SRAMs                        4 x 16.72 x 84.0                     5,618
+tag SRAMs                         4 x 14.63 x 6.0                      351
+standard cells                    24,000 x 0.18                        4,320
+total                                                                  10,289
+outline at 56%                    10,289 / 0.56                        18,373
+176 x 104 outline                                                      18,304 (56.2%)
+================================  ===================================  ===========
+
+The width is fixed by the die at 176 um. The floorplan script derives the
+height from the synthesized netlist, so that cells and macros fill 56% of the
+core after placement. It counts 1.04 times the synthesized cell area, plus the
+growth of every flop into a scan flop and a buffer on every port. The height
+is a 1.08 um pin strip plus a multiple of 8 rows of 0.27 um, so that the data
+SRAM pins fall on M4 tracks with the SRAMs flush north, and at least 384 rows
+(104.76 um).
+
+The ``fakeram_256x128`` has all its pins on one 84 um edge, with read data at
+one end, write data in the middle, and address and control at the other. The
+data SRAMs stand flush with the north edge, flipped so that address and control
+face south, and are found by master name and unit (``u_data``):
+
+===========  ===========  =========================================================
+Element      Width (um)   Contents
+===========  ===========  =========================================================
+west column  18.56        logic
+D0           16.72        R180, pins east
+channel      36.00        D0 and D1 pins
+D1           16.72        MX, pins west
+D2           16.72        R180, pins east, back to back with D1 at x = 88 um
+channel      36.00        D2 and D3 pins
+D3           16.72        MX, pins west
+east column  18.56        logic
+===========  ===========  =========================================================
+
+That adds up to 176 um and puts both channel mouths near the middle. Below the
+data SRAMs lies a south band of about 20 um. The tag SRAMs (``u_tag``) sit in
+two columns under D1 and D2, ways 0 and 1 to the west (R180, pins east) and
+ways 2 and 3 to the east (MX, pins west), 8 um apart, with their read data at
+the top. The way-select wire from the compare to any data SRAM address pin is
+at most 80 um, measured from the centre of the tag SRAMs' read pins to the
+farthest address pin. Every macro has a 2 um halo free of cells. Fill buffers,
+the miss table and the response path fill the rest of the band and the
+channels.
+
+The bank has 725 pins (request 85, response 269, remote queue 85,
+fill 259, shootdown 1, BIST 6, scan 18, clock and reset 2). On the 176 um south
+edge that is one pin per 0.24 um, or 5 tracks of M5 (0.048 um pitch). They are
+placed on M5 from x = 2 to 174 um in this order from west to east: BIST, test,
+request, clock and reset, response, shootdown, remote queue and fill, each bus
+in ascending bit order.
+
+South strip
+~~~~~~~~~~~
+
+The translation SRAMs and the distribution and merge logic sit at the centre
+beside the host pins. The write-data SRAM and the remote arbiter sit at the
+east end beside the remote pins. APB, BIST control, walk and shootdown sit at
+the west end. Edge pins are placed only within the strip's height.
+
+* The die width is 2 x 5 + 4 x (bank width) + 3 x 10 um. The height is a
+  1.08 um inset plus enough 0.27 um rows for the 70 um strip, the bank and the
+  5 um north margin.
+* The banks ``u_bank0`` to ``u_bank3`` stand R0, west to east, 5 um from the
+  north edge.
+* The translation SRAMs (``u_xlate``) form a row centred on the die, turned
+  R180, MX, R180, MX so that each pair faces a 12 um pin channel, 10 um above
+  the core edge.
+* The write-data SRAM (``u_wdb``) stands R0 at the east end, with a 25 um
+  column east of it for the remote port registers.
+* Host pins are on the south edge (M5, centred, 0.3 um apart). Remote pins are
+  on the east edge, and walk, shootdown, APB, test, clock and reset on the
+  west edge, on M4 and M6 in turn.
+
+The strip holds 16,000 to 18,000 cells (2,900 to 3,200 um2) and
+4 x 16.72 x 21.6 + 33.25 x 46.8 = 3,001 um2 of SRAM, 11 to 12% of its
+52,080 um2. Its height is set by the buses, not the cells. Between the two
+western banks and the centre run two bank response links (2 x 269), two remote
+queue links (2 x 85), the shared distribution bus (about 90) and the shared
+fill bus (259), about 1,050 wires. At half the tracks of M4 and M6
+(0.048 and 0.064 um pitch) that needs about 58 um, which fits the 70 um. This is
+a planning estimate that global routing must confirm.
+
+The east edge carries 598 remote pins within the strip's 70 um, one per
+0.12 um. The horizontal layers M4 and M6 offer 2,550 tracks there. The south
+edge carries 617 host pins over 744 um, and the west edge 272.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+* Banks route signals on M1 to M6. The top routes signals on M1 to M7, and M8
+  and M9 carry power. The fill bus to the far banks runs on M6 and M7, or gets
+  a repeater register.
+* A bank has rails on M1 and M2, M5 straps 0.12 um wide and M6 straps 0.288 um
+  wide, both at a 5.4 um pitch. The M6 straps span the whole width and are the
+  power pins. The data SRAM supply bars on M4 take vias from the M5 straps.
+* The tag SRAMs get their own M5 straps at a 0.54 um pitch, because with the
+  core pitch alone the estimated drop at their supply is above the bank's
+  1.0% share. The worst drop in the bank is at the tag SRAM supply.
+* The top adds M7 straps (pitch 10.8 um), M8 (1.6 um wide, pitch 20 um) and M9
+  (1.6 um wide, pitch 40 um). M9 carries the pins, and the bumps sit on the M9
+  straps at 40 um per rail, with the VDD and VSS rows staggered by 20 um. The
+  M6 to M7 and M7 to M8 vias use a cut pitch of 0.078 um and the M8 to M9 vias
+  0.114 um. The M7 straps join the banks' M6 pins.
+
+Final sizes
+~~~~~~~~~~~
+
+The outlines above are the first numbers. After trial synthesis the bank
+outline is resized so that cells and macros fill 56% of it, and the die and
+strip follow. The measured figures go here.
+
+==========================  ============  ==========================
+Figure                      First plan    After trial synthesis
+==========================  ============  ==========================
+bank cells                  24,000        not yet measured
+bank flops                  4,500-5,000   not yet measured
+top cells                   16,000        not yet measured
+top flops                   about 5,000   not yet measured
+MISS_ENTRIES                16            not yet decided
+bank outline (um)           176 x 104     not yet decided
+die (um)                    744 x 179     not yet decided
+==========================  ============  ==========================
+
+Budgets
+-------
+
+One-cycle tag path
+~~~~~~~~~~~~~~~~~~
+
+The path from the tag SRAM clock to the data SRAM address pins must close in
+one cycle at SS with 5% OCV. The SRAM Liberty is typical only, so we add 10% to
+its figures (218 ps clock to output becomes 240 ps, 50 ps setup becomes 55 ps).
+
+=====================================  ========
+Item                                   ps
+=====================================  ========
+clock period                           1000
+setup uncertainty                      -30
+tag SRAM clock to output (derated)     -240
+data SRAM address setup (derated)      -55
+left for logic, wire and skew          675
+planned logic and wire                 400
+margin for clock skew between SRAMs    275
+=====================================  ========
+
+The 400 ps cover the compare, the way encode, the collar mux and up to 80 um of
+wire. The invalidation path of a write, from tag read data to the tag SRAM chip
+enables, has the same budget.
+
+Bank ports
+~~~~~~~~~~
+
+On each side of a bank port the top gets 60% of the cycle and the bank 40%.
+The bank is constrained with 600 ps of input and output delay, which leaves
+1000 - 600 - 30 = 370 ps for its own pin-to-flop and flop-to-pin paths. Every
+bank input is registered at the boundary and every output comes from a flop,
+so these paths are a buffer and a short wire. The top's 600 ps must cover its
+register's clock to output, the wire between the strip and the bank pin (up to
+about 370 um for the pins of ``u_bank0`` seen from the centre of the strip) and
+the difference in clock arrival between the levels. Where that does not fit,
+the bus gets a repeater register from the spare cycles of the latency.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 3% per rail. A bank's drop adds to the top's, so we share it out:
+1.0% inside a bank, from its M6 power pins to its cells, and 2.0% at the top,
+from the bumps through M9, M8 and M7 to the bank pins. The top takes the larger
+share because its grid carries the current of all four banks and the strip,
+fed from the chip's bump array on M9 at a 40 um pitch per rail. A bank's grid
+spans at most 176 um and is fed from above over its whole area.
+
+Macro power for the analysis is 3 mW per 256x128, 2 mW per 128x64 or 64x256
+and 0.8 mW per 64x28. That is 4 x 3 + 4 x 0.8 = 15.2 mW of macros per bank
+and 4 x 2 + 2 = 10 mW at the top. Cell power comes from the workload run.
+
+Cells and flops
+~~~~~~~~~~~~~~~
+
+The plan is 4 x 24,000 + 16,000 = 112,000 placed cells, with ``MISS_ENTRIES``
+as the knob for the bank. The top's named registers (port registers, merge
+skids, arbiter inputs, translation stages and the miss table) come to about
+5,000 flops, and repeaters on the long buses and hold buffers at the SRAM pins
+add several thousand cells, so the top may reach about 18,000.
+
+Scan chains
+~~~~~~~~~~~
+
+The tester shifts all 40 chains together, 8 in each bank and 8 at the top, so
+the longest chain may be at most 10% longer than the shortest across both
+levels. With chains balanced within a level, the top's flop count must lie
+between 0.91 and 1.10 times a bank's. For about 4,800 flops per level that is
+about 600 flops a chain, and one load takes about 600 shift cycles (6 us at
+100 MHz). This decides where queues and skids are placed.
+
+Test
+----
+
+Scan
+~~~~
+
+Full scan with the SRAMs outside the chains. After floorplan an odb script
+replaces every flop by the SDFH scan flop of the same drive and threshold,
+under the same name, with its scan enable on ``scan_en``. After global
+placement the flops of a level are cut into 8 equal slices from west to east,
+and each chain runs up and down four columns of its slice. The ``clk`` flops
+come first. At the top the ``apb_pclk`` flops follow behind one lockup latch
+(``DLLx1``) clocked by the last flop's clock. No chain ends on the first stage
+of a synchronizer. A buffer from the last flop drives each ``scan_out`` bit in
+place of the RTL tie. SDFH has only an inverting output, so every element of a
+chain inverts. The scan ports are held to 40% of the 10 ns shift period.
+
+BIST
+~~~~
+
+Each bank's March C- engine runs its 8 SRAMs in parallel over 256 addresses,
+the tag SRAMs sitting out the addresses above 63. That is 10 x 256 = 2,560
+operations, one per cycle, and done is reported 2,562 cycles after start. The
+top's engine runs its 5 SRAMs over 128 addresses and reports done after 1,282
+cycles. All five start together from one APB command, so the engines take
+about 2,560 of the 30,000 cycles allowed, and the rest is left for the drain
+and the crossings. An engine records the lowest-numbered SRAM that fails
+first, and every array is 0 at the end because the last element only reads.
+
+The command sequence is run by ``fmc_bist_ctrl``:
+
+1. The host request and shootdown ports close.
+2. The top waits until the input register, the translation stages with their
+   miss table and outstanding walks, and the distribution bus are empty.
+3. It raises ``bist_start`` to the banks, which drain as described above and
+   then run their engines.
+4. The top's engine starts when every write-data entry is free, no fetch or
+   walk is outstanding and the remote arbiter is idle.
+5. When all five engines report done, the results are latched for APB,
+   ``bist_start`` falls and the ports reopen with every array at 0.
+
+Implementation flow
+-------------------
+
+Each level runs through its own Yosys and OpenROAD scripts, driven by make,
+with a checkpoint after every stage in ``build/<level>/``: ``synth.v``,
+``floorplan.odb``, ``pdn.odb``, ``scan.odb``, ``global_place.odb``,
+``stitch.odb`` and ``place.odb`` with ``place.def``. A stage is run again when
+the checksum of its inputs or settings changes. OpenROAD runs on 4 threads so
+that results repeat.
+
+* Synthesis reads the RTL with ``read_slang``, flattens it and maps it on the
+  SS Liberty of the LVT, RVT and SLVT libraries, with flops on LVT. ABC works
+  to a 1000 ps target. Register cells keep the RTL name with ``_reg`` added.
+* Mapping and repair never use ``*x1p*``, ``*xp*``, ``SDF*``, ``ICG*``,
+  ``DFFHQx4``, ``DFFLQ*``, ``DFFASRHQN*``, ``DHL*`` or ``DLL*``. A latch, a
+  negative-edge flop or an asynchronous-reset flop in the RTL therefore stops
+  synthesis.
+* The bank's abstract for the top is a LEF and one Liberty per corner (SS, TT,
+  FF), each written in a session of its own from the placed database, without
+  a driving cell on the clock port, until a routed bank exists.
+
+Verification
+------------
+
+The specification and a reference model (``model/fmc_ref.py``) come before
+the RTL. The self-checking testbench (``tb/``) is written from the interface
+specification by an engineer other than the RTL's author, and its expected
+values come from the reference model.
+
+==================  ==============================================================================
+Bench run           What it covers
+==================  ==============================================================================
+test=hits           read hits on all banks, response back-pressure, APB identifier and unmapped address
+test=misses         misses, hits under misses, fill beats with gaps and out of order, full tables
+test=collide        write and read on one line, back to back, with fills and installs in flight
+test=xlate          translation misses, coalescing, faults, walk results out of order
+test=shootdown      shootdown with reads of the old page queued, idle host after a miss, a shootdown
+                    0 to 6 cycles behind a single miss, faulting writes
+test=reset_core     core reset alone in mid-traffic, both generations, first access after release
+test=reset_apb      APB reset alone in mid-traffic, first access after release
+test=bist           BIST with writes held by a stalled remote port, BIST after read misses, the command
+                    0 to 8 cycles behind a single read miss
+test=bist_fault     BIST catching a fault injected into an SRAM model
+test=wdb_full       full write-data buffer with a stalled remote port, read hits going on
+test=workload       sustained read hits, latency and throughput figures, activity for power
+==================  ==============================================================================
+
+A bench run can plant a fault in any SRAM model with
+``+fmc_sram_fault=TEXT``. Every model whose instance path contains TEXT then
+returns bit 0 of every word stuck at 1, and prints one line naming itself.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The line protocol is model-checked in Murphi before the bank's tag, fill and
+miss-table RTL is written, once at message level (``model/murphi/fmc_line_msg.m``)
+and once as the bank pipeline cycle by cycle (``model/murphi/fmc_bank_pipe.m``).
+``make model`` runs both outside CI.
+
+The message model has one bank with 3 lines in one set, 2 ways, 2 fill
+buffers, 3 miss entries and a 2-entry remote queue. Its fabric holds 2
+requests, keeps the order of one line and may reorder different lines. A run
+has 4 events, drawn from host reads, host writes, one shootdown marker and one
+BIST start, and every write carries its own value. It checks:
+
+* the data of every beat against the last write accepted before the read, and
+  the addressed beat first
+* no response to a read that is not waiting, and every write completed once
+* at most one live copy of a line, with the data of the reference
+* no fetch queued behind a write accepted after one of its reads
+* no fill beat for a buffer that does not expect it
+* no line of the old page cached when the bank reports the shootdown done
+* no deadlock: every path ends with all reads answered, the shootdown done and
+  BIST done
+
+It leaves out translation, the walk port, the other banks, resets and APB.
+
+==============================  =====================================  =========================  ==============
+Model run                       Rule broken on purpose                 Check that fails           States
+==============================  =====================================  =========================  ==============
+message model as designed       none                                   none (passes, 89 s)        9,771,821
+write ahead of a pending fetch  a write does not wait for a pending    fetch queued behind a      3,525
+                                line                                   later write
+install of a stale buffer       the install ignores the stale flag     cached data is current     812,811
+fabric order                    the fabric reorders one line           live buffer data current   45,107
+stale buffer kept               a stale buffer is never freed          deadlock (shootdown)       471
+buffer claimed in BIST drain    not stale                              deadlock (BIST)            586,749
+==============================  =====================================  =========================  ==============
+
+The models found three races, each now closed in the bank pipeline above and
+each turned into a bench case:
+
+* A read still in a bank queue at the BIST command misses during the drain and
+  leaves a full buffer that is not stale, so BIST never starts.
+* The same happens when the buffer is allocated at the very edge at which the
+  drain starts (pipeline model).
+* An entry that leaves the remote queue at the edge that ends a marker's T was
+  still counted as a write ahead of the marker, so ``sd_done`` waited for
+  traffic that might never come (pipeline model).
