@@ -1,0 +1,181 @@
+// Round-robin merge of bank responses and the top's own beats onto the host response port.
+module fmc_merge (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 test_enable,
+
+  // BANK RESPONSE LINKS
+  input  logic [3:0]           rsp_valid,
+  output logic [3:0]           rsp_ready,
+  input  logic [3:0][9:0]      rsp_tag,
+  input  logic [3:0][255:0]    rsp_data,
+  input  logic [3:0]           rsp_last,
+
+  // WRITE COMPLETIONS
+  input  logic                 done_valid,
+  input  logic [9:0]           done_tag,
+  output logic                 done_taken,
+
+  // TRANSLATION FAULTS
+  input  logic                 fault_valid,
+  input  logic [9:0]           fault_tag,
+  output logic                 fault_taken,
+
+  // HOST RESPONSE PORT
+  output logic                 host_rsp_valid,
+  input  logic                 host_rsp_ready,
+  output logic [9:0]           host_rsp_tag,
+  output logic [255:0]         host_rsp_data,
+  output logic                 host_rsp_last,
+  output logic                 host_rsp_error
+);
+
+  localparam int SOURCES = 6;
+
+  logic [1:0]            skid_valid [4];
+  logic [9:0]            skid_tag [4][2];
+  logic [255:0]          skid_data [4][2];
+  logic                  skid_last [4][2];
+  logic                  skid_clock [4][2];
+  logic                  output_clock;
+  logic [3:0]            skid_write;      // slot for the next beat
+  logic [3:0]            skid_read;       // slot of the oldest beat
+  logic [3:0]            push;
+  logic [3:0]            pop;
+  logic [SOURCES-1:0]    request;
+  logic [SOURCES-1:0]    grant;
+  logic [2:0]            last_grant;
+  logic [2:0]            pick;
+  logic                  pick_valid;
+  logic                  load;
+
+  // SKIDS
+  // rsp_ready comes from a flop, so a skid lowers it while it still has a
+  // free slot for the beat that may arrive in the next cycle.
+  assign push = rsp_valid & rsp_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < 4; bank++)
+        skid_valid[bank] <= 2'b00;
+      skid_write <= '0;
+      skid_read <= '0;
+      rsp_ready <= '0;
+    end
+    else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        logic [1:0] valid_next;
+        valid_next = skid_valid[bank];
+        if (pop[bank])
+          valid_next[skid_read[bank]] = 1'b0;
+        if (push[bank])
+          valid_next[skid_write[bank]] = 1'b1;
+        skid_valid[bank] <= valid_next;
+        rsp_ready[bank] <= valid_next != 2'b11;
+        if (push[bank])
+          skid_write[bank] <= !skid_write[bank];
+        if (pop[bank])
+          skid_read[bank] <= !skid_read[bank];
+      end
+    end
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_bank
+    for (genvar slot = 0; slot < 2; slot++) begin : gen_slot
+      fmc_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (push[bank] && skid_write[bank] == 1'(slot)),
+        .test_enable(test_enable),
+        .gclk       (skid_clock[bank][slot])
+      );
+
+      logic [9:0]   tag_q;
+      logic [255:0] data_q;
+      logic         last_q;
+
+      always_ff @(posedge skid_clock[bank][slot]) begin
+        tag_q <= rsp_tag[bank];
+        data_q <= rsp_data[bank];
+        last_q <= rsp_last[bank];
+      end
+
+      assign skid_tag[bank][slot] = tag_q;
+      assign skid_data[bank][slot] = data_q;
+      assign skid_last[bank][slot] = last_q;
+    end
+  end
+
+  // ROUND ROBIN
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++)
+      request[bank] = skid_valid[bank][skid_read[bank]];
+    request[4] = done_valid;
+    request[5] = fault_valid;
+  end
+
+  always_comb begin
+    pick = '0;
+    pick_valid = 1'b0;
+    for (int step = SOURCES; step >= 1; step--) begin
+      logic [3:0] source;
+      source = {1'b0, last_grant} + 4'(step);
+      if (source >= 4'(SOURCES))
+        source = source - 4'(SOURCES);
+      if (request[source[2:0]]) begin
+        pick = source[2:0];
+        pick_valid = 1'b1;
+      end
+    end
+  end
+
+  assign load = pick_valid && (!host_rsp_valid || host_rsp_ready);
+
+  always_comb begin
+    grant = '0;
+    if (load)
+      grant[pick] = 1'b1;
+  end
+
+  assign pop = grant[3:0];
+  assign done_taken = grant[4];
+  assign fault_taken = grant[5];
+
+  // HOST RESPONSE REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_rsp_valid <= 1'b0;
+      host_rsp_last <= 1'b0;
+      host_rsp_error <= 1'b0;
+      last_grant <= 3'(SOURCES - 1);
+    end
+    else begin
+      if (load) begin
+        host_rsp_valid <= 1'b1;
+        host_rsp_last <= pick < 3'd4 ? skid_last[pick[1:0]][skid_read[pick[1:0]]] : 1'b1;
+        host_rsp_error <= pick == 3'd5;
+        last_grant <= pick;
+      end
+      else if (host_rsp_ready)
+        host_rsp_valid <= 1'b0;
+    end
+  end
+
+  fmc_clock_gate u_output_gate (
+    .clk        (clk),
+    .enable     (load),
+    .test_enable(test_enable),
+    .gclk       (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    if (pick < 3'd4) begin
+      host_rsp_tag <= skid_tag[pick[1:0]][skid_read[pick[1:0]]];
+      host_rsp_data <= skid_data[pick[1:0]][skid_read[pick[1:0]]];
+    end
+    else begin
+      host_rsp_tag <= pick == 3'd4 ? done_tag : fault_tag;
+      host_rsp_data <= '0;
+    end
+  end
+
+endmodule
