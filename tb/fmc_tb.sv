@@ -1,0 +1,756 @@
+`timescale 1ns/1ps
+
+module fmc_tb;
+  import fmc_tb_pkg::*;
+
+  localparam longint WATCHDOG_CYCLES = 200000;
+
+  // CLOCKS AND RESETS
+  real  period_ns = 1.0;
+  logic clk = 1'b0;
+  logic apb_pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic apb_presetn = 1'b0;
+  logic active = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // APB clock, phase shifted against clk
+  initial begin
+    #3.7;
+    forever #5.0 apb_pclk = ~apb_pclk;
+  end
+
+  always @(negedge clk)
+    cycle <= cycle + 1;
+
+  // DUT PORTS
+  logic         host_req_valid;
+  logic         host_req_ready;
+  logic         host_req_write;
+  logic [45:0]  host_req_addr;
+  logic [9:0]   host_req_tag;
+  logic [255:0] host_req_wdata;
+  logic [31:0]  host_req_wmask;
+  logic         host_rsp_valid;
+  logic         host_rsp_ready;
+  logic [9:0]   host_rsp_tag;
+  logic [255:0] host_rsp_data;
+  logic         host_rsp_last;
+  logic         host_rsp_error;
+  logic         walk_req_valid;
+  logic         walk_req_ready;
+  logic [3:0]   walk_req_id;
+  logic [24:0]  walk_req_page;
+  logic         walk_rsp_valid;
+  logic         walk_rsp_ready;
+  logic [3:0]   walk_rsp_id;
+  logic [18:0]  walk_rsp_page;
+  logic         walk_rsp_fault;
+  logic         sd_req_valid;
+  logic         sd_req_ready;
+  logic [24:0]  sd_req_host_page;
+  logic [18:0]  sd_req_pool_page;
+  logic         sd_ack_valid;
+  logic         sd_ack_ready;
+  logic         rf_req_valid;
+  logic         rf_req_ready;
+  logic         rf_req_write;
+  logic [39:0]  rf_req_addr;
+  logic [3:0]   rf_req_id;
+  logic [255:0] rf_req_wdata;
+  logic [31:0]  rf_req_wmask;
+  logic         rf_fill_valid;
+  logic         rf_fill_ready;
+  logic [3:0]   rf_fill_id;
+  logic         rf_fill_last;
+  logic [255:0] rf_fill_data;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [39:0]  scan_out;
+
+  fmc_top dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .host_req_valid   (host_req_valid),
+    .host_req_ready   (host_req_ready),
+    .host_req_write   (host_req_write),
+    .host_req_addr    (host_req_addr),
+    .host_req_tag     (host_req_tag),
+    .host_req_wdata   (host_req_wdata),
+    .host_req_wmask   (host_req_wmask),
+    .host_rsp_valid   (host_rsp_valid),
+    .host_rsp_ready   (host_rsp_ready),
+    .host_rsp_tag     (host_rsp_tag),
+    .host_rsp_data    (host_rsp_data),
+    .host_rsp_last    (host_rsp_last),
+    .host_rsp_error   (host_rsp_error),
+    .walk_req_valid   (walk_req_valid),
+    .walk_req_ready   (walk_req_ready),
+    .walk_req_id      (walk_req_id),
+    .walk_req_page    (walk_req_page),
+    .walk_rsp_valid   (walk_rsp_valid),
+    .walk_rsp_ready   (walk_rsp_ready),
+    .walk_rsp_id      (walk_rsp_id),
+    .walk_rsp_page    (walk_rsp_page),
+    .walk_rsp_fault   (walk_rsp_fault),
+    .sd_req_valid     (sd_req_valid),
+    .sd_req_ready     (sd_req_ready),
+    .sd_req_host_page (sd_req_host_page),
+    .sd_req_pool_page (sd_req_pool_page),
+    .sd_ack_valid     (sd_ack_valid),
+    .sd_ack_ready     (sd_ack_ready),
+    .rf_req_valid     (rf_req_valid),
+    .rf_req_ready     (rf_req_ready),
+    .rf_req_write     (rf_req_write),
+    .rf_req_addr      (rf_req_addr),
+    .rf_req_id        (rf_req_id),
+    .rf_req_wdata     (rf_req_wdata),
+    .rf_req_wmask     (rf_req_wmask),
+    .rf_fill_valid    (rf_fill_valid),
+    .rf_fill_ready    (rf_fill_ready),
+    .rf_fill_id       (rf_fill_id),
+    .rf_fill_last     (rf_fill_last),
+    .rf_fill_data     (rf_fill_data),
+    .apb_pclk         (apb_pclk),
+    .apb_presetn      (apb_presetn),
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_paddr        (apb_paddr),
+    .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr),
+    .scan_en          (1'b0),
+    .test_mode        (1'b0),
+    .scan_in          (40'd0),
+    .scan_out         (scan_out)
+  );
+
+  // MODELS OF THE SURROUNDINGS
+  fmc_tb_host host (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .active         (active),
+    .host_req_valid (host_req_valid),
+    .host_req_ready (host_req_ready),
+    .host_req_write (host_req_write),
+    .host_req_addr  (host_req_addr),
+    .host_req_tag   (host_req_tag),
+    .host_req_wdata (host_req_wdata),
+    .host_req_wmask (host_req_wmask),
+    .host_rsp_valid (host_rsp_valid),
+    .host_rsp_ready (host_rsp_ready),
+    .host_rsp_tag   (host_rsp_tag),
+    .host_rsp_data  (host_rsp_data),
+    .host_rsp_last  (host_rsp_last),
+    .host_rsp_error (host_rsp_error)
+  );
+
+  fmc_tb_fabric fabric (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .apb_presetn   (apb_presetn),
+    .active        (active),
+    .rf_req_valid  (rf_req_valid),
+    .rf_req_ready  (rf_req_ready),
+    .rf_req_write  (rf_req_write),
+    .rf_req_addr   (rf_req_addr),
+    .rf_req_id     (rf_req_id),
+    .rf_req_wdata  (rf_req_wdata),
+    .rf_req_wmask  (rf_req_wmask),
+    .rf_fill_valid (rf_fill_valid),
+    .rf_fill_ready (rf_fill_ready),
+    .rf_fill_id    (rf_fill_id),
+    .rf_fill_last  (rf_fill_last),
+    .rf_fill_data  (rf_fill_data)
+  );
+
+  fmc_tb_walker walker (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .apb_presetn    (apb_presetn),
+    .active         (active),
+    .walk_req_valid (walk_req_valid),
+    .walk_req_ready (walk_req_ready),
+    .walk_req_id    (walk_req_id),
+    .walk_req_page  (walk_req_page),
+    .walk_rsp_valid (walk_rsp_valid),
+    .walk_rsp_ready (walk_rsp_ready),
+    .walk_rsp_id    (walk_rsp_id),
+    .walk_rsp_page  (walk_rsp_page),
+    .walk_rsp_fault (walk_rsp_fault)
+  );
+
+  fmc_tb_shootdown requester (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .active           (active),
+    .sd_req_valid     (sd_req_valid),
+    .sd_req_ready     (sd_req_ready),
+    .sd_req_host_page (sd_req_host_page),
+    .sd_req_pool_page (sd_req_pool_page),
+    .sd_ack_valid     (sd_ack_valid),
+    .sd_ack_ready     (sd_ack_ready)
+  );
+
+  fmc_tb_apb apb (
+    .apb_pclk    (apb_pclk),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  // CORE RESET RULES
+  // Ready outputs are low from edge R+2 and valid outputs from edge R+3, where
+  // R is the first edge that sees rst_n low. After the release at edge S every
+  // ready output must have been high by edge S+140.
+  int     reset_edge = -1;
+  bit     release_watch = 0;
+  longint release_edge = 0;
+  bit     [3:0] ready_seen = '0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edge = reset_edge < 0 ? 0 : reset_edge + 1;
+      release_watch = 0;
+      if (active && reset_edge >= 2 && (host_req_ready || walk_rsp_ready || sd_req_ready || rf_fill_ready))
+        bench_fail($sformatf("ready high %0d edges into a core reset (host %b walk %b sd %b fill %b)", reset_edge,
+                             host_req_ready, walk_rsp_ready, sd_req_ready, rf_fill_ready));
+      if (active && reset_edge >= 3 && (host_rsp_valid || walk_req_valid || sd_ack_valid || rf_req_valid))
+        bench_fail($sformatf("valid high %0d edges into a core reset (host %b walk %b sd %b remote %b)",
+                             reset_edge, host_rsp_valid, walk_req_valid, sd_ack_valid, rf_req_valid));
+    end
+    else begin
+      if (reset_edge >= 0) begin
+        release_watch = 1;
+        release_edge = cycle;
+        ready_seen = '0;
+      end
+      reset_edge = -1;
+      if (release_watch) begin
+        ready_seen |= {host_req_ready, walk_rsp_ready, sd_req_ready, rf_fill_ready};
+        if (cycle - release_edge >= 140) begin
+          if (ready_seen != 4'b1111)
+            bench_fail($sformatf("ready outputs not all high by 140 edges after the release (host %b walk %b sd %b fill %b)",
+                                 ready_seen[3], ready_seen[2], ready_seen[1], ready_seen[0]));
+          release_watch = 0;
+        end
+      end
+    end
+  end
+
+  // PORTS CLOSED DURING BIST
+  bit      bist_watch = 0;
+  realtime open_times [$];
+
+  always @(posedge clk)
+    if (bist_watch && (host_req_ready || sd_req_ready))
+      open_times.push_back($realtime);
+
+  // SHOOTDOWN ACKNOWLEDGE
+  always @(negedge clk)
+    if (requester.rise_check) begin
+      string reason;
+      int owed;
+      int sent;
+      requester.rise_check = 0;
+      reason = fabric.page_unsettled(requester.old_page, requester.rise_edge);
+      if (reason != "")
+        bench_fail({"shootdown acknowledged while ", reason});
+      owed = host.writes_before(requester.taken_edge);
+      sent = fabric.writes_until(requester.rise_edge);
+      $display("bench: shootdown of pool page %h acknowledged %0d cycles after it was taken", requester.old_page,
+               requester.rise_edge - requester.taken_edge);
+      if (sent < owed)
+        bench_fail($sformatf("shootdown acknowledged with %0d writes sent of %0d taken before it", sent, owed));
+    end
+
+  // NOTHING AFTER THE END
+  bit end_watch = 0;
+
+  always @(posedge clk)
+    if (end_watch && (host_rsp_valid || rf_req_valid || walk_req_valid || sd_ack_valid))
+      bench_fail($sformatf("output valid after everything was answered (host %b remote %b walk %b sd %b)",
+                           host_rsp_valid, rf_req_valid, walk_req_valid, sd_ack_valid));
+
+  always @(negedge clk)
+    if (cycle > WATCHDOG_CYCLES)
+      bench_fail($sformatf("watchdog: run still going after %0d cycles", WATCHDOG_CYCLES));
+
+  // WAITS
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // Fails when the host port takes nothing for 5000 cycles
+  task automatic wait_taken(input string what);
+    longint limit;
+    int taken;
+    taken = host.taken_count;
+    limit = cycle + 5000;
+    while (!host.taken_all()) begin
+      @(negedge clk);
+      if (host.taken_count != taken) begin
+        taken = host.taken_count;
+        limit = cycle + 5000;
+      end
+      if (cycle > limit)
+        bench_fail($sformatf("%s: host port took nothing for 5000 cycles (%0d taken, %0d withdrawn, %0d queued, %0d outstanding, head %s)",
+                             what, host.taken_count, host.withdrawn_count, host.queue.size(), host.outstanding_count,
+                             host.describe_current()));
+    end
+  endtask
+
+  task automatic wait_quiet(input int timeout, input string what);
+    longint limit;
+    wait_taken(what);
+    limit = cycle + timeout;
+    while (host.outstanding_count != 0) begin
+      @(negedge clk);
+      if (cycle > limit)
+        bench_fail($sformatf("%s: %0d requests unanswered after %0d cycles", what, host.outstanding_count,
+                             timeout));
+    end
+  endtask
+
+  task automatic wait_drained(input int timeout, input string what);
+    longint limit;
+    wait_quiet(timeout, what);
+    limit = cycle + timeout;
+    while (fabric.outstanding(1) != 0 || walker.outstanding(1) != 0) begin
+      @(negedge clk);
+      if (cycle > limit)
+        bench_fail($sformatf("%s: %0d fetches or fills and %0d walks still open after %0d cycles", what,
+                             fabric.outstanding(1), walker.outstanding(1), timeout));
+    end
+  endtask
+
+  // APB ACCESSES
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit error,
+                          output realtime finished);
+    apb.access(1'b0, address, 32'd0, data, error, finished);
+  endtask
+
+  task automatic apb_read_check(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                                input bit error_expected);
+    logic [31:0] data;
+    bit error;
+    realtime finished;
+    apb_read(address, data, error, finished);
+    if (error !== error_expected)
+      bench_fail($sformatf("APB read of %h gave pslverr %b", address, error));
+    if (error_expected && data !== 32'd0)
+      bench_fail($sformatf("APB read of unmapped %h returned %h", address, data));
+    if ((data & mask) !== (expected & mask))
+      bench_fail($sformatf("APB read of %h returned %h, expected %h under mask %h", address, data, expected, mask));
+  endtask
+
+  task automatic apb_write_check(input logic [11:0] address, input logic [31:0] data, input bit error_expected,
+                                 output realtime finished);
+    logic [31:0] unused;
+    bit error;
+    apb.access(1'b1, address, data, unused, error, finished);
+    if (error !== error_expected)
+      bench_fail($sformatf("APB write of %h to %h gave pslverr %b", data, address, error));
+  endtask
+
+  task automatic apb_poll(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                          input longint timeout);
+    logic [31:0] data;
+    bit error;
+    realtime finished;
+    longint limit;
+    limit = cycle + timeout;
+    forever begin
+      apb_read(address, data, error, finished);
+      if ((data & mask) == (expected & mask))
+        break;
+      if (cycle > limit)
+        bench_fail($sformatf("APB register %h still %h after %0d cycles, waiting for %h under mask %h", address,
+                             data, timeout, expected, mask));
+    end
+  endtask
+
+  // RESETS
+  task automatic power_on();
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    repeat (6) @(posedge apb_pclk);
+    #2.1;
+    apb_presetn = 1'b1;
+    repeat (3) @(posedge clk);
+    #(period_ns * 0.29);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset(input int cycles, input logic [7:0] flags);
+    longint start;
+    realtime finished;
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    start = cycle;
+
+    // register view from APB while the core is held
+    if (flags[0] || flags[1]) begin
+      wait_cycles(60);
+      if (flags[0])
+        apb_read_check(REG_STATUS, 32'h01, 32'h5F, 1'b0);
+      if (flags[1]) begin
+        apb_write_check(REG_CTRL, 32'h1, 1'b0, finished);
+        wait_cycles(90);
+        apb_read_check(REG_STATUS, 32'h21, 32'h7F, 1'b0);
+        apb_write_check(REG_STATUS, 32'h00, 1'b0, finished);
+        apb_read_check(REG_STATUS, 32'h21, 32'h7F, 1'b0);
+        apb_write_check(REG_STATUS, 32'h20, 1'b0, finished);
+        apb_read_check(REG_STATUS, 32'h01, 32'h7F, 1'b0);
+      end
+    end
+    while (cycle - start < cycles)
+      @(posedge clk);
+    @(posedge clk);
+    #(period_ns * 0.21);
+    rst_n = 1'b1;
+
+    // STATUS during init and a command given in init, checked beside the
+    // first host request; bit 1 may rise before the last read
+    if (flags[2])
+      fork
+        begin
+          realtime written;
+          wait_cycles(20);
+          apb_write_check(REG_CTRL, 32'h1, 1'b0, written);
+          wait_cycles(20);
+          apb_read_check(REG_STATUS, 32'h00, 32'h5F, 1'b0);
+          wait_cycles(80);
+          apb_read_check(REG_STATUS, 32'h20, 32'h7D, 1'b0);
+          apb_write_check(REG_STATUS, 32'h20, 1'b0, written);
+        end
+      join_none
+  endtask
+
+  task automatic apb_reset(input int cycles, input logic [7:0] flags);
+    @(posedge apb_pclk);
+    #2.3;
+    apb_presetn = 1'b0;
+    repeat (cycles) @(posedge apb_pclk);
+    #3.3;
+    apb_presetn = 1'b1;
+    if (flags[0])
+      apb_read_check(REG_ID, ID_VALUE, 32'hFFFFFFFF, 1'b0);
+  endtask
+
+  // BIST
+  task automatic bist(input logic [31:0] expected, input logic [2:0] top_sram, input logic [7:0] flags);
+    realtime command_time;
+    realtime finished;
+    realtime first_running;
+    realtime last_running;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] mask;
+    bit error;
+    bit started;
+    longint limit;
+    int cycles;
+
+    if (!flags[3])
+      wait_taken("before BIST");
+    apb_write_check(REG_CTRL, 32'h1, 1'b0, command_time);
+    if (flags[2])
+      apb_write_check(REG_CTRL, 32'h1, 1'b0, finished);
+    open_times.delete();
+    bist_watch = 1;
+    first_running = -1.0;
+    last_running = -1.0;
+    limit = cycle + 40000;
+
+    // STATUS lags the core by up to 4 pclk cycles, so the done bit of an
+    // earlier run counts only after this run has been seen to start.
+    started = 0;
+    forever begin
+      apb_read(REG_STATUS, status, error, finished);
+      if (status[2] || !status[3])
+        started = 1;
+      if (started && status[3])
+        break;
+      if (status[2]) begin
+        if (first_running < 0.0)
+          first_running = finished;
+        last_running = finished;
+      end
+      if (cycle > limit)
+        bench_fail($sformatf("BIST not done after 40000 cycles, STATUS %h", status));
+    end
+    bist_watch = 0;
+    cycles = int'((finished - command_time) / period_ns + 0.5);
+    $display("bench: BIST done %0d cycles after the command, %0d ready samples while it ran", cycles,
+             open_times.size());
+    if (flags[1])
+      $display("FIGURE bist_cycles %0d", cycles);
+
+    // everything accepted was served before the engines ran; with traffic
+    // the host may already have new requests in flight
+    if (flags[3]) begin
+    end
+    else if (host.outstanding_count != 0)
+      bench_fail($sformatf("BIST done with %0d host requests unanswered", host.outstanding_count));
+    else if (fabric.outstanding(0) != 0 || walker.outstanding(0) != 0)
+      bench_fail($sformatf("BIST done with %0d fetches and %0d walks open", fabric.outstanding(0),
+                           walker.outstanding(0)));
+
+    // the ports stayed closed while STATUS showed the run
+    if (first_running >= 0.0)
+      foreach (open_times[index])
+        if (open_times[index] > first_running + 20.0 && open_times[index] < last_running - 40.0)
+          bench_fail($sformatf("host request or shootdown port ready at %0t during BIST", open_times[index]));
+
+    // results, read again once every status synchronizer has settled
+    wait_cycles(50);
+    apb_read(REG_STATUS, status, error, finished);
+    if (status[4] !== flags[0] || status[3:2] !== 2'b10)
+      bench_fail($sformatf("STATUS %h after BIST, expected done with fail bit %b", status, flags[0]));
+    mask = 32'h00001F1F;
+    for (int engine = 0; engine < 4; engine++)
+      if (expected[8 + engine])
+        mask |= 32'h7 << (16 + 4 * engine);
+    apb_read_check(REG_BIST, expected, mask, 1'b0);
+    if (expected[12])
+      apb_read_check(REG_BISTTOP, {29'd0, top_sram}, 32'h7, 1'b0);
+    if (flags[2]) begin
+      apb_read_check(REG_STATUS, 32'h20, 32'h20, 1'b0);
+      apb_write_check(REG_STATUS, 32'h20, 1'b0, finished);
+      apb_read_check(REG_STATUS, 32'h00, 32'h20, 1'b0);
+    end
+  endtask
+
+  // SCRIPT
+  task automatic execute(input logic [159:0] record);
+    logic [7:0]  op;
+    logic [7:0]  flags;
+    logic [15:0] tag;
+    logic [47:0] address;
+    logic [31:0] value;
+    logic [15:0] first;
+    logic [15:0] second;
+    realtime finished;
+    longint limit;
+    op = record[159:152];
+    flags = record[151:144];
+    tag = record[143:128];
+    address = record[111:64];
+    value = record[63:32];
+    first = record[31:16];
+    second = record[15:0];
+
+    case (op)
+      OP_READ, OP_WRITE, OP_READ_LINES, OP_WRITE_PROBE:
+        host.push(record);
+
+      OP_QUIESCE:
+        wait_quiet(int'(value), "quiesce");
+
+      OP_IDLE:
+        wait_cycles(int'(value));
+
+      OP_WAIT_READS: begin
+        wait_taken("reads");
+        limit = cycle + value;
+        while (host.reads_outstanding != 0) begin
+          @(negedge clk);
+          if (cycle > limit)
+            bench_fail($sformatf("%0d reads unanswered after %0d cycles", host.reads_outstanding, value));
+        end
+      end
+
+      OP_DRAIN:
+        wait_drained(int'(value), "drain");
+
+      OP_FAR_DRAIN: begin
+        limit = cycle + value;
+        while (fabric.outstanding(0) != 0 || walker.outstanding(0) != 0) begin
+          @(negedge clk);
+          if (cycle > limit)
+            bench_fail($sformatf("%0d fetches or fills and %0d walks still open after %0d cycles",
+                                 fabric.outstanding(0), walker.outstanding(0), value));
+        end
+      end
+
+      OP_MAP: begin
+        wait_taken("page table change");
+        walker.set_page(address[24:0], value[18:0], flags[0]);
+      end
+
+      OP_SHOOTDOWN: begin
+        if (!flags[2])
+          wait_taken("shootdown");
+        if (requester.state != 0)
+          bench_fail("the script offers a shootdown while one is in progress");
+        walker.set_page(address[24:0], address[43:25], flags[1]);
+        requester.start(address[24:0], value[18:0], flags[0]);
+      end
+
+      OP_SD_WAIT: begin
+        limit = cycle + value;
+        while (requester.state != 0) begin
+          @(negedge clk);
+          if (cycle > limit)
+            bench_fail($sformatf("no shootdown acknowledge within %0d cycles", value));
+        end
+        if (!requester.last_acknowledged)
+          bench_fail("shootdown ended without an acknowledge");
+      end
+
+      OP_REPLACE: begin
+        wait_taken("page replacement");
+        limit = cycle + 5000;
+        while (host.writes_outstanding != 0 || fabric.page_busy(value[18:0])) begin
+          @(negedge clk);
+          if (cycle > limit)
+            bench_fail($sformatf("pool page %h still busy after 5000 cycles", value[18:0]));
+        end
+        fabric.replace_page(value[18:0]);
+      end
+
+      OP_FABRIC: begin
+        fabric.min_delay = int'(value[7:0]);
+        fabric.max_delay = int'(value[15:8]);
+        fabric.beat_gap = int'(value[23:16]);
+        fabric.interleave = value[24];
+        fabric.random_ready = value[25];
+        fabric.reorder = value[26];
+        fabric.fetch_hold = int'(address[15:0]);
+      end
+
+      OP_STALL: begin
+        fabric.stalled = !flags[0];
+        fabric.stall_until = (!flags[0] && value != 0) ? cycle + value : 0;
+      end
+
+      OP_WALKER: begin
+        walker.min_delay = int'(value[7:0]);
+        walker.max_delay = int'(value[15:8]);
+        walker.random_ready = value[16];
+        walker.hold = int'(address[15:0]);
+      end
+
+      OP_HOST:
+        host.stall_percent = int'(value);
+
+      OP_RESET_CORE: begin
+        wait_taken("core reset");
+        core_reset(int'(value), flags);
+      end
+
+      OP_RESET_APB:
+        apb_reset(int'(value), flags);
+
+      OP_APB_READ:
+        apb_read_check(address[11:0], value, {first, second}, flags[0]);
+
+      OP_APB_WRITE:
+        apb_write_check(address[11:0], value, flags[0], finished);
+
+      OP_APB_POLL:
+        apb_poll(address[11:0], value, {first, second}, 100 * longint'(tag));
+
+      OP_BIST:
+        bist(value, tag[2:0], flags);
+
+      OP_WALK_MARK:
+        walker.mark();
+
+      OP_WALK_EXPECT:
+        if (flags[0]) begin
+          if (walker.walk_total != int'(value))
+            bench_fail($sformatf("%0d walks in all, expected %0d", walker.walk_total, value));
+        end
+        else if (walker.walks_of(address[24:0]) != int'(value))
+          bench_fail($sformatf("%0d walks of host page %h, expected %0d", walker.walks_of(address[24:0]),
+                               address[24:0], value));
+
+      OP_MEASURE: begin
+        int group;
+        real interval;
+        string figure;
+        wait_quiet(20000, "measurement");
+        group = int'(tag[3:0]);
+        if (host.group_reads[group] == 0)
+          bench_fail($sformatf("no reads measured in group %0d", group));
+        interval = real'(host.group_last[group] - host.group_first[group] + 1) / real'(host.group_reads[group]);
+        figure = group == 1 ? "hit_interval_cycles" : "bank_hit_interval_cycles";
+        $display("FIGURE %s %0.2f", figure, interval);
+      end
+
+      OP_LATENCY: begin
+        if (host.latency_reads == 0)
+          bench_fail("no read hit latency measured");
+        $display("FIGURE hit_latency_cycles %0d", host.latency_max);
+      end
+
+      default:
+        bench_fail($sformatf("unknown script operation %h", op));
+    endcase
+  endtask
+
+  // RUN
+  initial begin
+    string name;
+    logic [159:0] header;
+    int records;
+
+    if (!$value$plusargs("test=%s", name))
+      bench_fail("no +test=NAME given");
+    test_name = name;
+    $readmemh({"tests/cases/", name, ".hex"}, script);
+    $readmemh({"tests/cases/", name, ".data.hex"}, case_data);
+    header = script[0];
+    records = int'(header[63:32]);
+    if (header[159:152] !== OP_HEADER || header[111:64] !== HEADER_MAGIC || records < 2 || records > SCRIPT_DEPTH)
+      bench_fail({"cannot read tests/cases/", name, ".hex"});
+    if (script[records - 1][159:152] !== OP_END)
+      bench_fail({"tests/cases/", name, ".hex is cut short"});
+    if (case_data[0] !== initial_beat(CHECK_BEAT_INDEX, 32'(header[143:128])))
+      bench_fail({"tests/cases/", name, ".data.hex does not match the memory contents function"});
+
+    power_on();
+    for (int index = 1; index < records - 1; index++)
+      execute(script[index]);
+
+    // everything answered, nothing left inside the block
+    wait_drained(20000, "end of run");
+    if (requester.state != 0)
+      bench_fail("a shootdown is still in progress at the end");
+    end_watch = 1;
+    wait_cycles(200);
+    $display("bench %s: %0d requests taken, %0d writes withdrawn after refusal (%0d optional writes taken), %0d fetches, %0d remote writes, %0d walks, %0d shootdowns acknowledged, %0d cycles",
+             name, host.taken_count, host.withdrawn_count, host.optional_taken, fabric.fetches, fabric.writes,
+             walker.walk_total, requester.completed, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  initial begin
+    wait (cycle >= 4);
+    @(negedge clk);
+    active = 1'b1;
+  end
+
+endmodule

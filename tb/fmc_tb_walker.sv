@@ -1,0 +1,169 @@
+`timescale 1ns/1ps
+
+module fmc_tb_walker
+  import fmc_tb_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        apb_presetn,
+  input  logic        active,
+  input  logic        walk_req_valid,
+  output logic        walk_req_ready,
+  input  logic [3:0]  walk_req_id,
+  input  logic [24:0] walk_req_page,
+  output logic        walk_rsp_valid,
+  input  logic        walk_rsp_ready,
+  output logic [3:0]  walk_rsp_id,
+  output logic [18:0] walk_rsp_page,
+  output logic        walk_rsp_fault
+);
+
+  typedef struct {
+    logic [3:0]  id;
+    logic [24:0] page;
+    bit          fault;
+    logic [18:0] pool_page;
+    longint      due;
+    bit          old;
+  } walk_t;
+
+  // PAGE TABLE
+  // A host page missing from the table has no translation.
+  logic [18:0] page_table [logic [24:0]];
+  int          walk_count [logic [24:0]];
+  int          walk_total = 0;
+
+  walk_t walks [$];
+
+  // behaviour, set by the script
+  int min_delay = 2;
+  int max_delay = 20;
+  int hold = 0;
+  bit random_ready = 0;
+
+  bit driving = 0;
+  logic [3:0] driving_id;
+  bit generation = 0;
+  bit generation_known = 0;
+  int reset_edges = -1;
+
+  bit          req_held = 0;
+  logic [3:0]  held_id;
+  logic [24:0] held_page;
+
+  initial begin
+    walk_req_ready = 1'b0;
+    walk_rsp_valid = 1'b0;
+    walk_rsp_id = '0;
+    walk_rsp_page = '0;
+    walk_rsp_fault = 1'b0;
+  end
+
+  // SCRIPT INTERFACE
+  function automatic void set_page(input logic [24:0] host_page, input logic [18:0] pool_page, input bit fault);
+    if (fault)
+      page_table.delete(host_page);
+    else
+      page_table[host_page] = pool_page;
+  endfunction
+
+  function automatic void mark();
+    walk_count.delete();
+    walk_total = 0;
+  endfunction
+
+  function automatic int walks_of(input logic [24:0] host_page);
+    return walk_count.exists(host_page) ? walk_count[host_page] : 0;
+  endfunction
+
+  function automatic int outstanding(input bit include_old);
+    int count;
+    count = 0;
+    foreach (walks[index])
+      if (include_old || !walks[index].old)
+        count++;
+    return count;
+  endfunction
+
+  // REQUEST TAKEN
+  // The answer is looked up when the walk is taken, so a walk that crosses a
+  // page table change returns the old translation.
+  task automatic accept();
+    walk_t walk;
+    if (generation_known && walk_req_id[3] != generation)
+      bench_fail($sformatf("walk id %h carries generation %0d, expected %0d", walk_req_id, walk_req_id[3],
+                           generation));
+    foreach (walks[index])
+      if (walks[index].id == walk_req_id)
+        bench_fail($sformatf("walk id %h issued again before its result was taken", walk_req_id));
+    walk.id = walk_req_id;
+    walk.page = walk_req_page;
+    walk.fault = !page_table.exists(walk_req_page);
+    walk.pool_page = walk.fault ? 19'd0 : page_table[walk_req_page];
+    walk.due = cycle + $urandom_range(max_delay, min_delay) + hold;
+    walk.old = 0;
+    walks.push_back(walk);
+    walk_count[walk_req_page] = walks_of(walk_req_page) + 1;
+    walk_total++;
+  endtask
+
+  task automatic result_taken();
+    foreach (walks[index])
+      if (walks[index].id == driving_id) begin
+        walks.delete(index);
+        break;
+      end
+    driving = 0;
+  endtask
+
+  task automatic next_result();
+    int candidates [$];
+    int pick;
+    foreach (walks[index])
+      if (walks[index].due <= cycle)
+        candidates.push_back(index);
+    if (candidates.size() == 0)
+      return;
+    pick = candidates[$urandom_range(candidates.size() - 1)];
+    driving = 1;
+    driving_id = walks[pick].id;
+    walk_rsp_id <= walks[pick].id;
+    walk_rsp_page <= walks[pick].fault ? 19'($urandom) : walks[pick].pool_page;
+    walk_rsp_fault <= walks[pick].fault;
+  endtask
+
+  task automatic core_reset_seen();
+    foreach (walks[index])
+      walks[index].old = 1;
+    generation = apb_presetn ? !generation : 1'b0;
+    generation_known = 1;
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges = reset_edges < 0 ? 0 : reset_edges + 1;
+      if (reset_edges == 3)
+        core_reset_seen();
+    end
+    else
+      reset_edges = -1;
+
+    if (active) begin
+      if (req_held && rst_n && (!walk_req_valid || walk_req_id !== held_id || walk_req_page !== held_page))
+        bench_fail("walk request changed or withdrawn before it was taken");
+      req_held = walk_req_valid && !walk_req_ready;
+      held_id = walk_req_id;
+      held_page = walk_req_page;
+
+      if (walk_req_valid && walk_req_ready)
+        accept();
+      if (walk_rsp_valid && walk_rsp_ready)
+        result_taken();
+      if (!driving)
+        next_result();
+      walk_rsp_valid <= driving;
+      walk_req_ready <= !(random_ready && $urandom_range(3) == 0);
+    end
+  end
+
+endmodule

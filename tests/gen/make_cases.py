@@ -1,0 +1,1081 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import fmc_ref  # noqa: E402
+from fmc_ref import FULL_MASK, PAGE_SHIFT  # noqa: E402
+
+# OPERATIONS (same codes as tb/fmc_tb_pkg.sv)
+OP_END = 0x00
+OP_READ = 0x01
+OP_WRITE = 0x02
+OP_READ_LINES = 0x03
+OP_WRITE_PROBE = 0x04
+OP_QUIESCE = 0x10
+OP_IDLE = 0x11
+OP_WAIT_READS = 0x12
+OP_DRAIN = 0x13
+OP_FAR_DRAIN = 0x14
+OP_MAP = 0x20
+OP_SHOOTDOWN = 0x21
+OP_SD_WAIT = 0x22
+OP_REPLACE = 0x23
+OP_FABRIC = 0x30
+OP_STALL = 0x31
+OP_WALKER = 0x32
+OP_HOST = 0x33
+OP_RESET_CORE = 0x40
+OP_RESET_APB = 0x41
+OP_APB_READ = 0x50
+OP_APB_WRITE = 0x51
+OP_BIST = 0x52
+OP_APB_POLL = 0x53
+OP_WALK_MARK = 0x60
+OP_WALK_EXPECT = 0x61
+OP_MEASURE = 0x70
+OP_LATENCY = 0x71
+OP_HEADER = 0xF0
+
+HEADER_MAGIC = 0x464D43545331
+
+# APB REGISTERS
+REG_ID = 0x000
+REG_CTRL = 0x004
+REG_STATUS = 0x008
+REG_BIST = 0x00C
+REG_BISTTOP = 0x010
+ID_VALUE = 0x464D4301
+
+STATUS_RESET = 0x01
+STATUS_READY = 0x02
+STATUS_RUNNING = 0x04
+STATUS_DONE = 0x08
+STATUS_FAIL = 0x10
+STATUS_DROPPED = 0x20
+STATUS_SHOOTDOWN = 0x40
+
+# Groups of measured reads
+GROUP_STREAM = 1
+GROUP_BANK = 2
+
+
+def offset(bank, set_index, high, beat=0):
+    """Offset within a 2 MB page of a line in a given bank and set."""
+    return (high << 14) | (set_index << 8) | (bank << 6) | (beat << 5)
+
+
+class Script:
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = random.Random(seed)
+        self.model = fmc_ref.FrontEnd()
+        self.records = []
+        self.data = [fmc_ref.initial_beat(fmc_ref.CHECK_BEAT_INDEX, fmc_ref.CHECK_EPOCH)]
+        self.data_index = {}
+        self.next_tag = 0
+        self.used_host_pages = set()
+        self.used_pool_pages = set()
+        self.shootdown_page = None
+
+    # RECORDS
+    def record(self, op, flags=0, tag=0, gap=0, address=0, value=0, first=0, second=0):
+        self.records.append([op, flags, tag, gap, address, value, first, second])
+        return self.records[-1]
+
+    def beat_index(self, data):
+        if data not in self.data_index:
+            self.data_index[data] = len(self.data)
+            self.data.append(data)
+        return self.data_index[data]
+
+    def pair_index(self, beats):
+        key = ("pair",) + tuple(beats)
+        if key not in self.data_index:
+            self.data_index[key] = len(self.data)
+            self.data.extend(beats)
+        return self.data_index[key]
+
+    def tag(self):
+        value = self.next_tag
+        self.next_tag = (self.next_tag + 1) % 1024
+        return value
+
+    # PAGES
+    def host_page(self, tlb_index=None):
+        while True:
+            page = self.random.getrandbits(25)
+            if tlb_index is not None:
+                page = (page & ~0x7F) | tlb_index
+            taken = {used & 0x7F for used in self.used_host_pages}
+            if page in self.used_host_pages:
+                continue
+            if tlb_index is None and (page & 0x7F) in taken:
+                continue
+            self.used_host_pages.add(page)
+            return page
+
+    def pool_page(self):
+        while True:
+            page = self.random.getrandbits(19)
+            if page and page not in self.used_pool_pages:
+                self.used_pool_pages.add(page)
+                return page
+
+    def mapped_page(self):
+        host_page = self.host_page()
+        self.map(host_page, self.pool_page())
+        return host_page
+
+    def random_data(self):
+        return self.random.getrandbits(256)
+
+    def random_mask(self):
+        choice = self.random.randrange(4)
+        if choice == 0:
+            return FULL_MASK
+        if choice == 1:
+            return self.random.getrandbits(32)
+        if choice == 2:
+            return 0x0000FFFF << (16 * self.random.randrange(2))
+        return 1 << self.random.randrange(32)
+
+    # HOST REQUESTS
+    def read(self, host_address, gap=0, latency=False, group=0):
+        expectation = self.model.read(host_address)
+        entry = self.record(OP_READ, tag=self.tag(), gap=gap, address=host_address)
+        entry.append((expectation, latency, group))
+
+    def write(self, host_address, data=None, mask=FULL_MASK, gap=0, give_up=0):
+        """A write; with give_up the host withdraws it after that many refused cycles."""
+        if data is None:
+            data = self.random_data()
+        expectation = self.model.write(host_address, data, mask, optional=give_up > 0)
+        flags = 1 if expectation.replies[0].kind == "error" else 0
+        flags |= int(give_up > 0) << 1
+        self.record(OP_WRITE, flags=flags, tag=self.tag(), gap=gap, address=host_address,
+                    value=mask, first=self.beat_index(data), second=give_up)
+
+    def read_lines(self, host_address, count, stride=1, gap=0, group=0):
+        first = None
+        for line in range(count):
+            expectation = self.model.read(host_address + line * stride * 64)
+            replies = expectation.replies
+            if len(replies) != 1 or replies[0].kind != "data":
+                raise fmc_ref.ModelError("streamed reads need one plain answer")
+            index = len(self.data)
+            self.data.extend(replies[0].beats)
+            if first is None:
+                first = index
+        tag = self.next_tag
+        self.next_tag = (self.next_tag + count) % 1024
+        self.record(OP_READ_LINES, flags=group << 4, tag=tag, gap=gap, address=host_address,
+                    value=(stride << 16) | count, first=first)
+
+    def write_probe(self, host_address, cycles):
+        self.record(OP_WRITE_PROBE, tag=self.tag(), address=host_address, value=FULL_MASK,
+                    first=self.beat_index(self.random_data()), second=cycles)
+
+    # WAITS
+    def quiesce(self, timeout=20000):
+        self.model.quiesce()
+        self.record(OP_QUIESCE, value=timeout)
+
+    def idle(self, cycles):
+        self.record(OP_IDLE, value=cycles)
+
+    def wait_reads(self, timeout=5000):
+        self.record(OP_WAIT_READS, value=timeout)
+
+    def far_drain(self, timeout=5000):
+        """Every fetch and walk answered, whatever the host has taken."""
+        self.record(OP_FAR_DRAIN, value=timeout)
+
+    def drain(self, timeout=20000):
+        self.model.quiesce()
+        self.record(OP_DRAIN, value=timeout)
+
+    # TRANSLATION AND SHOOTDOWN
+    def map(self, host_page, pool_page):
+        self.model.set_mapping(host_page, pool_page)
+        if pool_page is None:
+            self.record(OP_MAP, flags=1, address=host_page)
+        else:
+            self.record(OP_MAP, address=host_page, value=pool_page)
+
+    def shootdown(self, host_page, new_pool_page, cancelled=False, behind_host=True):
+        """Change the page table, then offer the shootdown; None maps the page to a fault.
+
+        With behind_host the shootdown is offered once every queued host request
+        has been taken, otherwise at once, beside them.
+        """
+        old = self.model.shootdown(host_page, new_pool_page)
+        self.shootdown_page = host_page
+        flags = int(cancelled) | (int(new_pool_page is None) << 1) | (int(not behind_host) << 2)
+        address = host_page | ((new_pool_page or 0) << 25)
+        self.record(OP_SHOOTDOWN, flags=flags, address=address, value=old)
+        return old
+
+    def shootdown_wait(self, timeout=5000):
+        self.model.shootdown_done(self.shootdown_page)
+        self.shootdown_page = None
+        self.record(OP_SD_WAIT, value=timeout)
+
+    def replace(self, pool_page):
+        self.model.replace_pool_page(pool_page)
+        self.record(OP_REPLACE, value=pool_page)
+
+    # FAR ENDS AND HOST
+    def fabric(self, min_delay, max_delay, beat_gap=0, interleave=False, random_ready=False,
+               reorder=True, fetch_hold=0):
+        value = min_delay | (max_delay << 8) | (beat_gap << 16)
+        value |= (int(interleave) << 24) | (int(random_ready) << 25) | (int(reorder) << 26)
+        self.record(OP_FABRIC, address=fetch_hold, value=value)
+
+    def stall(self, cycles=0):
+        self.record(OP_STALL, value=cycles)
+
+    def release(self):
+        self.record(OP_STALL, flags=1)
+
+    def walker(self, min_delay, max_delay, random_ready=False, hold=0):
+        value = min_delay | (max_delay << 8) | (int(random_ready) << 16)
+        self.record(OP_WALKER, address=hold, value=value)
+
+    def host(self, stall_percent):
+        self.record(OP_HOST, value=stall_percent)
+
+    # RESETS
+    def reset_core(self, cycles, status=False, command=False, init_status=False):
+        self.model.reset_core()
+        self.shootdown_page = None
+        flags = int(status) | (int(command) << 1) | (int(init_status) << 2)
+        self.record(OP_RESET_CORE, flags=flags, value=cycles)
+
+    def reset_apb(self, cycles, first_access=True):
+        self.record(OP_RESET_APB, flags=int(first_access), value=cycles)
+
+    # APB
+    def apb_read(self, address, expected, mask=0xFFFFFFFF, error=False):
+        self.record(OP_APB_READ, flags=int(error), address=address, value=expected,
+                    first=mask >> 16, second=mask & 0xFFFF)
+
+    def apb_write(self, address, data, error=False):
+        self.record(OP_APB_WRITE, flags=int(error), address=address, value=data)
+
+    def apb_poll(self, address, expected, mask, timeout_cycles):
+        self.record(OP_APB_POLL, tag=timeout_cycles // 100, address=address, value=expected,
+                    first=mask >> 16, second=mask & 0xFFFF)
+
+    def bist(self, fail_engine=None, fail_sram=0, figure=False, second_command=False, traffic=False):
+        """BIST run; fail_engine is 0..3 for a bank, 4 for the top.
+
+        With traffic the command is given while queued host requests are still
+        being offered, and they are taken once the run has ended.
+        """
+        if not traffic:
+            self.model.quiesce()
+        self.model.bist()
+        value = 0x1F
+        top_sram = 0
+        if fail_engine is not None:
+            value |= 1 << (8 + fail_engine)
+            if fail_engine < 4:
+                value |= fail_sram << (16 + 4 * fail_engine)
+            else:
+                top_sram = fail_sram
+        flags = int(fail_engine is not None) | (int(figure) << 1) | (int(second_command) << 2)
+        flags |= int(traffic) << 3
+        self.record(OP_BIST, flags=flags, tag=top_sram, value=value)
+
+    # COUNTS AND FIGURES
+    def walk_mark(self):
+        self.record(OP_WALK_MARK)
+
+    def walk_expect(self, host_page, count):
+        self.record(OP_WALK_EXPECT, address=host_page, value=count)
+
+    def walk_total(self, count):
+        self.record(OP_WALK_EXPECT, flags=1, value=count)
+
+    def measure(self, group):
+        self.model.quiesce()
+        self.record(OP_MEASURE, tag=group)
+
+    def latency(self):
+        self.record(OP_LATENCY)
+
+    # OUTPUT
+    def encode(self, entry):
+        op, flags, tag, gap, address, value, first, second = entry[:8]
+        if op == OP_READ:
+            expectation, latency, group = entry[8]
+            replies = expectation.replies
+            if len(replies) > 2:
+                raise fmc_ref.ModelError("more than two legal answers")
+            primary = replies[0]
+            flags = (group << 4) | (int(latency) << 3)
+            if primary.kind == "error":
+                flags |= 1
+            else:
+                first = self.pair_index(primary.beats)
+            if len(replies) == 2:
+                flags |= 2
+                if replies[1].kind == "error":
+                    flags |= 4
+                else:
+                    second = self.pair_index(replies[1].beats)
+        word = (op << 152) | (flags << 144) | (tag << 128) | (gap << 112)
+        word |= (address << 64) | (value << 32) | (first << 16) | second
+        return "%040x" % word
+
+    def render(self):
+        body = [self.encode(entry) for entry in self.records]
+        body.append("%040x" % (OP_END << 152))
+        header = (OP_HEADER << 152) | (fmc_ref.CHECK_EPOCH << 128) | (HEADER_MAGIC << 64)
+        header |= ((len(body) + 1) << 32) | (len(self.data) << 16)
+        note = "// written by tests/gen/make_cases.py from model/fmc_ref.py, case %s\n" % self.name
+        script = note + "%040x\n" % header + "\n".join(body) + "\n"
+        data = note + "\n".join("%064x" % value for value in self.data) + "\n"
+        if len(self.data) >= 16384 or len(body) >= 4095:
+            raise fmc_ref.ModelError("case %s is too large for the bench" % self.name)
+        return script, data
+
+
+# CASES
+
+def warm(script, addresses, gap=0):
+    for address in addresses:
+        script.read(address, gap=gap)
+    script.quiesce()
+
+
+def random_lines(script, host_page, count, banks=(0, 1, 2, 3)):
+    chosen = set()
+    while len(chosen) < count:
+        line = offset(script.random.choice(banks), script.random.randrange(64),
+                      script.random.randrange(128))
+        chosen.add((host_page << PAGE_SHIFT) | line)
+    return sorted(chosen, key=lambda address: script.random.random())
+
+
+def case_hits(script):
+    script.fabric(2, 12, beat_gap=2)
+    script.walker(2, 20)
+    script.apb_read(REG_ID, ID_VALUE)
+    script.apb_read(0x020, 0, error=True)
+    script.apb_write(0x040, 0xFFFFFFFF, error=True)
+    script.apb_read(0xFFC, 0, error=True)
+    script.apb_write(REG_ID, 0x12345678)
+    script.apb_read(REG_ID, ID_VALUE)
+    script.apb_read(REG_CTRL, 0)
+    script.apb_read(REG_BIST, 0)
+    script.apb_read(REG_BISTTOP, 0)
+    script.apb_write(REG_BIST, 0xFFFFFFFF)
+    script.apb_write(REG_BISTTOP, 0xFFFFFFFF)
+    script.apb_read(REG_BIST, 0)
+    script.apb_read(REG_BISTTOP, 0)
+    pages = [script.mapped_page() for _ in range(3)]
+    lines = []
+    for page in pages:
+        lines += random_lines(script, page, 32)
+
+    # fill the cache
+    for address in lines:
+        script.read(address | (script.random.randrange(2) << 5))
+    script.quiesce()
+    script.apb_read(REG_STATUS, STATUS_READY, mask=0x7F)
+    script.apb_write(REG_CTRL, 0)
+    script.apb_write(REG_STATUS, 0)
+    script.idle(100)
+    script.apb_read(REG_STATUS, STATUS_READY, mask=0x7F)
+
+    # hits with the response port held at random
+    script.host(30)
+    for _ in range(300):
+        address = script.random.choice(lines) | (script.random.randrange(2) << 5)
+        script.read(address, gap=script.random.choice([0, 0, 0, 1, 2]))
+    script.quiesce()
+
+    # writes invalidate, reads behind them refetch
+    for _ in range(24):
+        address = script.random.choice(lines)
+        beat = script.random.randrange(2) << 5
+        script.write(address | beat, mask=script.random_mask())
+        script.read(address | (script.random.randrange(2) << 5), gap=script.random.randrange(2))
+        script.read(script.random.choice(lines))
+    script.host(0)
+    for _ in range(64):
+        script.read(script.random.choice(lines) | (script.random.randrange(2) << 5))
+    script.quiesce()
+
+
+def case_misses(script):
+    script.fabric(10, 80, beat_gap=8, interleave=True, random_ready=True)
+    script.walker(2, 30)
+    first, second = script.mapped_page(), script.mapped_page()
+
+    # more misses to one bank than its miss table holds
+    burst = [(first << PAGE_SHIFT) | offset(1, set_index, script.random.randrange(128))
+             for set_index in range(0, 64, 2)][:24]
+    for address in burst:
+        script.read(address | (script.random.randrange(2) << 5))
+    script.quiesce()
+
+    # several reads waiting on one line, both beats addressed
+    for bank in range(4):
+        address = (second << PAGE_SHIFT) | offset(bank, 5 + bank, 100 + bank)
+        for repeat in range(5):
+            script.read(address | ((repeat & 1) << 5))
+    script.quiesce()
+
+    # hits under misses
+    warm_lines = random_lines(script, first, 16)
+    warm(script, warm_lines)
+    cold_lines = random_lines(script, second, 24)
+    for address in cold_lines:
+        script.read(address)
+        script.read(script.random.choice(warm_lines) | 0x20)
+        script.read(script.random.choice(warm_lines))
+    script.quiesce()
+
+    # response port held while misses are in flight; their fills are still taken
+    script.fabric(10, 40, beat_gap=4)
+    script.host(100)
+    for address in random_lines(script, first, 24):
+        script.read(address | (script.random.randrange(2) << 5))
+    script.idle(150)
+    script.far_drain(timeout=1000)
+    script.host(0)
+    script.quiesce()
+
+    # random mix over two pages, response port held at random
+    script.fabric(0, 60, beat_gap=6, interleave=True, random_ready=True)
+    script.host(20)
+    pool = random_lines(script, first, 80) + random_lines(script, second, 80)
+    for _ in range(450):
+        address = script.random.choice(pool) | (script.random.randrange(2) << 5)
+        if script.random.random() < 0.15:
+            script.write(address, mask=script.random_mask(), gap=script.random.randrange(3))
+        else:
+            script.read(address, gap=script.random.choice([0, 0, 1, 2]))
+    script.host(0)
+    script.quiesce()
+
+
+def case_collide(script):
+    script.fabric(0, 40, beat_gap=3, interleave=True)
+    script.walker(2, 10)
+    page = script.mapped_page()
+    base = page << PAGE_SHIFT
+
+    # write then read in the next cycle, line held in the array
+    installed = []
+    for bank in range(4):
+        installed += [base | offset(bank, set_index, 3) for set_index in range(8, 24)]
+    warm(script, installed)
+    for address in installed[::3]:
+        beat = script.random.randrange(2) << 5
+        script.write(address | beat, mask=script.random_mask())
+        script.read(address | (script.random.randrange(2) << 5))
+        script.read(address | beat)
+    script.quiesce()
+
+    # the same, line still in its fill buffer
+    for bank in range(4):
+        held = [base | offset(bank, 40, 9), base | offset(bank, 41, 9)]
+        warm(script, held)
+        for address in held:
+            script.write(address | 0x20, mask=script.random_mask())
+            script.read(address)
+    script.quiesce()
+
+    # write while the read of its line waits for the fill
+    script.fabric(30, 60, beat_gap=4)
+    for bank in range(4):
+        address = base | offset(bank, 50, 11)
+        script.read(address)
+        script.write(address, mask=script.random_mask())
+        script.read(address | 0x20)
+        script.read(address)
+    script.quiesce()
+
+    # both fill buffers busy, then a read that must wait and a write to its line
+    script.fabric(150, 200)
+    for bank in range(4):
+        busy = [base | offset(bank, 60, 20), base | offset(bank, 61, 20)]
+        waiting = base | offset(bank, 62, 20)
+        for address in busy:
+            script.read(address)
+        script.read(waiting)
+        script.write(waiting | (bank & 1) << 5, mask=script.random_mask())
+        script.read(waiting)
+    script.quiesce()
+
+    # hits on every way of a set while an install replaces one of them
+    script.fabric(0, 30, beat_gap=2, interleave=True)
+    for round_index in range(4):
+        bank = round_index
+        set_index = 30 + round_index
+        ways = [base | offset(bank, set_index, 40 + way) for way in range(4)]
+        warm(script, ways)
+        warm(script, [base | offset(bank, (set_index + 20) % 64, 60 + extra) for extra in range(2)])
+        newcomers = [base | offset(bank, set_index, 50 + extra) for extra in range(2)]
+        pusher = base | offset(bank, (set_index + 10) % 64, 70)
+        script.read(newcomers[0])
+        script.read(newcomers[1])
+        for repeat in range(3):
+            for address in ways:
+                script.read(address | ((repeat & 1) << 5))
+        script.read(pusher)
+        for repeat in range(4):
+            for address in ways + newcomers:
+                script.read(address | ((repeat & 1) << 5))
+        script.quiesce()
+
+    # remote order on one line: write-write, fetch-write, write-fetch
+    script.fabric(0, 50, beat_gap=3, interleave=True)
+    for bank in range(4):
+        line = base | offset(bank, 12, 90)
+        script.write(line, mask=0xFFFF00FF)
+        script.write(line, mask=0x00FFFFF0)
+        script.read(line)
+        other = base | offset(bank, 13, 90)
+        script.read(other)
+        script.write(other | 0x20, mask=script.random_mask())
+        third = base | offset(bank, 14, 90)
+        script.write(third | 0x20, mask=script.random_mask())
+        script.read(third)
+    script.quiesce()
+    for bank in range(4):
+        for set_index in (12, 13, 14):
+            script.read(base | offset(bank, set_index, 90))
+    script.quiesce()
+
+    # install of a full buffer racing a write to its line, at several distances
+    script.fabric(2, 6)
+    for gap in range(7):
+        bank = gap % 4
+        held = base | offset(bank, gap, 100)
+        partner = base | offset(bank, gap + 16, 100)
+        warm(script, [held, partner])
+        script.read(base | offset(bank, gap + 32, 100))
+        script.write(held | (gap & 1) << 5, mask=script.random_mask(), gap=gap)
+        script.read(held)
+        script.read(held | 0x20, gap=3)
+        script.quiesce()
+        script.read(held)
+        script.quiesce()
+
+    # random traffic on a few lines, more of them in one set than it has ways
+    script.fabric(0, 25, beat_gap=2, interleave=True, random_ready=True)
+    hot = [base | offset(0, 45, 110 + way) for way in range(6)]
+    hot += [base | offset(bank, 45, 110) for bank in range(1, 4)]
+    for _ in range(600):
+        address = script.random.choice(hot) | (script.random.randrange(2) << 5)
+        gap = script.random.choice([0, 0, 0, 1, 2])
+        if script.random.random() < 0.35:
+            script.write(address, mask=script.random_mask(), gap=gap)
+        else:
+            script.read(address, gap=gap)
+    script.quiesce()
+
+
+def case_xlate(script):
+    script.fabric(2, 20, beat_gap=2)
+    script.walker(5, 60)
+
+    # write then read of one line behind one walk
+    script.walk_mark()
+    page = script.mapped_page()
+    line = (page << PAGE_SHIFT) | offset(2, 7, 3)
+    script.write(line, mask=0x00FF00FF)
+    script.read(line)
+    script.quiesce()
+    script.walk_expect(page, 1)
+
+    # many requests to one page while it is walked, leaving in acceptance order
+    script.walk_mark()
+    page = script.mapped_page()
+    line = (page << PAGE_SHIFT) | offset(1, 9, 4)
+    for step in range(4):
+        script.write(line | (step & 1) << 5, mask=script.random_mask())
+        script.read(line | (step & 1) << 5)
+        script.read((page << PAGE_SHIFT) | offset(step, 20 + step, 5))
+    script.quiesce()
+    script.walk_expect(page, 1)
+
+    # more pages than the miss table has entries
+    script.walker(40, 100)
+    script.walk_mark()
+    pages = [script.mapped_page() for _ in range(12)]
+    for round_index in range(3):
+        for page in pages:
+            script.read((page << PAGE_SHIFT) | offset(round_index, 3 * round_index, 6))
+    script.quiesce()
+    for page in pages:
+        script.walk_expect(page, 1)
+    script.walk_total(12)
+
+    # faults on reads and writes, mixed with mapped traffic
+    script.walker(2, 60, random_ready=True)
+    unmapped = script.host_page()
+    mapped = pages[:4]
+    for step in range(60):
+        target = unmapped if step % 3 == 0 else script.random.choice(mapped)
+        address = (target << PAGE_SHIFT) | offset(step % 4, step % 64, 8)
+        if step % 5 == 1:
+            script.write(address, mask=script.random_mask())
+        else:
+            script.read(address)
+    script.quiesce()
+
+    # a page that faulted gets a translation
+    script.map(unmapped, script.pool_page())
+    script.walk_mark()
+    for step in range(6):
+        script.read((unmapped << PAGE_SHIFT) | offset(step % 4, step, 8))
+    script.quiesce()
+    script.walk_expect(unmapped, 1)
+
+    # pages that share one set of the translation cache
+    crowd = []
+    for _ in range(7):
+        page = script.host_page(tlb_index=0x55)
+        script.map(page, script.pool_page())
+        crowd.append(page)
+    for _ in range(80):
+        page = script.random.choice(crowd)
+        address = (page << PAGE_SHIFT) | offset(script.random.randrange(4), script.random.randrange(64), 12)
+        if script.random.random() < 0.2:
+            script.write(address, mask=script.random_mask())
+        else:
+            script.read(address)
+    script.quiesce()
+
+
+def case_shootdown(script):
+    script.fabric(20, 60, beat_gap=4, interleave=True)
+    script.walker(2, 20)
+
+    # reads of the old page in the bank queues and miss tables at the shootdown
+    host = script.mapped_page()
+    base = host << PAGE_SHIFT
+    cached = random_lines(script, host, 24)
+    warm(script, cached)
+    others = script.mapped_page()
+    other_lines = random_lines(script, others, 16)
+    warm(script, other_lines)
+    queued = [base | offset(1, set_index, 77) for set_index in range(20)]
+    queued += [base | offset(bank, 33, 78) for bank in range(4)]
+    for address in queued:
+        script.read(address)
+    old = script.shootdown(host, script.pool_page())
+    for step in range(20):
+        script.read(script.random.choice(cached + queued))
+        script.read(script.random.choice(other_lines))
+    script.shootdown_wait()
+    for address in cached + queued:
+        script.read(address)
+    script.quiesce()
+
+    # the old segment gets new contents, and a new page maps to it
+    script.replace(old)
+    alias = script.host_page()
+    script.map(alias, old)
+    for address in cached + queued:
+        script.read((alias << PAGE_SHIFT) | (address & fmc_ref.OFFSET_MASK))
+    script.quiesce()
+
+    # a walk of the page is still out at the shootdown and returns the old page
+    script.walker(80, 120)
+    walked = script.mapped_page()
+    walked_lines = [(walked << PAGE_SHIFT) | offset(bank, 3, 44) for bank in range(4)]
+    for address in walked_lines:
+        script.read(address)
+    script.idle(10)
+    script.shootdown(walked, script.pool_page())
+    script.shootdown_wait(timeout=3000)
+    script.walker(2, 20)
+    for address in walked_lines:
+        script.read(address)
+        script.read(address | 0x20)
+    script.quiesce()
+
+    # one miss and the shootdown offered close together, then nothing
+    script.fabric(2, 6)
+    for offset_cycles in range(-3, 7):
+        page = script.mapped_page()
+        script.read((page << PAGE_SHIFT) | offset(0, 40, 1))
+        script.quiesce()
+        address = (page << PAGE_SHIFT) | offset((offset_cycles + 4) % 4, 41, 2)
+        if offset_cycles < 0:
+            script.shootdown(page, script.pool_page(), behind_host=False)
+            script.idle(-offset_cycles)
+            script.read(address)
+        else:
+            script.read(address)
+            script.idle(offset_cycles)
+            script.shootdown(page, script.pool_page(), behind_host=False)
+        script.shootdown_wait(timeout=2000)
+        script.quiesce()
+    script.fabric(20, 60, beat_gap=4, interleave=True)
+
+    # one miss, then an idle host, then the shootdown
+    lone = script.mapped_page()
+    script.read((lone << PAGE_SHIFT) | offset(3, 17, 5))
+    script.quiesce()
+    script.idle(100)
+    script.shootdown(lone, script.pool_page())
+    script.shootdown_wait(timeout=3000)
+    script.read((lone << PAGE_SHIFT) | offset(3, 17, 5))
+    script.quiesce()
+
+    # a fetch held by the fabric keeps the shootdown open
+    script.fabric(2, 10, fetch_hold=700)
+    held = script.mapped_page()
+    script.read((held << PAGE_SHIFT) | offset(0, 9, 9))
+    script.idle(100)
+    script.fabric(2, 10)
+    script.shootdown(held, script.pool_page())
+    script.idle(100)
+    script.apb_read(REG_STATUS, STATUS_SHOOTDOWN | STATUS_READY, mask=0x5F)
+    for address in other_lines:
+        script.read(address)
+    script.shootdown_wait(timeout=3000)
+    script.quiesce()
+    script.idle(60)
+    script.apb_read(REG_STATUS, STATUS_READY, mask=0x5F)
+
+    # faulting writes must free their buffer entries and retire
+    script.fabric(2, 20, beat_gap=2)
+    unmapped = script.host_page()
+    for step in range(80):
+        script.write((unmapped << PAGE_SHIFT) | offset(step % 4, step % 64, 1), mask=script.random_mask())
+    victim = script.mapped_page()
+    victim_lines = random_lines(script, victim, 8)
+    warm(script, victim_lines)
+    script.shootdown(victim, script.pool_page())
+    script.shootdown_wait()
+    targets = random_lines(script, others, 32)
+    for address in targets:
+        script.write(address | 0x20, mask=script.random_mask())
+        script.write(address, mask=script.random_mask())
+    for address in targets + victim_lines:
+        script.read(address)
+    script.quiesce()
+
+    # shootdown to a fault while traffic to other pages goes on
+    script.shootdown(lone, None)
+    for address in other_lines:
+        script.read(address)
+    script.shootdown_wait()
+    script.read((lone << PAGE_SHIFT) | offset(3, 17, 5))
+    script.write((lone << PAGE_SHIFT) | offset(2, 17, 5))
+    script.quiesce()
+
+
+def case_reset_core(script):
+    script.fabric(2, 20, beat_gap=2)
+    script.walker(2, 20)
+    pages = [script.mapped_page() for _ in range(3)]
+    lines = random_lines(script, pages[0], 24)
+    warm(script, lines + [(pages[1] << PAGE_SHIFT) | offset(0, 0, 0)])
+    written = lines[:6]
+    safe = lines[6:]
+
+    # Old fills and walk results are held until the misses and walks after the
+    # reset are under way, so that a dropped generation check shows up as bad data.
+    def in_flight(round_index, hold):
+        script.fabric(2, 10, fetch_hold=hold)
+        script.walker(2, 10, hold=hold)
+        for bank in range(4):
+            for extra in range(3):
+                script.read((pages[1] << PAGE_SHIFT) | offset(bank, 10 + extra, 30 + round_index))
+        for page in [script.mapped_page() for _ in range(4)]:
+            script.read((page << PAGE_SHIFT) | offset(1, 2, 3))
+        for address in written:
+            script.write(address, mask=script.random_mask())
+        script.idle(30)
+        script.fabric(2, 20, beat_gap=2)
+        script.walker(2, 20)
+
+    def after_reset(round_index):
+        # misses and walks on other lines and pages while the old answers come back
+        script.fabric(20, 60, beat_gap=3)
+        script.walker(20, 60)
+        script.read(safe[round_index])
+        for step in range(40):
+            bank = step % 4
+            address = (pages[1] << PAGE_SHIFT) | offset(bank, 20 + step // 4, 50 + round_index)
+            script.read(address, gap=6)
+            if step % 4 == 3:
+                page = script.mapped_page()
+                script.read((page << PAGE_SHIFT) | offset(bank, step, 4))
+        for address in safe:
+            script.read(address | 0x20)
+        for address in written:
+            script.write(address)
+            script.write(address | 0x20)
+        for address in lines:
+            script.read(address)
+        script.quiesce()
+        script.fabric(2, 20, beat_gap=2)
+        script.walker(2, 20)
+        script.drain()
+
+    # fills and walks outstanding at the reset come back after it
+    in_flight(0, 700)
+    script.reset_core(80, status=True, command=True, init_status=True)
+    after_reset(0)
+    script.apb_read(REG_STATUS, STATUS_READY, mask=0x7F)
+
+    # a shootdown in progress is cancelled by the reset
+    script.fabric(2, 10, fetch_hold=600)
+    victim = pages[2]
+    script.read((victim << PAGE_SHIFT) | offset(0, 1, 1))
+    script.idle(100)
+    script.fabric(2, 20, beat_gap=2)
+    script.shootdown(victim, script.pool_page(), cancelled=True)
+    in_flight(1, 450)
+    script.reset_core(40)
+    after_reset(1)
+    script.read((victim << PAGE_SHIFT) | offset(0, 1, 1))
+    script.quiesce()
+
+    # a third reset brings the generation back round
+    in_flight(2, 450)
+    script.reset_core(10)
+    after_reset(2)
+
+
+def case_reset_apb(script):
+    script.fabric(2, 30, beat_gap=3, interleave=True)
+    script.walker(2, 20)
+    pages = [script.mapped_page() for _ in range(2)]
+    lines = random_lines(script, pages[0], 40) + random_lines(script, pages[1], 40)
+
+    # traffic that runs on through the APB reset
+    for _ in range(500):
+        address = script.random.choice(lines) | (script.random.randrange(2) << 5)
+        gap = script.random.choice([0, 1, 2, 4])
+        if script.random.random() < 0.2:
+            script.write(address, mask=script.random_mask(), gap=gap)
+        else:
+            script.read(address, gap=gap)
+
+    # a dropped command leaves bit 5, which the APB reset clears
+    script.idle(100)
+    script.apb_write(REG_STATUS, STATUS_DROPPED)
+    script.apb_write(REG_CTRL, 1)
+    script.apb_write(REG_CTRL, 1)
+    script.idle(100)
+    script.apb_read(REG_STATUS, STATUS_DROPPED, mask=STATUS_DROPPED)
+    script.reset_apb(6, first_access=True)
+    script.apb_read(REG_STATUS, 0, mask=STATUS_DROPPED)
+
+    # the BIST run started before the APB reset goes on
+    script.apb_poll(REG_STATUS, STATUS_DONE, mask=STATUS_DONE | STATUS_RUNNING, timeout_cycles=40000)
+    script.apb_read(REG_BIST, 0x1F, mask=0x1F1F)
+    script.quiesce(timeout=40000)
+    script.model.bist()
+
+    # a second APB reset with the host idle, then a plain command
+    script.reset_apb(4, first_access=True)
+    script.idle(60)
+    script.apb_read(REG_STATUS, STATUS_READY | STATUS_DONE, mask=0x7F)
+    for _ in range(100):
+        address = script.random.choice(lines) | (script.random.randrange(2) << 5)
+        script.read(address, gap=script.random.randrange(3))
+    script.quiesce()
+
+
+def case_bist(script):
+    script.fabric(2, 20, beat_gap=2)
+    script.walker(2, 20)
+    pages = [script.mapped_page() for _ in range(2)]
+    lines = random_lines(script, pages[0], 32)
+    warm(script, lines)
+
+    # writes held by a stalled remote port at the command
+    script.stall(400)
+    written = lines[::2]
+    for address in written:
+        script.write(address | (script.random.randrange(2) << 5), mask=script.random_mask())
+    script.bist(second_command=True)
+    for address in lines:
+        script.read(address | 0x20)
+    script.quiesce()
+
+    # read misses, then a run while their lines sit in the fill buffers
+    misses = random_lines(script, pages[1], 8)
+    for address in misses:
+        script.read(address)
+    script.quiesce()
+    script.bist(figure=True)
+    for address in misses + lines:
+        script.read(address)
+    script.quiesce()
+    script.apb_read(REG_STATUS, STATUS_READY | STATUS_DONE, mask=0x7F)
+
+    # a shootdown held open by a fetch when the command comes
+    script.fabric(2, 10, fetch_hold=600)
+    held = script.mapped_page()
+    script.read((held << PAGE_SHIFT) | offset(1, 7, 7))
+    script.idle(100)
+    script.fabric(2, 20, beat_gap=2)
+    script.shootdown(held, script.pool_page())
+    script.idle(20)
+    script.bist()
+    script.shootdown_wait(timeout=100)
+    script.quiesce()
+
+    # the command arrives while a stream of misses is being taken
+    for gap in range(4):
+        page = script.mapped_page()
+        stream = random_lines(script, page, 40)
+        script.read(stream[0])
+        script.quiesce()
+        for address in stream[1:]:
+            script.read(address, gap=gap)
+        script.bist(traffic=True)
+        script.quiesce()
+        for address in stream:
+            script.read(address | 0x20)
+        script.quiesce()
+
+
+# The fault plusarg of this run names bank 2 and the data SRAM that holds bytes 16 to 31.
+FAULT_ENGINE = 2
+FAULT_SRAM = 1
+
+
+def case_bist_fault(script):
+    script.fabric(2, 20, beat_gap=2)
+    script.walker(2, 20)
+    page = script.mapped_page()
+    lines = random_lines(script, page, 24, banks=(0, 1, 3))
+    warm(script, lines)
+    script.bist(fail_engine=FAULT_ENGINE, fail_sram=FAULT_SRAM)
+    script.apb_read(REG_STATUS, STATUS_READY | STATUS_DONE | STATUS_FAIL, mask=0x7F)
+    for address in lines:
+        script.read(address | 0x20)
+    script.quiesce()
+
+
+def case_wdb_full(script):
+    script.fabric(2, 20, beat_gap=2)
+    script.walker(2, 20)
+    pages = [script.mapped_page() for _ in range(2)]
+    hits = random_lines(script, pages[0], 32)
+    warm(script, hits + [(pages[1] << PAGE_SHIFT) | offset(0, 0, 0)])
+
+    # writes behind a stalled remote port until the port refuses them
+    script.stall()
+    targets = random_lines(script, pages[1], 72)
+    for address in targets:
+        script.write(address | (script.random.randrange(2) << 5), mask=script.random_mask(), give_up=30)
+    for address in hits:
+        script.read(address | (script.random.randrange(2) << 5))
+    script.wait_reads()
+
+    # a write is refused while reads are still taken
+    script.write_probe((pages[1] << PAGE_SHIFT) | offset(0, 0, 0), 40)
+    for address in hits:
+        script.read(address)
+    script.wait_reads()
+    script.write_probe((pages[0] << PAGE_SHIFT) | offset(3, 0, 0), 40)
+    script.idle(100)
+    script.release()
+    script.quiesce()
+
+    # every target line written in full, then read
+    for address in targets:
+        script.write(address)
+        script.write(address | 0x20)
+    for address in targets:
+        script.read(address)
+    script.quiesce()
+
+
+def case_workload(script):
+    script.fabric(2, 6)
+    script.walker(2, 6)
+    page = script.mapped_page()
+    base = page << PAGE_SHIFT
+    lines = 256
+    start = base | offset(0, 16, 2)
+
+    # fill the cache with consecutive lines
+    script.read_lines(start, lines)
+    script.quiesce()
+
+    # single hits for latency
+    for step in range(16):
+        script.read(start + 64 * script.random.randrange(lines), latency=True)
+        script.quiesce()
+    script.latency()
+
+    # consecutive lines over all banks
+    for _ in range(4):
+        script.read_lines(start, lines, group=GROUP_STREAM)
+    script.measure(GROUP_STREAM)
+
+    # every fourth line, so one bank only
+    for _ in range(2):
+        script.read_lines(start, lines // 4, stride=4, group=GROUP_BANK)
+    script.measure(GROUP_BANK)
+
+
+CASES = {
+    "hits": (case_hits, 11),
+    "misses": (case_misses, 12),
+    "collide": (case_collide, 13),
+    "xlate": (case_xlate, 14),
+    "shootdown": (case_shootdown, 15),
+    "reset_core": (case_reset_core, 16),
+    "reset_apb": (case_reset_apb, 17),
+    "bist": (case_bist, 18),
+    "bist_fault": (case_bist_fault, 19),
+    "wdb_full": (case_wdb_full, 20),
+    "workload": (case_workload, 21),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the bench scripts in tests/cases")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the files in --out instead of writing them")
+    parser.add_argument("cases", nargs="*", default=sorted(CASES))
+    arguments = parser.parse_args()
+    stale = []
+    for name in arguments.cases:
+        function, seed = CASES[name]
+        script = Script(name, seed)
+        function(script)
+        texts = script.render()
+        for suffix, text in zip((".hex", ".data.hex"), texts):
+            path = os.path.join(arguments.out, name + suffix)
+            if arguments.check:
+                with open(path) as handle:
+                    if handle.read() != text:
+                        stale.append(path)
+            else:
+                os.makedirs(arguments.out, exist_ok=True)
+                with open(path, "w") as handle:
+                    handle.write(text)
+        print("%-12s %5d records %6d beats" % (name, len(script.records) + 2, len(script.data)))
+    if stale:
+        print("out of date: " + " ".join(stale))
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
