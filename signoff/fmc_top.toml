@@ -1,0 +1,124 @@
+include = "signoff/fmc_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/fmc_top/synth.v"
+odb = "build/fmc_top/final.odb"
+gds = "build/fmc_top/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fmc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fmc_top.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/fmc_top.sdc"]
+
+# BANK PARTITION
+[[macro]]
+name = "fmc_bank"
+lef = "build/fmc_bank/abstract/fmc_bank.lef"
+gds = "build/fmc_bank/final.gds"
+lib = { slow = "build/fmc_bank/abstract/fmc_bank_SS.lib", typical = "build/fmc_bank/abstract/fmc_bank_TT.lib", fast = "build/fmc_bank/abstract/fmc_bank_FF.lib" }
+
+# SRAMS
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
+model = ["models/fakeram_256x128.sv", "models/fmc_ram_model.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib"
+model = ["models/fakeram7_64x28.sv", "models/fmc_ram_model.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib"
+model = ["models/fakeram7_128x64.sv", "models/fmc_ram_model.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+model = ["models/fakeram7_64x256.sv", "models/fmc_ram_model.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after floorplan and stitched after global placement"
+
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain that passes from clk to apb_pclk registers goes through a DLLx1 lockup latch, open while the clock is low"
+
+# SUPPLY
+# The chip's bumps sit on M9 at 40 um per rail, staggered so that a VDD bump lies on every VDD strap at
+# y = 20, 60, 100 and 140 um and a VSS bump on every VSS strap at y = 40, 80, 120 and 160 um.
+[power]
+sources.VDD = [
+    ["M9", 13.08, 20], ["M9", 53.08, 20], ["M9", 93.08, 20], ["M9", 133.08, 20], ["M9", 173.08, 20], ["M9", 213.08, 20],
+    ["M9", 253.08, 20], ["M9", 293.08, 20], ["M9", 333.08, 20], ["M9", 373.08, 20], ["M9", 413.08, 20], ["M9", 453.08, 20],
+    ["M9", 493.08, 20], ["M9", 533.08, 20], ["M9", 573.08, 20], ["M9", 613.08, 20], ["M9", 653.08, 20], ["M9", 693.08, 20],
+    ["M9", 733.08, 20], ["M9", 13.08, 60], ["M9", 53.08, 60], ["M9", 93.08, 60], ["M9", 133.08, 60], ["M9", 173.08, 60],
+    ["M9", 213.08, 60], ["M9", 253.08, 60], ["M9", 293.08, 60], ["M9", 333.08, 60], ["M9", 373.08, 60], ["M9", 413.08, 60],
+    ["M9", 453.08, 60], ["M9", 493.08, 60], ["M9", 533.08, 60], ["M9", 573.08, 60], ["M9", 613.08, 60], ["M9", 653.08, 60],
+    ["M9", 693.08, 60], ["M9", 733.08, 60], ["M9", 13.08, 100], ["M9", 53.08, 100], ["M9", 93.08, 100], ["M9", 133.08, 100],
+    ["M9", 173.08, 100], ["M9", 213.08, 100], ["M9", 253.08, 100], ["M9", 293.08, 100], ["M9", 333.08, 100], ["M9", 373.08, 100],
+    ["M9", 413.08, 100], ["M9", 453.08, 100], ["M9", 493.08, 100], ["M9", 533.08, 100], ["M9", 573.08, 100], ["M9", 613.08, 100],
+    ["M9", 653.08, 100], ["M9", 693.08, 100], ["M9", 733.08, 100], ["M9", 13.08, 140], ["M9", 53.08, 140], ["M9", 93.08, 140],
+    ["M9", 133.08, 140], ["M9", 173.08, 140], ["M9", 213.08, 140], ["M9", 253.08, 140], ["M9", 293.08, 140], ["M9", 333.08, 140],
+    ["M9", 373.08, 140], ["M9", 413.08, 140], ["M9", 453.08, 140], ["M9", 493.08, 140], ["M9", 533.08, 140], ["M9", 573.08, 140],
+    ["M9", 613.08, 140], ["M9", 653.08, 140], ["M9", 693.08, 140], ["M9", 733.08, 140],
+]
+sources.VSS = [
+    ["M9", 11.08, 40], ["M9", 51.08, 40], ["M9", 91.08, 40], ["M9", 131.08, 40], ["M9", 171.08, 40], ["M9", 211.08, 40],
+    ["M9", 251.08, 40], ["M9", 291.08, 40], ["M9", 331.08, 40], ["M9", 371.08, 40], ["M9", 411.08, 40], ["M9", 451.08, 40],
+    ["M9", 491.08, 40], ["M9", 531.08, 40], ["M9", 571.08, 40], ["M9", 611.08, 40], ["M9", 651.08, 40], ["M9", 691.08, 40],
+    ["M9", 731.08, 40], ["M9", 11.08, 80], ["M9", 51.08, 80], ["M9", 91.08, 80], ["M9", 131.08, 80], ["M9", 171.08, 80],
+    ["M9", 211.08, 80], ["M9", 251.08, 80], ["M9", 291.08, 80], ["M9", 331.08, 80], ["M9", 371.08, 80], ["M9", 411.08, 80],
+    ["M9", 451.08, 80], ["M9", 491.08, 80], ["M9", 531.08, 80], ["M9", 571.08, 80], ["M9", 611.08, 80], ["M9", 651.08, 80],
+    ["M9", 691.08, 80], ["M9", 731.08, 80], ["M9", 11.08, 120], ["M9", 51.08, 120], ["M9", 91.08, 120], ["M9", 131.08, 120],
+    ["M9", 171.08, 120], ["M9", 211.08, 120], ["M9", 251.08, 120], ["M9", 291.08, 120], ["M9", 331.08, 120], ["M9", 371.08, 120],
+    ["M9", 411.08, 120], ["M9", 451.08, 120], ["M9", 491.08, 120], ["M9", 531.08, 120], ["M9", 571.08, 120], ["M9", 611.08, 120],
+    ["M9", 651.08, 120], ["M9", 691.08, 120], ["M9", 731.08, 120], ["M9", 11.08, 160], ["M9", 51.08, 160], ["M9", 91.08, 160],
+    ["M9", 131.08, 160], ["M9", 171.08, 160], ["M9", 211.08, 160], ["M9", 251.08, 160], ["M9", 291.08, 160], ["M9", 331.08, 160],
+    ["M9", 371.08, 160], ["M9", 411.08, 160], ["M9", 451.08, 160], ["M9", 491.08, 160], ["M9", 531.08, 160], ["M9", 571.08, 160],
+    ["M9", 611.08, 160], ["M9", 651.08, 160], ["M9", 691.08, 160], ["M9", 731.08, 160],
+]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_reg", "u_apb_reset_sync.second_stage_reg", "u_apb.acknowledge_reg", "u_apb.core_ready_reg", "u_core_reset_sync.second_stage_reg", "bist_close_reg", "bist_done_reg", "sd_busy_reg"]
+reason = "single-bit flags through a two-flop fmc_sync: the BIST command request and the APB reset state into the core, the core status mirror into the APB registers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bist_engine_fail*", "bist_engine_sram*", "u_apb.drop_reg"]
+reason = "the core holds the BIST results and the drop flag still while bist_done or the acknowledge is high, and the APB side captures them only under the synchronised copy of that flag"
+
+# Shift mode is not searched once the flops are scan cells with scan_en held at 1, so the reset bypass of test mode needs no entry.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func", "bist"]
+reason = "each reset pin enters only its own two-flop reset synchroniser, which asserts and releases on its own clock"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/unbounded_crossing.patch"
+fails = "constrained"
