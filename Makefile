@@ -1,0 +1,4 @@
+.PHONY: all
+all: bank-place top-place
+
+include $(sort $(wildcard mk/*.mk))

@@ -1,0 +1,188 @@
+FLOW_THREADS := 4
+OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+OPENROAD_PY := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit -python
+YOSYS := yosys -q
+KLAYOUT_PY := $(PYTHON_EXE)
+
+BANK_DESIGN ?= designs/fmc_bank.json
+TOP_DESIGN ?= design.json
+BANK_SDC ?= constraints/fmc_bank.sdc
+TOP_SDC ?= constraints/fmc_top.sdc
+
+BANK := build/fmc_bank
+TOP := build/fmc_top
+KIT_LIB := build/kit/lib
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+
+# BANK SETTINGS BY STAGE
+BANK_MACRO_HALO := 2.0
+BANK_POWER_PIN_LAYER := M6
+BANK_PLACE_DENSITY := 0.55
+BANK_TOP_LAYER := M6
+BANK_IR_SOURCE := STRAPS
+BANK_ENV = RESULT_DIR=$(BANK) SDC_FILE=$(BANK_SDC) MACRO_HALO=$(BANK_MACRO_HALO) \
+  POWER_PIN_LAYER=$(BANK_POWER_PIN_LAYER) PLACE_DENSITY=$(BANK_PLACE_DENSITY) TOP_ROUTING_LAYER=$(BANK_TOP_LAYER) \
+  IR_SOURCE=$(BANK_IR_SOURCE)
+
+# TOP SETTINGS BY STAGE
+TOP_MACRO_HALO := 2.0
+TOP_POWER_PIN_LAYER := M9
+TOP_PLACE_DENSITY := 0.45
+TOP_TOP_LAYER := M7
+TOP_IR_SOURCE := BUMPS
+TOP_ENV = RESULT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) MACRO_HALO=$(TOP_MACRO_HALO) BANK_DIR=$(BANK) \
+  POWER_PIN_LAYER=$(TOP_POWER_PIN_LAYER) PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_ROUTING_LAYER=$(TOP_TOP_LAYER) \
+  IR_SOURCE=$(TOP_IR_SOURCE)
+
+rtl_files = $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(1))
+
+# STAGE STAMPS
+# A stamp holds the checksums of a stage's inputs and its settings. It is
+# rewritten only when they change, so a fresh checkout with new file dates
+# rebuilds nothing.
+define stamp
+	@mkdir -p $(dir $@) $(dir $@)reports $(dir $@)logs
+	@{ yosys -V; openroad -version; echo "$(FLOW_THREADS) $(2)"; sha256sum $(sort $(1)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+.PHONY: flow-force
+flow-force:
+
+# KIT LIBERTY
+# The kit ships most Liberty files compressed. Uncompressed run-time copies
+# are read by Yosys, ABC and OpenSTA alike.
+KIT_LIB_SOURCES := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_[SFT][SFT]_nldm_2[12]*.lib*)
+KIT_LIBS := $(patsubst %.gz,%,$(addprefix $(KIT_LIB)/,$(notdir $(KIT_LIB_SOURCES))))
+
+$(KIT_LIB)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib.gz
+	@mkdir -p $(dir $@)
+	gunzip -c $< > $@.tmp && mv $@.tmp $@
+
+$(KIT_LIB)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+.PHONY: kit
+kit: $(KIT_LIBS)
+
+PICTURE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach flavor,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram7_64x28 fakeram7_128x64 fakeram7_64x256,$(KIT_LEF)/$(macro).lef)
+
+# BANK
+.PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-abstract
+bank-synth: $(BANK)/synth.v
+bank-floorplan: $(BANK)/floorplan.odb
+bank-pdn: $(BANK)/pdn.odb
+bank-scan: $(BANK)/scan.odb
+bank-place: $(BANK)/place.odb $(BANK)/place.png
+bank-abstract: $(BANK)/abstract/fmc_bank.lef $(foreach corner,SS TT FF,$(BANK)/abstract/fmc_bank_$(corner).lib)
+
+$(BANK)/synth.sum: flow-force
+	$(call stamp,flow/synth.tcl flow/kit.tcl $(BANK_DESIGN) $(call rtl_files,$(BANK_DESIGN)))
+
+$(BANK)/synth.v: $(BANK)/synth.sum | kit
+	RESULT_DIR=$(BANK) DESIGN_JSON=$(BANK_DESIGN) $(YOSYS) -l $(BANK)/logs/synth.log -c flow/synth.tcl
+
+$(BANK)/floorplan.sum: $(BANK)/synth.v flow-force
+	$(call stamp,$< flow/floorplan_bank.tcl flow/kit.tcl $(BANK_SDC),$(BANK_ENV))
+
+$(BANK)/floorplan.odb: $(BANK)/floorplan.sum
+	$(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/floorplan.log flow/floorplan_bank.tcl
+
+$(BANK)/pdn.sum: $(BANK)/floorplan.odb flow-force
+	$(call stamp,$< flow/pdn_bank.tcl flow/kit.tcl,$(BANK_ENV))
+
+$(BANK)/pdn.odb: $(BANK)/pdn.sum
+	$(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/pdn.log flow/pdn_bank.tcl
+
+$(BANK)/scan.sum: $(BANK)/pdn.odb flow-force
+	$(call stamp,$< flow/scan_swap.py,$(BANK_ENV))
+
+$(BANK)/scan.odb: $(BANK)/scan.sum
+	$(BANK_ENV) $(OPENROAD_PY) flow/scan_swap.py > $(BANK)/logs/scan.log 2>&1 || { tail $(BANK)/logs/scan.log; exit 1; }
+
+$(BANK)/global_place.sum: $(BANK)/scan.odb flow-force
+	$(call stamp,$< flow/global_place.tcl flow/kit.tcl $(BANK_SDC),$(BANK_ENV))
+
+$(BANK)/global_place.odb: $(BANK)/global_place.sum
+	$(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/global_place.log flow/global_place.tcl
+
+$(BANK)/stitch.sum: $(BANK)/global_place.odb flow-force
+	$(call stamp,$< flow/scan_stitch.py,$(BANK_ENV))
+
+$(BANK)/stitch.odb: $(BANK)/stitch.sum
+	$(BANK_ENV) $(OPENROAD_PY) flow/scan_stitch.py > $(BANK)/logs/stitch.log 2>&1 || { tail $(BANK)/logs/stitch.log; exit 1; }
+
+$(BANK)/place.sum: $(BANK)/stitch.odb flow-force
+	$(call stamp,$< flow/place.tcl flow/kit.tcl $(BANK_SDC),$(BANK_ENV))
+
+$(BANK)/place.odb: $(BANK)/place.sum
+	$(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/place.log flow/place.tcl
+
+$(BANK)/place.png: $(BANK)/place.odb flow/picture.py
+	$(KLAYOUT_PY) flow/picture.py $(BANK)/place.def $@ $(PICTURE_LEFS)
+
+# One session for each corner, since a view written with several corners
+# loaded takes the slow clock-to-output.
+$(BANK)/abstract.sum: $(BANK)/place.odb flow-force
+	$(call stamp,$< flow/abstract.tcl flow/kit.tcl $(BANK_SDC),$(BANK_ENV))
+
+$(BANK)/abstract/fmc_bank.lef: $(BANK)/abstract/fmc_bank_SS.lib
+
+$(BANK)/abstract/fmc_bank_%.lib: $(BANK)/abstract.sum
+	@mkdir -p $(BANK)/abstract
+	$(BANK_ENV) CORNER=$* $(OPENROAD) -log $(BANK)/logs/abstract_$*.log flow/abstract.tcl
+
+# TOP
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-pdn: $(TOP)/pdn.odb
+top-scan: $(TOP)/scan.odb
+top-place: $(TOP)/place.odb $(TOP)/place.png
+
+$(TOP)/synth.sum: flow-force
+	$(call stamp,flow/synth.tcl flow/kit.tcl $(TOP_DESIGN) $(call rtl_files,$(TOP_DESIGN)))
+
+$(TOP)/synth.v: $(TOP)/synth.sum | kit
+	RESULT_DIR=$(TOP) DESIGN_JSON=$(TOP_DESIGN) BLACKBOXES=fmc_bank $(YOSYS) -l $(TOP)/logs/synth.log -c flow/synth.tcl
+
+$(TOP)/floorplan.sum: $(TOP)/synth.v $(BANK)/abstract/fmc_bank.lef $(BANK)/abstract/fmc_bank_SS.lib flow-force
+	$(call stamp,$(filter-out flow-force,$^) flow/floorplan_top.tcl flow/kit.tcl $(TOP_SDC),$(TOP_ENV))
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.sum
+	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/floorplan.log flow/floorplan_top.tcl
+
+$(TOP)/pdn.sum: $(TOP)/floorplan.odb flow-force
+	$(call stamp,$< flow/pdn_top.tcl flow/kit.tcl,$(TOP_ENV))
+
+$(TOP)/pdn.odb: $(TOP)/pdn.sum
+	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/pdn.log flow/pdn_top.tcl
+
+$(TOP)/scan.sum: $(TOP)/pdn.odb flow-force
+	$(call stamp,$< flow/scan_swap.py,$(TOP_ENV))
+
+$(TOP)/scan.odb: $(TOP)/scan.sum
+	$(TOP_ENV) $(OPENROAD_PY) flow/scan_swap.py > $(TOP)/logs/scan.log 2>&1 || { tail $(TOP)/logs/scan.log; exit 1; }
+
+$(TOP)/global_place.sum: $(TOP)/scan.odb $(BANK)/abstract/fmc_bank_SS.lib flow-force
+	$(call stamp,$(filter-out flow-force,$^) flow/global_place.tcl flow/kit.tcl $(TOP_SDC),$(TOP_ENV))
+
+$(TOP)/global_place.odb: $(TOP)/global_place.sum
+	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/global_place.log flow/global_place.tcl
+
+$(TOP)/stitch.sum: $(TOP)/global_place.odb flow-force
+	$(call stamp,$< flow/scan_stitch.py,$(TOP_ENV))
+
+$(TOP)/stitch.odb: $(TOP)/stitch.sum
+	$(TOP_ENV) $(OPENROAD_PY) flow/scan_stitch.py > $(TOP)/logs/stitch.log 2>&1 || { tail $(TOP)/logs/stitch.log; exit 1; }
+
+$(TOP)/place.sum: $(TOP)/stitch.odb $(BANK)/abstract/fmc_bank_SS.lib flow-force
+	$(call stamp,$(filter-out flow-force,$^) flow/place.tcl flow/kit.tcl $(TOP_SDC),$(TOP_ENV))
+
+$(TOP)/place.odb: $(TOP)/place.sum
+	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/place.log flow/place.tcl
+
+$(TOP)/place.png: $(TOP)/place.odb flow/picture.py
+	$(KLAYOUT_PY) flow/picture.py $(TOP)/place.def $@ $(PICTURE_LEFS) $(BANK)/abstract/fmc_bank.lef
