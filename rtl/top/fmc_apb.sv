@@ -131,11 +131,9 @@ module fmc_apb (
 
   // REGISTER ACCESS
   // Read data is registered while psel is high, so it is ready in the access
-  // phase with no wait state. pready is low while this domain is in reset and
-  // for one cycle after, so the first access after apb_presetn rises may take
-  // up to two wait states. The AND with the reset drops pready in the first
-  // reset cycle, before the flop has seen the reset, so no transfer completes
-  // into registers that are being cleared.
+  // phase with no wait state. pready is gated with the reset so that it falls
+  // in the first reset cycle, before its flop has seen the reset, and no
+  // transfer completes into registers that are being cleared.
   assign apb_pready = ready_q && apb_rst_n;
   assign access_write = apb_psel && apb_penable && apb_pwrite && apb_pready;
   assign command_write = access_write && apb_paddr[11:2] == WORD_CTRL && apb_pwdata[0];

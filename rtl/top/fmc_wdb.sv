@@ -144,12 +144,10 @@ module fmc_wdb (
   end
 
   // BANK QUOTAS
-  // A write holds a place in its bank's quota of 16 from acceptance until it
-  // is retired, so the writes of one bank fit in that bank's remote queue
-  // and leave entries for the other banks. Places come back with the entry.
-  // A taken write is counted one cycle late, which keeps the host inputs
-  // off the adders. No write can be taken in that cycle, because the beat
-  // register is still full.
+  // Each bank may hold 16 writes from acceptance to retirement, so its writes
+  // always fit in its remote queue. A take is counted one cycle late to keep
+  // the host inputs off the adders. That is safe because the full beat
+  // register closes the port to writes in that cycle.
   always_ff @(posedge clk) begin
     if (!rst_n)
       take_q <= 1'b0;
@@ -176,9 +174,9 @@ module fmc_wdb (
   end
 
   // SPACE AFTER THE EDGE
-  // Built from registers only. It is exact in every cycle in which no write
-  // is taken, and the host port closes to writes for one cycle after a take
-  // anyway. The count never passes 16, so its top bit says the quota is used.
+  // Built from registers only, so it is exact only in a cycle without a take.
+  // After a take the port is closed to writes anyway. The count never passes
+  // 16, so its top bit says the quota is used.
   for (genvar bank = 0; bank < 4; bank++) begin : gen_space
     assign space_next[bank] = (candidate_valid || other_valid) && !quota_next[bank][4];
   end
