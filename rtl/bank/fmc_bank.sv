@@ -1,6 +1,6 @@
 // One line-interleaved bank of the line cache, with its miss handling and BIST.
 module fmc_bank #(
-  parameter int MISS_ENTRIES = 16
+  parameter int MISS_ENTRIES = 8        // nearest the cell target, from trial synthesis
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -59,6 +59,10 @@ module fmc_bank #(
   if (MISS_ENTRIES < 8 || MISS_ENTRIES > 24) begin : g_illegal_miss_entries
     fmc_bank_miss_entries_must_be_8_to_24 u_stop ();
   end
+
+  // REMOTE QUEUE SIZE
+  localparam int RR_ENTRIES = 16 + 3;               // write quota, two fetches, one spare
+  localparam int RR_COUNT_BITS = $clog2(RR_ENTRIES + 1);
 
   // REQUEST INPUT
   logic        head_valid;
@@ -167,7 +171,7 @@ module fmc_bank #(
   logic [255:0] hit_first;
   logic [255:0] hit_second;
   logic         rr_space;
-  logic [3:0]   rr_used;
+  logic [RR_COUNT_BITS-1:0] rr_used;
   logic         rr_leave;
   logic         push_valid;
   logic         push_write;
@@ -465,7 +469,9 @@ module fmc_bank #(
   assign push_wmask = write_push ? write_wmask : 32'd0;
   assign push_wbuf = write_push ? write_wbuf : 6'd0;
 
-  fmc_bank_rr u_rr (
+  fmc_bank_rr #(
+    .ENTRIES(RR_ENTRIES)
+  ) u_rr (
     .clk       (clk),
     .rst_n     (rst_n),
     .reserve   (rr_reserve),
@@ -493,7 +499,9 @@ module fmc_bank #(
   );
 
   // SHOOTDOWN
-  fmc_sd_walk u_sd_walk (
+  fmc_sd_walk #(
+    .RR_ENTRIES(RR_ENTRIES)
+  ) u_sd_walk (
     .clk          (clk),
     .rst_n        (rst_n),
     .start        (page_mark),
@@ -517,7 +525,7 @@ module fmc_bank #(
   // The engine starts only once every table, queue and buffer that can
   // touch an array is empty. The response queue may still hold beats.
   assign drained = input_empty && !tag_busy && !hit_valid && miss_empty && buffer_busy == 2'b00
-                   && rr_used == 4'd0 && !sd_active && !init_active;
+                   && rr_used == '0 && !sd_active && !init_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

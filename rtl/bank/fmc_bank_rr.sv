@@ -1,5 +1,12 @@
 // In-order remote queue for fetches and write-throughs of one bank.
-module fmc_bank_rr (
+module fmc_bank_rr #(
+  // The top holds at most 16 writes per bank between its host port and its
+  // remote port. A write at issue then meets at most 15 other writes and 2
+  // fetches (one per fill buffer) here, and a fetch meets at most 16 writes
+  // and 1 fetch. The space check asks for two free entries, so 16 + 3
+  // entries let no write or fetch wait here while the remote port is stalled.
+  parameter int ENTRIES = 19            // output register included
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -14,7 +21,7 @@ module fmc_bank_rr (
   input  logic [31:0] push_wmask,
   input  logic [5:0]  push_wbuf,
   output logic        space,             // room for a reservation and a fetch together
-  output logic [3:0]  used,
+  output logic [$clog2(ENTRIES+1)-1:0] used,
 
   output logic        rr_valid,
   input  logic        rr_ready,
@@ -28,26 +35,23 @@ module fmc_bank_rr (
   output logic        leave
 );
 
-  // Eight entries in all, the output register included. While the bank
-  // holds at most five writes that have not left on rr, a write or fetch
-  // never waits for room here (two fetches at most, one push per edge), so a
-  // stalled remote port holds up no read hit. The top keeps to that limit.
-  localparam int ENTRIES = 8;
   localparam int DEPTH = ENTRIES - 1;
+  localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
   localparam int WIDTH = 32 + 1 + 1 + 10 + 32 + 6;
 
-  logic [WIDTH:0]   queue [DEPTH];
-  logic [2:0]       read_index;
-  logic [2:0]       write_index;
-  logic [2:0]       count;
-  logic [WIDTH:0]   push_entry;
-  logic             output_free;
-  logic             load;
-  logic [2:0]       count_added;
-  logic [3:0]       used_kept;            // before an entry leaves
+  logic [WIDTH:0]            queue [DEPTH];
+  logic [INDEX_BITS-1:0]     read_index;
+  logic [INDEX_BITS-1:0]     write_index;
+  logic [COUNT_BITS-1:0]     count;
+  logic [WIDTH:0]            push_entry;
+  logic                      output_free;
+  logic                      load;
+  logic [COUNT_BITS-1:0]     count_added;
+  logic [COUNT_BITS-1:0]     used_kept;     // before an entry leaves
 
-  function automatic logic [2:0] next_index(input logic [2:0] index);
-    return index == 3'(DEPTH - 1) ? 3'd0 : index + 3'd1;
+  function automatic logic [INDEX_BITS-1:0] next_index(input logic [INDEX_BITS-1:0] index);
+    return index == INDEX_BITS'(DEPTH - 1) ? '0 : index + 1'b1;
   endfunction
 
   assign push_entry = {push_write, push_line, push_beat, push_buf, push_tag, push_wmask, push_wbuf};
@@ -57,8 +61,8 @@ module fmc_bank_rr (
   // output register enable and the pointers.
   assign leave = rr_valid && rr_ready;
   assign output_free = !rr_valid || rr_ready;
-  assign load = output_free && (count != 3'd0 || push_valid);
-  assign count_added = count + 3'(push_valid);
+  assign load = output_free && (count != '0 || push_valid);
+  assign count_added = count + COUNT_BITS'(push_valid);
 
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
@@ -67,16 +71,16 @@ module fmc_bank_rr (
       rr_write <= 1'b0;
     end
     else if (output_free) begin
-      rr_valid <= count != 3'd0 || push_valid;
+      rr_valid <= count != '0 || push_valid;
       if (load)
-        rr_write <= count != 3'd0 ? queue[read_index][WIDTH] : push_write;
+        rr_write <= count != '0 ? queue[read_index][WIDTH] : push_write;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load)
-      {rr_line, rr_beat, rr_buf, rr_tag, rr_wmask, rr_wbuf} <= count != 3'd0 ? queue[read_index][WIDTH-1:0]
-                                                                              : push_entry[WIDTH-1:0];
+      {rr_line, rr_beat, rr_buf, rr_tag, rr_wmask, rr_wbuf} <= count != '0 ? queue[read_index][WIDTH-1:0]
+                                                                           : push_entry[WIDTH-1:0];
   end
 
   // QUEUE
@@ -87,37 +91,37 @@ module fmc_bank_rr (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_index <= 3'd0;
-      write_index <= 3'd0;
-      count <= 3'd0;
+      read_index <= '0;
+      write_index <= '0;
+      count <= '0;
     end
     else begin
       if (load)
         read_index <= next_index(read_index);
       if (push_valid)
         write_index <= next_index(write_index);
-      count <= load ? count_added - 3'd1 : count_added;
+      count <= load ? count_added - 1'b1 : count_added;
     end
   end
 
   // SPACE ACCOUNTING
-  // A write counts from its issue. A fetch counts from its push, which is
-  // why both callers ask for two free entries. rr_ready arrives late, so it
-  // only picks between two sums.
-  assign used_kept = used + 4'(reserve) + 4'(push_valid && !push_write) - 4'(unreserve);
+  // A write counts from its issue and a fetch from its push. Both can be
+  // added at one edge, so either caller needs two free entries. rr_ready
+  // arrives late, so it only picks between two sums.
+  assign used_kept = used + COUNT_BITS'(reserve) + COUNT_BITS'(push_valid && !push_write) - COUNT_BITS'(unreserve);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      used <= 4'd0;
+      used <= '0;
     else
-      used <= leave ? used_kept - 4'd1 : used_kept;
+      used <= leave ? used_kept - 1'b1 : used_kept;
   end
 
-  assign space = used <= 4'(ENTRIES - 2);
+  assign space = used <= COUNT_BITS'(ENTRIES - 2);
 
   // CHECKS
   always @(posedge clk)
     if (rst_n)
-      assert (used <= 4'(ENTRIES));
+      assert (used <= COUNT_BITS'(ENTRIES));
 
 endmodule

@@ -1,6 +1,6 @@
 // Miss table of one bank: waiting reads, missed lines without a buffer, and replies.
 module fmc_mshr #(
-  parameter int MISS_ENTRIES = 16
+  parameter int MISS_ENTRIES = 8
 ) (
   input  logic          clk,
   input  logic          rst_n,

@@ -1,5 +1,7 @@
 // Shootdown walk of one bank and the wait for its completion.
-module fmc_sd_walk (
+module fmc_sd_walk #(
+  parameter int RR_ENTRIES = 19
+) (
   input  logic            clk,
   input  logic            rst_n,
 
@@ -8,7 +10,7 @@ module fmc_sd_walk (
   input  logic            read_issued,        // walk read of next_set took a slot
   input  logic            walk_in_tag,        // tag stage holds a walk read
 
-  input  logic [3:0]      rr_used,
+  input  logic [$clog2(RR_ENTRIES+1)-1:0] rr_used,
   input  logic            rr_leave,
   input  logic [3:0]      pending_valid,
   input  logic [127:0]    pending_lines,
@@ -22,10 +24,12 @@ module fmc_sd_walk (
   output logic            sd_done
 );
 
-  logic [3:0] writes_ahead;                   // rr entries queued before the marker
-  logic       page_in_pending;
-  logic       page_in_buffer;
-  logic       finished;
+  localparam int COUNT_BITS = $clog2(RR_ENTRIES + 1);
+
+  logic [COUNT_BITS-1:0] writes_ahead;        // rr entries queued before the marker
+  logic                  page_in_pending;
+  logic                  page_in_buffer;
+  logic                  finished;
 
   // LINES OF THE PAGE STILL HELD
   always_comb begin
@@ -43,7 +47,7 @@ module fmc_sd_walk (
   end
 
   assign finished = active && !reading && !walk_in_tag && !page_in_pending && !page_in_buffer
-                    && writes_ahead == 4'd0;
+                    && writes_ahead == '0;
 
   // WALK STATE
   // The read of set 0 is forced at the edge that ends the marker's tag
@@ -53,7 +57,7 @@ module fmc_sd_walk (
       active <= 1'b0;
       reading <= 1'b0;
       next_set <= 6'd0;
-      writes_ahead <= 4'd0;
+      writes_ahead <= '0;
       sd_done <= 1'b0;
     end
     else begin
@@ -62,7 +66,7 @@ module fmc_sd_walk (
         active <= 1'b1;
         reading <= 1'b1;
         next_set <= 6'd1;
-        writes_ahead <= rr_used - 4'(rr_leave);
+        writes_ahead <= rr_used - COUNT_BITS'(rr_leave);
       end
       else begin
         if (finished)
@@ -72,8 +76,8 @@ module fmc_sd_walk (
           if (next_set == 6'd63)
             reading <= 1'b0;
         end
-        if (rr_leave && writes_ahead != 4'd0)
-          writes_ahead <= writes_ahead - 4'd1;
+        if (rr_leave && writes_ahead != '0)
+          writes_ahead <= writes_ahead - 1'b1;
       end
     end
   end
