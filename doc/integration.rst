@@ -80,11 +80,12 @@ release, so they may come from any clock domain.
 Host port
 ---------
 
-``host_req_ready`` depends on ``host_req_write`` in the same cycle, so that a
-full write-data buffer refuses only writes. The host must not derive
-``host_req_write`` from ``host_req_ready``. A host that keeps its reads and
-writes apart should offer a read when a write is refused, since the block
-accepts the change, and reads then go on while the remote port is held.
+``host_req_ready`` depends on ``host_req_write`` and ``host_req_addr[7:6]``
+in the same cycle, so that the block can refuse a write to a bank that has used
+its write quota and still take everything else. The host must not derive these
+inputs from ``host_req_ready``. A host that keeps its reads and writes apart
+should offer a read, or a write to another bank, when a write is refused. The
+block accepts the change, and reads then go on while the remote port is held.
 
 Port timing
 -----------
@@ -103,8 +104,9 @@ clock, reset and test              west             40% of the clock period
 =================================  ===============  =========================================
 
 Every input is taken as driven by a ``BUFx2_ASAP7_75t_R`` and every output as
-loaded with 4 fF. The combinational path from ``host_req_write`` to
-``host_req_ready`` falls within the host budget.
+loaded with 4 fF. The combinational path from ``host_req_write`` and
+``host_req_addr[7:6]`` to ``host_req_ready`` must fit within the host budgets
+on both sides, which leaves it about 170 ps.
 
 APB clock
 ---------

@@ -31,8 +31,8 @@ which both are high, and carries the payload present at that edge.
 * Valid never waits for ready. Every valid and data output of the block comes
   from a flop.
 * Every ready output comes from a flop, except ``host_req_ready``, which also
-  depends on ``host_req_write`` in the same cycle. The host must therefore not
-  derive ``host_req_write`` from ``host_req_ready``.
+  depends on ``host_req_write`` and ``host_req_addr[7:6]`` in the same cycle.
+  The host must therefore not derive these inputs from ``host_req_ready``.
 * Bits of a payload that are given no meaning below may take any value and are
   not checked.
 
@@ -247,8 +247,8 @@ nothing for a write.
   write to it performed and no later one. Requests to different lines may be
   performed in any order.
 * ``rf_req_ready`` may be low for any number of cycles.
-* Outside reset and init, ``rf_fill_ready`` is normally high. The fabric
-  holds a beat while it is low.
+* ``rf_fill_ready`` is high whenever the core is out of reset and init,
+  during BIST too. The fabric holds a beat while it is low.
 
 Shootdown
 ---------
@@ -256,7 +256,8 @@ Shootdown
 A shootdown names a host page and the pool page P that it mapped to. The
 requester changes the page table first, then offers the shootdown. The block
 takes one shootdown at a time, so ``sd_req_ready`` stays low from the
-transfer until the acknowledge has been taken.
+transfer until the acknowledge has been taken. It is also low during init and
+while BIST runs.
 
 After taking a shootdown the block removes the translation of the host page,
 discards any walk of that page requested before the removal and walks the
@@ -297,9 +298,9 @@ Requests that meet                                     Outcome
 write W, then read R of the same line                  R returns W's bytes, even if W has not completed
 read R, then write W to the same line                  R returns the line without W, even if R's fill returns after W left
 two writes to the same bytes                           the later one accepted stays in remote memory
-two reads of one line                                  both return the same data if no write lies between; response order free
+two reads of one line                                  both return the same data if no write lies between, in either order
 requests to different lines                            completion order free, remote order free
-requests to one host page waiting for one walk         one walk; all take its result; they leave translation in acceptance order
+requests to one host page waiting for one walk         one walk, whose result they all take, and acceptance order kept
 walk results of different walks                        order free
 fill beats of different fetches                        order and interleaving free
 responses of different requests                        order and interleaving of beats free
@@ -310,7 +311,7 @@ shootdown in progress at a BIST command                completes and is acknowle
 core reset and anything in flight                      lost, as in `Resets`_
 fill beat or walk result of the other generation       taken and dropped
 APB command while the core cannot take it              dropped and reported, as in `Registers`_
-host write while no write-data entry is free           refused, reads still taken
+host write to a bank whose write quota is used         refused, reads and writes to other banks still taken
 =====================================================  =================================================================
 
 Full tables and back-pressure
@@ -319,20 +320,34 @@ Full tables and back-pressure
 The block never drops a request because a table is full. It lowers a ready
 instead, and it takes no transfer that it cannot complete.
 
+Writes are counted against a quota of 16 per bank, where the bank is address
+bits [7:6] (host and pool addresses agree there). A write holds its place from
+the transfer until it is retired, that is, until it leaves on the remote
+request port or takes a translation fault, and the place can be taken again 2
+cycles later. ``host_req_ready`` is low for a write while any of these holds,
+and none of them holds back a read:
+
+* the write's bank has 16 writes that are not retired
+* no write-data entry is free
+* a write was taken in the cycle before
+
+Because of the quota, writes held by a stalled remote port never fill a bank's
+queues, so reads and writes to other banks go on.
+
 =================================  ===========================================================================
 Resource (size)                    When it is full
 =================================  ===========================================================================
-write-data buffer (64 beats)       ``host_req_ready`` is low while ``host_req_write`` is high, and reads are still taken
+write quota (16 per bank)          writes to that bank are refused as above, everything else is taken
+write-data buffer (64 beats)       writes are refused as above, reads are still taken
 translation miss table (8)         a request that misses waits, and ``host_req_ready`` falls when the input stages fill
-bank miss table (16 per bank)      reads to that bank wait, and the stall spreads back to ``host_req_ready``
+bank miss table (8 per bank)       reads to that bank wait, and the stall spreads back to ``host_req_ready``
 both fill buffers of a bank busy   a new miss waits for a free buffer before its fetch leaves
 host response port held            beats wait in the block, fills are still taken
-remote request port held           fetches and writes wait, hits go on, writes hold their buffer entries
+remote request port held           fetches and writes wait, hits go on, writes hold their quota places
 =================================  ===========================================================================
 
-A write-data entry is freed when its write leaves on the remote request port
-or takes a translation fault. Every stall ends once the far ends answer and
-the host takes its responses.
+A write-data entry is freed when its write is retired. Every stall ends once
+the far ends answer and the host takes its responses.
 
 Resets
 ------
@@ -378,8 +393,8 @@ BIST and BISTTOP are copies of core state and keep showing it.
 
 The APB master makes no access while ``apb_presetn`` is low. ``apb_pready``
 is low while the APB registers are in reset and rises at the third
-``apb_pclk`` edge after ``apb_presetn`` is released. An access that begins in
-the first cycle after the release is therefore stretched by one wait state and
+``apb_pclk`` edge at which ``apb_presetn`` is high. An access that begins in
+the first cycle after the release therefore sees up to two wait states and is
 then served normally.
 
 Power-on

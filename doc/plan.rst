@@ -29,9 +29,11 @@ bank partition  fmc_bank  u_bank0 to u_bank3, west    clk                    fun
 top             fmc_top                               clk, apb_pclk          func, shift, bist
 ==============  ========  ==========================  =====================  ======================
 
-The bank has one parameter, ``MISS_ENTRIES`` (waiting reads per bank), 16 by
-default and legal from 8 to 24. It is never overridden. The default is set
-from trial synthesis, and any other value is rejected at elaboration.
+The bank has one parameter, ``MISS_ENTRIES`` (waiting reads per bank), legal
+from 8 to 24. It is never overridden, and any other value is rejected at
+elaboration. The plan started from 16. Trial synthesis put the bank well above
+its cell target at every legal value, with the miss table moving the count by
+only about 1,700 cells over the whole range, so the default is 8.
 
 Top units (about 16,000 cells):
 
@@ -153,7 +155,7 @@ pending line        4, in order        line, critical beat, victim way
 miss entry          MISS_ENTRIES       host tag, beat, link to a buffer or a pending line, first beat sent
 reply pick          1                  buffer, beat, host tag, last
 response queue      6 beats            data, tag, last (the output register is its head)
-remote queue        8                  write, line, beat, buffer, host tag, mask, write-data entry
+remote queue        19                 write, line, beat, buffer, host tag, mask, write-data entry
 shootdown           1                  active, pool page, set counter, phase, writes-ahead count
 ==================  =================  ================================================================
 
@@ -317,7 +319,7 @@ Port        Rule
 req         ready from a flop, high outside reset, init and BIST when the request queue will hold
             at most 2 entries after this edge, so one more request can arrive after it falls
 rsp         the output register is the head of the 6-beat response queue
-rr          the output register is the head of the 8-entry remote queue
+rr          the output register is the head of the 19-entry remote queue
 fill        no ready, every beat is taken
 ==========  ======================================================================================
 
@@ -326,8 +328,11 @@ which has registered valid and ready at both ends. The top never sends
 ``req_op`` 3, which the bank would take as a marker. The data and tag of the response and remote queue
 outputs are not reset and mean something only with their valid.
 
-The remote queue carries fetches and write-throughs. The top adds the bank
-bits to the line address and reads the write beat from the write-data buffer.
+The remote queue carries fetches and write-throughs. It holds the top's write
+quota of 16 writes, the fetches of both fill buffers and one spare entry, so no
+write or fetch waits for room in it while the remote port is held. The top adds
+the bank bits to the line address and reads the write beat from the write-data
+buffer.
 
 =================  ====================================  ==========================
 Field              Fetch                                 Write-through
@@ -370,7 +375,7 @@ host input queue           2 requests      input register and one skid, plus one
 translation cache          4 x 128         word: valid (bit 0), tag host [45:28], pool page, rest 0
 translation victim         1 counter       round-robin over the ways, advanced at each write
 translation miss table     8 entries       the entry number is the walk id
-request store              16 slots        shared by all lists of the miss table
+request store              8 slots         shared by all lists of the miss table
 replay queue               8 entries       lists in the order their walk results came
 walk request and result    1 each          at most one walk request and one result every 2 cycles
 write-data buffer          64 entries      busy map, lowest free entry chosen a cycle ahead
@@ -426,11 +431,16 @@ beat is queued when it transfers on the remote port, and its entry is freed one
 cycle later. A write that takes a translation fault also frees its entry. Either
 way the write is then retired.
 
-Every write holds a place in its bank's write quota from acceptance until it is
-retired. A write whose bank has used its quota is refused at the host port
-while reads go on, so that writes held by a stalled remote port cannot fill a
-bank's queues and stop its reads. The bank bits of the host address equal those
-of the pool address, so the host port knows the bank before translation.
+Every write holds a place in its bank's write quota of 16 from acceptance
+until it is retired. A write whose bank has used its quota is refused at the
+host port while reads go on, so that writes held by a stalled remote port
+cannot fill a bank's queues and stop its reads. The bank bits of the host
+address equal those of the pool address, so the host port knows the bank before
+translation. Each bank's count is registered and a taken write is counted one
+edge late, which keeps the host inputs off the adders. No write can be taken in
+that cycle anyway, because the write beat register is still full. The path from
+the host inputs to ``host_req_ready`` is then a 4:1 select of a registered
+vector and two gates.
 
 Shootdown
 ~~~~~~~~~
@@ -482,7 +492,8 @@ Clocking and resets
 The core runs on ``clk`` (1.0 ns) and the APB registers on ``apb_pclk``
 (10 ns), asynchronous to ``clk``. Each level has one clock tree for ``clk``.
 Clock gates are ``fmc_clock_gate`` instances (a kit ICG with its test enable
-on ``scan_en`` or ``test_mode``).
+on ``scan_en``). The top gates its wide payload registers with them, which
+saves an enable mux on every payload flop.
 
 Every signal that crosses between the domains goes through ``fmc_sync``:
 
@@ -675,7 +686,7 @@ bank cells                  24,000        not yet measured
 bank flops                  4,500-5,000   not yet measured
 top cells                   16,000        not yet measured
 top flops                   about 5,000   not yet measured
-MISS_ENTRIES                16            not yet decided
+MISS_ENTRIES                16            8
 bank outline (um)           176 x 104     not yet decided
 die (um)                    744 x 179     not yet decided
 ==========================  ============  ==========================
@@ -783,15 +794,19 @@ first, and every array is 0 at the end because the last element only reads.
 
 The command sequence is run by ``fmc_bist_ctrl``:
 
-1. The host request and shootdown ports close.
-2. The top waits until the input register, the translation stages with their
-   miss table and outstanding walks, and the distribution bus are empty.
+1. The taken command sets running and clears done and the results. The host
+   request and shootdown ports close one edge later.
+2. The top waits until the host queue is empty, the translation unit is idle
+   (lookup stage, miss table and lists, walk registers, fault beat and
+   shootdown phase), the distribution register is empty, and the shootdown
+   unit is idle or waits only for ``sd_ack_ready``.
 3. It raises ``bist_start`` to the banks, which drain as described above and
    then run their engines.
-4. The top's engine starts when every write-data entry is free, no fetch or
-   walk is outstanding and the remote arbiter is idle.
-5. When all five engines report done, the results are latched for APB,
-   ``bist_start`` falls and the ports reopen with every array at 0.
+4. The top's engine starts when every write-data entry is free and the remote
+   arbiter is idle.
+5. Each engine's done, fail and failing SRAM are latched as it finishes. When
+   all five are done, ``bist_start`` falls, and when every done has fallen the
+   ports reopen, running clears and done is set, with every array at 0.
 
 Implementation flow
 -------------------
@@ -822,23 +837,24 @@ the RTL. The self-checking testbench (``tb/``) is written from the interface
 specification by an engineer other than the RTL's author, and its expected
 values come from the reference model.
 
-==================  ==============================================================================
-Bench run           What it covers
-==================  ==============================================================================
-test=hits           read hits on all banks, response back-pressure, APB identifier and unmapped address
-test=misses         misses, hits under misses, fill beats with gaps and out of order, full tables
-test=collide        write and read on one line, back to back, with fills and installs in flight
-test=xlate          translation misses, coalescing, faults, walk results out of order
-test=shootdown      shootdown with reads of the old page queued, idle host after a miss, a shootdown
-                    0 to 6 cycles behind a single miss, faulting writes
-test=reset_core     core reset alone in mid-traffic, both generations, first access after release
-test=reset_apb      APB reset alone in mid-traffic, first access after release
-test=bist           BIST with writes held by a stalled remote port, BIST after read misses, the command
-                    0 to 8 cycles behind a single read miss
-test=bist_fault     BIST catching a fault injected into an SRAM model
-test=wdb_full       full write-data buffer with a stalled remote port, read hits going on
-test=workload       sustained read hits, latency and throughput figures, activity for power
-==================  ==============================================================================
+====================  ==================================================================================
+Bench run             What it covers
+====================  ==================================================================================
+test=hits             read hits on all banks, response back-pressure, APB identifier and unmapped address
+test=misses           misses, hits under misses, fill beats with gaps and out of order, full tables
+test=collide          write and read on one line, back to back, with fills and installs in flight
+test=xlate            translation misses, coalescing, faults, walk results out of order
+test=shootdown        shootdown with reads of the old page queued, idle host after a miss, a shootdown
+                      0 to 6 cycles behind a single miss, faulting writes
+test=reset_core       core reset alone in mid-traffic, both generations, first access after release
+test=reset_apb        APB reset alone in mid-traffic, first access after release
+test=bist             BIST with writes held by a stalled remote port, BIST after read misses, the command
+                      0 to 8 cycles behind a single read miss
+test=bist_fault       BIST catching a fault in data SRAM 1 of every bank
+test=bist_fault_top   BIST catching a fault in the write-data SRAM
+test=wdb_full         writes offered until refused with a stalled remote port, read hits going on
+test=workload         sustained read hits, latency and throughput figures, activity for power
+====================  ==================================================================================
 
 A bench run can plant a fault in any SRAM model with
 ``+fmc_sram_fault=TEXT``. Every model whose instance path contains TEXT then
