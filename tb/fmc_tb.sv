@@ -282,6 +282,38 @@ module fmc_tb;
         bench_fail($sformatf("shootdown acknowledged with %0d writes sent of %0d taken before it", sent, owed));
     end
 
+  // WRITE QUOTA
+  // A write is refused in the cycle after a write was taken, and while its
+  // bank has 16 writes that have not left on the remote port. A place freed
+  // by a write that left at edge r can be taken from edge r+2. A write that
+  // takes a translation fault also holds a place, until a moment that the
+  // ports do not show, so the count is not checked while one is open.
+  always @(negedge clk)
+    while (host.write_log_checked < host.write_log.size()) begin
+      longint accepted;
+      logic [1:0] bank;
+      int held;
+      bit open_fault;
+      accepted = host.write_log[host.write_log_checked].accepted;
+      bank = host.write_log[host.write_log_checked].bank;
+      held = 0;
+      open_fault = 0;
+      for (int index = 0; index < host.write_log_checked; index++) begin
+        if (host.write_log[index].accepted == accepted - 1)
+          bench_fail("two writes taken at consecutive edges");
+        if (host.write_log[index].bank != bank)
+          continue;
+        if (host.write_log[index].fault)
+          open_fault |= host.write_log[index].answered < 0 || host.write_log[index].answered >= accepted - 2;
+        else
+          held++;
+      end
+      held -= fabric.bank_writes_until(bank, accepted - 2);
+      if (!open_fault && held >= 16)
+        bench_fail($sformatf("write to bank %0d taken with %0d writes of that bank not yet sent", bank, held));
+      host.write_log_checked++;
+    end
+
   // NOTHING AFTER THE END
   bit end_watch = 0;
 
@@ -299,16 +331,16 @@ module fmc_tb;
     repeat (count) @(negedge clk);
   endtask
 
-  // Fails when the host port takes nothing for 5000 cycles
+  // Fails when the host port takes or gives up nothing for 5000 cycles
   task automatic wait_taken(input string what);
     longint limit;
     int taken;
-    taken = host.taken_count;
+    taken = host.taken_count + host.withdrawn_count;
     limit = cycle + 5000;
     while (!host.taken_all()) begin
       @(negedge clk);
-      if (host.taken_count != taken) begin
-        taken = host.taken_count;
+      if (host.taken_count + host.withdrawn_count != taken) begin
+        taken = host.taken_count + host.withdrawn_count;
         limit = cycle + 5000;
       end
       if (cycle > limit)
@@ -407,6 +439,14 @@ module fmc_tb;
     #(period_ns * 0.37);
     rst_n = 1'b0;
     start = cycle;
+
+    // both resets together, as at power-on
+    if (flags[3]) begin
+      apb_presetn = 1'b0;
+      repeat (5) @(posedge apb_pclk);
+      #3.3;
+      apb_presetn = 1'b1;
+    end
 
     // register view from APB while the core is held
     if (flags[0] || flags[1]) begin
@@ -508,13 +548,13 @@ module fmc_tb;
 
     // everything accepted was served before the engines ran; with traffic
     // the host may already have new requests in flight
-    if (flags[3]) begin
+    if (!flags[3]) begin
+      if (host.outstanding_count != 0)
+        bench_fail($sformatf("BIST done with %0d host requests unanswered", host.outstanding_count));
+      if (fabric.outstanding(0) != 0 || walker.outstanding(0) != 0)
+        bench_fail($sformatf("BIST done with %0d fetches and %0d walks open", fabric.outstanding(0),
+                             walker.outstanding(0)));
     end
-    else if (host.outstanding_count != 0)
-      bench_fail($sformatf("BIST done with %0d host requests unanswered", host.outstanding_count));
-    else if (fabric.outstanding(0) != 0 || walker.outstanding(0) != 0)
-      bench_fail($sformatf("BIST done with %0d fetches and %0d walks open", fabric.outstanding(0),
-                           walker.outstanding(0)));
 
     // the ports stayed closed while STATUS showed the run
     if (first_running >= 0.0)
@@ -542,6 +582,8 @@ module fmc_tb;
   endtask
 
   // SCRIPT
+  int fetch_mark = 0;
+
   task automatic execute(input logic [159:0] record);
     logic [7:0]  op;
     logic [7:0]  flags;
@@ -685,6 +727,13 @@ module fmc_tb;
         else if (walker.walks_of(address[24:0]) != int'(value))
           bench_fail($sformatf("%0d walks of host page %h, expected %0d", walker.walks_of(address[24:0]),
                                address[24:0], value));
+
+      OP_FETCH_MARK:
+        fetch_mark = fabric.fetches;
+
+      OP_FETCH_EXPECT:
+        if (fabric.fetches - fetch_mark != int'(value))
+          bench_fail($sformatf("%0d fetches since the mark, expected %0d", fabric.fetches - fetch_mark, value));
 
       OP_MEASURE: begin
         int group;

@@ -58,6 +58,7 @@ module fmc_tb_fabric
   fill_t    fills [$];
   landed_t  history [$];
   longint   write_cycles [$];        // edges of writes taken since the last core reset
+  logic [1:0] write_banks [$];       // and their banks
 
   // behaviour, set by the script
   int     min_delay = 2;
@@ -154,6 +155,15 @@ module fmc_tb_fabric
     return count;
   endfunction
 
+  function automatic int bank_writes_until(input logic [1:0] bank, input longint edge_number);
+    int count;
+    count = 0;
+    foreach (write_cycles[index])
+      if (write_banks[index] == bank && write_cycles[index] <= edge_number)
+        count++;
+    return count;
+  endfunction
+
   // A fetch of the page taken at or before the edge must have landed by it.
   function automatic string page_unsettled(input logic [18:0] page, input longint edge_number);
     foreach (pending[index])
@@ -188,7 +198,11 @@ module fmc_tb_fabric
     if (rf_req_id[2:1] != rf_req_addr[7:6])
       bench_fail($sformatf("remote request id %h names bank %0d for address %h", rf_req_id, rf_req_id[2:1],
                            rf_req_addr));
-    if (generation_known && rf_req_id[3] != generation)
+    if (!generation_known) begin
+      generation = rf_req_id[3];
+      generation_known = 1;
+    end
+    if (rf_req_id[3] != generation)
       bench_fail($sformatf("remote request id %h carries generation %0d, expected %0d", rf_req_id,
                            rf_req_id[3], generation));
     if (rf_req_write) begin
@@ -196,6 +210,7 @@ module fmc_tb_fabric
         bench_fail($sformatf("remote write id %h has its fill buffer bit set", rf_req_id));
       writes++;
       write_cycles.push_back(cycle);
+      write_banks.push_back(rf_req_addr[7:6]);
     end
     else begin
       foreach (pending[index])
@@ -307,9 +322,17 @@ module fmc_tb_fabric
     foreach (fills[index])
       fills[index].old = 1;
     write_cycles.delete();
+    write_banks.delete();
     generation = apb_presetn ? !generation : 1'b0;
-    generation_known = 1;
+    generation_known = !apb_presetn || cycle - apb_release > 60;
   endtask
+
+  // An APB reset that ended shortly before may still be asserted inside the
+  // block, which then clears the generation instead of inverting it.
+  longint apb_release = 0;
+
+  always @(posedge apb_presetn)
+    apb_release = cycle;
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -33,7 +33,7 @@ module fmc_tb_host
     logic [7:0]  flags;
     int          first;
     int          second;
-    int          probe_cycles;
+    int          offer_cycles;
   } request_t;
 
   typedef struct {
@@ -63,7 +63,7 @@ module fmc_tb_host
   bit     presenting = 0;
   bit     head_loaded = 0;
   int     gap_left = 0;
-  int     probe_left = 0;
+  int     offer_left = 0;
   int     stall_percent = 0;
   int     taken_count = 0;
   int     withdrawn_count = 0;
@@ -71,7 +71,18 @@ module fmc_tb_host
   int     outstanding_count = 0;
   int     reads_outstanding = 0;
   int     writes_outstanding = 0;
-  longint write_cycles [$];          // edges of writes taken since the last core reset
+
+  // writes taken since the last core reset, for the quota check
+  typedef struct {
+    longint     accepted;
+    longint     answered;
+    logic [1:0] bank;
+    bit         fault;
+  } write_record_t;
+
+  write_record_t write_log [$];
+  int            write_log_checked = 0;
+  int            write_log_index [1024];
   int     reset_edges = -1;
 
   // measured reads
@@ -110,7 +121,7 @@ module fmc_tb_host
     request_t request;
     request.write = record[159:152] == OP_WRITE || record[159:152] == OP_WRITE_PROBE;
     request.probe = record[159:152] == OP_WRITE_PROBE;
-    request.optional = record[159:152] == OP_WRITE && record[145];
+    request.optional = record[159:152] == OP_WRITE && record[144 + MAY_WITHDRAW];
     request.flags = record[151:144];
     request.tag = record[137:128];
     request.gap = int'(record[127:112]);
@@ -119,7 +130,7 @@ module fmc_tb_host
     request.wdata = int'(record[31:16]);
     request.first = int'(record[31:16]);
     request.second = int'(record[15:0]);
-    request.probe_cycles = int'(record[15:0]);
+    request.offer_cycles = int'(record[15:0]);
     return request;
   endfunction
 
@@ -153,8 +164,8 @@ module fmc_tb_host
   function automatic int writes_before(input longint edge_number);
     int count;
     count = 0;
-    foreach (write_cycles[index])
-      if (write_cycles[index] < edge_number)
+    foreach (write_log[index])
+      if (!write_log[index].fault && write_log[index].accepted < edge_number)
         count++;
     return count;
   endfunction
@@ -173,8 +184,11 @@ module fmc_tb_host
   endfunction
 
   task automatic complete(input logic [9:0] tag);
-    if (outstanding[tag].write)
+    if (outstanding[tag].write) begin
       writes_outstanding--;
+      if (write_log_index[tag] < write_log.size())
+        write_log[write_log_index[tag]].answered = cycle;
+    end
     else
       reads_outstanding--;
     outstanding[tag].busy = 0;
@@ -273,11 +287,12 @@ module fmc_tb_host
     outstanding_count++;
     taken_count++;
     if (current.write) begin
+      write_log_index[tag] = write_log.size();
+      write_log.push_back('{accepted: cycle, answered: -1, bank: current.address[7:6],
+                            fault: current.flags[PRIMARY_ERROR]});
       writes_outstanding++;
       if (current.optional)
         optional_taken++;
-      if (!current.flags[PRIMARY_ERROR])
-        write_cycles.push_back(cycle);
     end
     else
       reads_outstanding++;
@@ -291,7 +306,8 @@ module fmc_tb_host
     outstanding_count = 0;
     reads_outstanding = 0;
     writes_outstanding = 0;
-    write_cycles.delete();
+    write_log.delete();
+    write_log_checked = 0;
   endtask
 
   always @(posedge clk) begin
@@ -325,8 +341,8 @@ module fmc_tb_host
       if (presenting && host_req_valid && host_req_ready)
         accept();
       else if (presenting && (current.probe || current.optional)) begin
-        probe_left--;
-        if (probe_left <= 0) begin
+        offer_left--;
+        if (offer_left <= 0) begin
           presenting = 0;
           withdrawn_count++;
         end
@@ -344,7 +360,7 @@ module fmc_tb_host
           current = queue.pop_front();
           head_loaded = 0;
           presenting = 1;
-          probe_left = current.probe_cycles;
+          offer_left = current.offer_cycles;
         end
       end
 

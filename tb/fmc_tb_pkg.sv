@@ -29,6 +29,8 @@ package fmc_tb_pkg;
   localparam logic [7:0] OP_APB_POLL    = 8'h53;
   localparam logic [7:0] OP_WALK_MARK   = 8'h60;
   localparam logic [7:0] OP_WALK_EXPECT = 8'h61;
+  localparam logic [7:0] OP_FETCH_MARK  = 8'h62;
+  localparam logic [7:0] OP_FETCH_EXPECT = 8'h63;
   localparam logic [7:0] OP_MEASURE     = 8'h70;
   localparam logic [7:0] OP_LATENCY     = 8'h71;
   localparam logic [7:0] OP_HEADER      = 8'hF0;

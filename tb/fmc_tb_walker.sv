@@ -90,7 +90,11 @@ module fmc_tb_walker
   // page table change returns the old translation.
   task automatic accept();
     walk_t walk;
-    if (generation_known && walk_req_id[3] != generation)
+    if (!generation_known) begin
+      generation = walk_req_id[3];
+      generation_known = 1;
+    end
+    if (walk_req_id[3] != generation)
       bench_fail($sformatf("walk id %h carries generation %0d, expected %0d", walk_req_id, walk_req_id[3],
                            generation));
     foreach (walks[index])
@@ -136,8 +140,15 @@ module fmc_tb_walker
     foreach (walks[index])
       walks[index].old = 1;
     generation = apb_presetn ? !generation : 1'b0;
-    generation_known = 1;
+    generation_known = !apb_presetn || cycle - apb_release > 60;
   endtask
+
+  // An APB reset that ended shortly before may still be asserted inside the
+  // block, which then clears the generation instead of inverting it.
+  longint apb_release = 0;
+
+  always @(posedge apb_presetn)
+    apb_release = cycle;
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -38,6 +38,8 @@ OP_BIST = 0x52
 OP_APB_POLL = 0x53
 OP_WALK_MARK = 0x60
 OP_WALK_EXPECT = 0x61
+OP_FETCH_MARK = 0x62
+OP_FETCH_EXPECT = 0x63
 OP_MEASURE = 0x70
 OP_LATENCY = 0x71
 OP_HEADER = 0xF0
@@ -251,10 +253,11 @@ class Script:
         self.record(OP_HOST, value=stall_percent)
 
     # RESETS
-    def reset_core(self, cycles, status=False, command=False, init_status=False):
+    def reset_core(self, cycles, status=False, command=False, init_status=False, both=False):
+        """Core reset alone, or with both the core and the APB reset as at power-on."""
         self.model.reset_core()
         self.shootdown_page = None
-        flags = int(status) | (int(command) << 1) | (int(init_status) << 2)
+        flags = int(status) | (int(command) << 1) | (int(init_status) << 2) | (int(both) << 3)
         self.record(OP_RESET_CORE, flags=flags, value=cycles)
 
     def reset_apb(self, cycles, first_access=True):
@@ -272,8 +275,8 @@ class Script:
         self.record(OP_APB_POLL, tag=timeout_cycles // 100, address=address, value=expected,
                     first=mask >> 16, second=mask & 0xFFFF)
 
-    def bist(self, fail_engine=None, fail_sram=0, figure=False, second_command=False, traffic=False):
-        """BIST run; fail_engine is 0..3 for a bank, 4 for the top.
+    def bist(self, fail_engines=(), fail_sram=0, figure=False, second_command=False, traffic=False):
+        """BIST run; fail_engines lists the failing engines, 0..3 for the banks, 4 for the top.
 
         With traffic the command is given while queued host requests are still
         being offered, and they are taken once the run has ended.
@@ -283,13 +286,13 @@ class Script:
         self.model.bist()
         value = 0x1F
         top_sram = 0
-        if fail_engine is not None:
-            value |= 1 << (8 + fail_engine)
-            if fail_engine < 4:
-                value |= fail_sram << (16 + 4 * fail_engine)
+        for engine in fail_engines:
+            value |= 1 << (8 + engine)
+            if engine < 4:
+                value |= fail_sram << (16 + 4 * engine)
             else:
                 top_sram = fail_sram
-        flags = int(fail_engine is not None) | (int(figure) << 1) | (int(second_command) << 2)
+        flags = int(len(fail_engines) > 0) | (int(figure) << 1) | (int(second_command) << 2)
         flags |= int(traffic) << 3
         self.record(OP_BIST, flags=flags, tag=top_sram, value=value)
 
@@ -302,6 +305,12 @@ class Script:
 
     def walk_total(self, count):
         self.record(OP_WALK_EXPECT, flags=1, value=count)
+
+    def fetch_mark(self):
+        self.record(OP_FETCH_MARK)
+
+    def fetch_expect(self, count):
+        self.record(OP_FETCH_EXPECT, value=count)
 
     def measure(self, group):
         self.model.quiesce()
@@ -420,12 +429,33 @@ def case_misses(script):
     script.walker(2, 30)
     first, second = script.mapped_page(), script.mapped_page()
 
-    # more misses to one bank than its miss table holds
-    burst = [(first << PAGE_SHIFT) | offset(1, set_index, script.random.randrange(128))
-             for set_index in range(0, 64, 2)][:24]
-    for address in burst:
-        script.read(address | (script.random.randrange(2) << 5))
+    # more misses to each bank than its miss table holds
+    for bank in range(4):
+        burst = [(first << PAGE_SHIFT) | offset(bank, set_index, script.random.randrange(128))
+                 for set_index in range(0, 48, 2)]
+        for address in burst:
+            script.read(address | (script.random.randrange(2) << 5))
     script.quiesce()
+
+    # miss table full with several reads per line, slow fills
+    script.fabric(60, 100, beat_gap=8, interleave=True)
+    for bank in range(4):
+        for set_index in range(1, 25, 2):
+            address = (second << PAGE_SHIFT) | offset(bank, set_index, 60 + bank)
+            script.read(address)
+            script.read(address | 0x20)
+    script.quiesce()
+    # Both buffers hold a line and every further read of those lines needs only
+    # a miss entry, so these bursts are what fills the miss table.
+    for lines_per_bank, reads_per_line in ((2, 10), (3, 7), (6, 4)):
+        for bank in range(4):
+            waiting = [(second << PAGE_SHIFT) | offset(bank, 30 + line, 70 + reads_per_line)
+                       for line in range(lines_per_bank)]
+            for repeat in range(reads_per_line):
+                for address in waiting:
+                    script.read(address | ((repeat & 1) << 5))
+        script.quiesce()
+    script.fabric(10, 80, beat_gap=8, interleave=True, random_ready=True)
 
     # several reads waiting on one line, both beats addressed
     for bank in range(4):
@@ -507,15 +537,16 @@ def case_collide(script):
 
     # both fill buffers busy, then a read that must wait and a write to its line
     script.fabric(150, 200)
-    for bank in range(4):
-        busy = [base | offset(bank, 60, 20), base | offset(bank, 61, 20)]
-        waiting = base | offset(bank, 62, 20)
-        for address in busy:
-            script.read(address)
-        script.read(waiting)
-        script.write(waiting | (bank & 1) << 5, mask=script.random_mask())
-        script.read(waiting)
-    script.quiesce()
+    for gap in range(4):
+        for bank in range(4):
+            busy = [base | offset(bank, 56 + gap, 20), base | offset(bank, 56 + gap, 21)]
+            waiting = base | offset(bank, 56 + gap, 22 + gap)
+            for address in busy:
+                script.read(address)
+            script.read(waiting | (gap & 1) << 5)
+            script.write(waiting | (bank & 1) << 5, mask=script.random_mask(), gap=gap)
+            script.read(waiting)
+        script.quiesce()
 
     # hits on every way of a set while an install replaces one of them
     script.fabric(0, 30, beat_gap=2, interleave=True)
@@ -538,6 +569,24 @@ def case_collide(script):
                 script.read(address | ((repeat & 1) << 5))
         script.quiesce()
 
+    # With round-robin victims, eight new lines in a set leave none of the four
+    # lines that the set held before, so reading them again fetches all four.
+    script.fabric(2, 10)
+    for bank in range(4):
+        set_index = 20 + bank
+        old_lines = [base | offset(bank, set_index, 80 + way) for way in range(4)]
+        warm(script, old_lines)
+        warm(script, [base | offset(bank, (set_index + 30) % 64, 88 + extra) for extra in range(2)])
+        for extra in range(8):
+            script.read(base | offset(bank, set_index, 90 + extra))
+            script.quiesce()
+        warm(script, [base | offset(bank, (set_index + 31) % 64, 88 + extra) for extra in range(2)])
+        script.fetch_mark()
+        for address in old_lines:
+            script.read(address)
+        script.quiesce()
+        script.fetch_expect(4)
+
     # remote order on one line: write-write, fetch-write, write-fetch
     script.fabric(0, 50, beat_gap=3, interleave=True)
     for bank in range(4):
@@ -557,26 +606,74 @@ def case_collide(script):
             script.read(base | offset(bank, set_index, 90))
     script.quiesce()
 
-    # install of a full buffer racing a write to its line, at several distances
+    # install of a full buffer racing a write or a read of its line, at several distances
     script.fabric(2, 6)
-    for gap in range(7):
-        bank = gap % 4
-        held = base | offset(bank, gap, 100)
-        partner = base | offset(bank, gap + 16, 100)
-        warm(script, [held, partner])
-        script.read(base | offset(bank, gap + 32, 100))
-        script.write(held | (gap & 1) << 5, mask=script.random_mask(), gap=gap)
-        script.read(held)
-        script.read(held | 0x20, gap=3)
+    for gap in range(8):
+        for bank in range(4):
+            held = base | offset(bank, gap, 100 + bank)
+            partner = base | offset(bank, gap + 16, 100 + bank)
+            warm(script, [held, partner])
+            script.read(base | offset(bank, gap + 32, 100 + bank))
+            script.write(held | (gap & 1) << 5, mask=script.random_mask(), gap=gap)
+            script.read(held)
+            script.read(held | 0x20, gap=3)
+            script.quiesce()
+            script.read(held)
+            script.quiesce()
+    for gap in range(6):
+        for bank in range(4):
+            held = base | offset(bank, gap + 8, 104 + bank)
+            partner = base | offset(bank, gap + 24, 104 + bank)
+            warm(script, [held, partner])
+            script.read(base | offset(bank, gap + 40, 104 + bank))
+            script.read(held | 0x20, gap=gap)
+            script.read(partner)
+            script.read(held)
+            script.quiesce()
+
+    # a buffer installed or reused while the other one is still filling
+    for slow_first in (False, True):
+        for bank in range(4):
+            fast = base | offset(bank, 50, 120 + int(slow_first))
+            slow = base | offset(bank, 51, 120 + int(slow_first))
+            waiting = [base | offset(bank, 52 + extra, 120 + int(slow_first)) for extra in range(3)]
+            for address, hold in ((slow, 300), (fast, 0)) if slow_first else ((fast, 0), (slow, 300)):
+                script.fabric(2, 6, fetch_hold=hold)
+                script.read(address)
+                script.idle(20)
+            script.fabric(2, 6)
+            for address in waiting:
+                script.read(address)
+                script.read(fast | 0x20)
+            script.idle(40)
+            for address in waiting + [fast, slow]:
+                script.read(address)
         script.quiesce()
-        script.read(held)
+
+    # a buffer installed or reused while the other one is still filling
+    for slow_first in (False, True):
+        for bank in range(4):
+            fast = base | offset(bank, 50, 120 + int(slow_first))
+            slow = base | offset(bank, 51, 120 + int(slow_first))
+            waiting = [base | offset(bank, 52 + extra, 120 + int(slow_first)) for extra in range(3)]
+            order = ((slow, 300), (fast, 0)) if slow_first else ((fast, 0), (slow, 300))
+            for address, hold in order:
+                script.fabric(2, 6, fetch_hold=hold)
+                script.read(address)
+                script.idle(20)
+            script.fabric(2, 6)
+            for address in waiting:
+                script.read(address)
+                script.read(fast | 0x20)
+            script.idle(40)
+            for address in waiting + [fast, slow]:
+                script.read(address)
         script.quiesce()
 
     # random traffic on a few lines, more of them in one set than it has ways
     script.fabric(0, 25, beat_gap=2, interleave=True, random_ready=True)
-    hot = [base | offset(0, 45, 110 + way) for way in range(6)]
-    hot += [base | offset(bank, 45, 110) for bank in range(1, 4)]
-    for _ in range(600):
+    hot = [base | offset(bank, 45, 110 + way) for bank in range(4) for way in range(6)]
+    for _ in range(1200):
         address = script.random.choice(hot) | (script.random.randrange(2) << 5)
         gap = script.random.choice([0, 0, 0, 1, 2])
         if script.random.random() < 0.35:
@@ -671,8 +768,7 @@ def case_shootdown(script):
     others = script.mapped_page()
     other_lines = random_lines(script, others, 16)
     warm(script, other_lines)
-    queued = [base | offset(1, set_index, 77) for set_index in range(20)]
-    queued += [base | offset(bank, 33, 78) for bank in range(4)]
+    queued = [base | offset(bank, set_index, 77) for bank in range(4) for set_index in range(6)]
     for address in queued:
         script.read(address)
     old = script.shootdown(host, script.pool_page())
@@ -691,6 +787,34 @@ def case_shootdown(script):
     for address in cached + queued:
         script.read((alias << PAGE_SHIFT) | (address & fmc_ref.OFFSET_MASK))
     script.quiesce()
+
+    # Lines of the old page wait for fill buffers that lines of another page
+    # hold, in every bank, then in one bank only, so the bank must count the
+    # lines that have no buffer yet.
+    for banks in ((0, 1, 2, 3), (0,)):
+        victim = script.mapped_page()
+        script.read((victim << PAGE_SHIFT) | offset(0, 0, 0))
+        script.quiesce()
+        script.fabric(2, 10, fetch_hold=500)
+        for bank in banks:
+            for extra in range(2):
+                script.read((others << PAGE_SHIFT) | offset(bank, 56 + extra, 90 + len(banks)))
+        script.idle(30)
+        script.fabric(2, 10)
+        pending = [(victim << PAGE_SHIFT) | offset(bank, 59 + extra, 91) for bank in banks for extra in range(3)]
+        for address in pending:
+            script.read(address)
+        script.idle(30)
+        old = script.shootdown(victim, script.pool_page())
+        script.shootdown_wait(timeout=3000)
+        script.quiesce()
+        script.replace(old)
+        alias = script.host_page()
+        script.map(alias, old)
+        for address in pending:
+            script.read((alias << PAGE_SHIFT) | (address & fmc_ref.OFFSET_MASK))
+        script.quiesce()
+    script.fabric(20, 60, beat_gap=4, interleave=True)
 
     # a walk of the page is still out at the shootdown and returns the old page
     script.walker(80, 120)
@@ -726,6 +850,43 @@ def case_shootdown(script):
         script.quiesce()
     script.fabric(20, 60, beat_gap=4, interleave=True)
 
+    # shootdowns among writes to other pages, with the remote port held now and then
+    script.fabric(2, 20, beat_gap=2, interleave=True, random_ready=True)
+    writable = random_lines(script, others, 24)
+    for round_index in range(12):
+        target = script.mapped_page()
+        target_lines = random_lines(script, target, 6)
+        warm(script, target_lines)
+        for step in range(40):
+            if step == 10 + round_index:
+                script.stall(script.random.randrange(10, 80))
+            if step == 12 + round_index:
+                script.idle(step)
+                script.shootdown(target, script.pool_page(), behind_host=False)
+            if script.random.random() < 0.5:
+                script.write(script.random.choice(writable) | (script.random.randrange(2) << 5),
+                             mask=script.random_mask(), gap=script.random.randrange(3))
+            else:
+                script.read(script.random.choice(target_lines + writable), gap=script.random.randrange(3))
+        script.shootdown_wait(timeout=3000)
+        script.quiesce()
+    for address in writable:
+        script.read(address)
+    script.quiesce()
+
+    # a page that nobody asks for again is not walked again after its shootdown
+    script.fabric(2, 20, beat_gap=2)
+    for round_index in range(4):
+        quiet = script.mapped_page()
+        if round_index & 1:
+            warm(script, random_lines(script, quiet, 4))
+        script.walk_mark()
+        script.shootdown(quiet, script.pool_page())
+        script.shootdown_wait(timeout=2000)
+        script.idle(100)
+        script.walk_expect(quiet, 0)
+        script.walk_total(0)
+
     # one miss, then an idle host, then the shootdown
     lone = script.mapped_page()
     script.read((lone << PAGE_SHIFT) | offset(3, 17, 5))
@@ -735,6 +896,44 @@ def case_shootdown(script):
     script.shootdown_wait(timeout=3000)
     script.read((lone << PAGE_SHIFT) | offset(3, 17, 5))
     script.quiesce()
+
+    # writes waiting in every bank's remote queue at the marker, then nothing
+    script.fabric(2, 10)
+    for round_index in range(5):
+        target = script.mapped_page()
+        script.read((target << PAGE_SHIFT) | offset(0, 0, 0))
+        script.quiesce()
+        script.stall()
+        for bank in range(4):
+            for extra in range(1 + round_index):
+                script.write((others << PAGE_SHIFT) | offset(bank, 50 + extra, 30 + round_index),
+                             mask=script.random_mask())
+        script.idle(30)
+        script.shootdown(target, script.pool_page())
+        script.idle(100)
+        script.release()
+        script.shootdown_wait(timeout=3000)
+        script.quiesce()
+
+    # shootdowns offered in the middle of dense traffic, one page sharing the set of the translation cache
+    script.fabric(2, 30, beat_gap=2, interleave=True)
+    for round_index in range(16):
+        target = script.mapped_page()
+        neighbour = script.host_page(tlb_index=target & 0x7F)
+        script.map(neighbour, script.pool_page())
+        target_lines = random_lines(script, target, 8)
+        neighbour_lines = random_lines(script, neighbour, 8)
+        warm(script, target_lines + neighbour_lines)
+        for step in range(48):
+            pool = (target_lines, neighbour_lines, other_lines)[step % 3]
+            script.read(script.random.choice(pool) | (script.random.randrange(2) << 5))
+            if step == 8 + 2 * round_index:
+                script.idle(step)
+                script.shootdown(target, script.pool_page(), behind_host=False)
+        script.shootdown_wait(timeout=3000)
+        for address in target_lines + neighbour_lines:
+            script.read(address)
+        script.quiesce()
 
     # a fetch held by the fabric keeps the shootdown open
     script.fabric(2, 10, fetch_hold=700)
@@ -853,12 +1052,30 @@ def case_reset_core(script):
     script.reset_core(10)
     after_reset(2)
 
+    # short resets of both lengths
+    for cycles in (5, 6, 7):
+        script.reset_core(cycles)
+        script.read(safe[cycles])
+        script.quiesce()
+
+    # Both resets together clear the generation instead of inverting it, so
+    # nothing may be in flight at the far ends, as at power-on.
+    script.drain()
+    script.reset_core(20, both=True)
+    after_reset(3)
+    script.apb_read(REG_STATUS, STATUS_READY, mask=0x7F)
+
 
 def case_reset_apb(script):
     script.fabric(2, 30, beat_gap=3, interleave=True)
     script.walker(2, 20)
     pages = [script.mapped_page() for _ in range(2)]
     lines = random_lines(script, pages[0], 40) + random_lines(script, pages[1], 40)
+
+    # a core reset first, so that the generation is 1 when the APB reset comes
+    script.read(lines[0])
+    script.quiesce()
+    script.reset_core(10)
 
     # traffic that runs on through the APB reset
     for _ in range(500):
@@ -935,6 +1152,17 @@ def case_bist(script):
     script.shootdown_wait(timeout=100)
     script.quiesce()
 
+    # the command right behind a shootdown, while the banks clear the page
+    for delay in (0, 30, 60):
+        target = script.mapped_page()
+        warm(script, random_lines(script, target, 8))
+        script.shootdown(target, script.pool_page())
+        if delay:
+            script.idle(delay)
+        script.bist()
+        script.shootdown_wait(timeout=100)
+        script.quiesce()
+
     # the command arrives while a stream of misses is being taken
     for gap in range(4):
         page = script.mapped_page()
@@ -950,19 +1178,44 @@ def case_bist(script):
         script.quiesce()
 
 
-# The fault plusarg of this run names bank 2 and the data SRAM that holds bytes 16 to 31.
-FAULT_ENGINE = 2
-FAULT_SRAM = 1
+# The fault plusarg of bist_fault names data SRAM 1 (bytes 16 to 31 of a line) of every
+# bank, and that of bist_fault_top names the write-data buffer SRAM (index 4 of the top).
+FAULT_BANK_SRAM = 1
+FAULT_TOP_SRAM = 4
 
 
 def case_bist_fault(script):
+    # Reads would see the stuck bit, so the traffic is writes and faults only.
     script.fabric(2, 20, beat_gap=2)
     script.walker(2, 20)
     page = script.mapped_page()
-    lines = random_lines(script, page, 24, banks=(0, 1, 3))
-    warm(script, lines)
-    script.bist(fail_engine=FAULT_ENGINE, fail_sram=FAULT_SRAM)
+    unmapped = script.host_page()
+    for address in random_lines(script, page, 24):
+        script.write(address | (script.random.randrange(2) << 5), mask=script.random_mask())
+        script.read((unmapped << PAGE_SHIFT) | (address & fmc_ref.OFFSET_MASK))
+    script.quiesce()
+    script.bist(fail_engines=(0, 1, 2, 3), fail_sram=FAULT_BANK_SRAM)
     script.apb_read(REG_STATUS, STATUS_READY | STATUS_DONE | STATUS_FAIL, mask=0x7F)
+    for address in random_lines(script, page, 24):
+        script.write(address, mask=script.random_mask())
+    script.quiesce()
+
+
+def case_bist_fault_top(script):
+    # Writes leave byte 0 alone, which the stuck bit of the write-data buffer would change.
+    script.fabric(2, 20, beat_gap=2)
+    script.walker(2, 20)
+    page = script.mapped_page()
+    lines = random_lines(script, page, 24)
+    for address in lines:
+        script.write(address, mask=script.random_mask() & ~1)
+        script.read(address | 0x20)
+    script.quiesce()
+    script.bist(fail_engines=(4,), fail_sram=FAULT_TOP_SRAM)
+    script.apb_read(REG_STATUS, STATUS_READY | STATUS_DONE | STATUS_FAIL, mask=0x7F)
+    for address in lines:
+        script.read(address)
+        script.write(address | 0x20, mask=script.random_mask() & ~1)
     for address in lines:
         script.read(address | 0x20)
     script.quiesce()
@@ -975,9 +1228,31 @@ def case_wdb_full(script):
     hits = random_lines(script, pages[0], 32)
     warm(script, hits + [(pages[1] << PAGE_SHIFT) | offset(0, 0, 0)])
 
+    # one bank's write quota used up: its writes are refused, other banks' writes and reads are taken
+    script.stall()
+    crowded = [(pages[1] << PAGE_SHIFT) | offset(1, set_index, 7) for set_index in range(20)]
+    for address in crowded:
+        script.write(address, mask=script.random_mask(), give_up=20)
+    for bank in (0, 2, 3):
+        for set_index in range(4):
+            script.write((pages[1] << PAGE_SHIFT) | offset(bank, set_index, 8), mask=script.random_mask())
+    for address in hits:
+        script.read(address)
+    script.wait_reads()
+    script.release()
+    script.quiesce()
+    for address in crowded:
+        script.write(address)
+        script.write(address | 0x20)
+        script.read(address)
+    script.quiesce()
+
     # writes behind a stalled remote port until the port refuses them
     script.stall()
-    targets = random_lines(script, pages[1], 72)
+    targets = []
+    for bank in range(4):
+        targets += random_lines(script, pages[1], 18, banks=(bank,))
+    script.random.shuffle(targets)
     for address in targets:
         script.write(address | (script.random.randrange(2) << 5), mask=script.random_mask(), give_up=30)
     for address in hits:
@@ -1042,6 +1317,7 @@ CASES = {
     "reset_apb": (case_reset_apb, 17),
     "bist": (case_bist, 18),
     "bist_fault": (case_bist_fault, 19),
+    "bist_fault_top": (case_bist_fault_top, 22),
     "wdb_full": (case_wdb_full, 20),
     "workload": (case_workload, 21),
 }
