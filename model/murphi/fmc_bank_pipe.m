@@ -6,22 +6,22 @@ const
   ENTRY_COUNT: 3;         -- miss-table entries
   PENDING_DEPTH: 2;
   QUEUE_DEPTH: 2;         -- request queue, boundary register folded in
-  RR_DEPTH: 4;
+  RR_DEPTH: 4;            -- two kept free, as in the full-size queue
   RESPONSE_DEPTH: 6;
   FLIGHT_DEPTH: 2;        -- requests inside the remote fabric
   WALK_SETS: 2;           -- sets visited by the shootdown walk
   REQUEST_COUNT: 3;       -- host reads, writes, the marker and the BIST start in one run
-  STALL_COUNT: 1;         -- cycles in which the environment may hold back
+  STALL_COUNT: 2;         -- cycles in which the environment may hold back
   QUIET_LIMIT: 6;         -- cycles without progress before a livelock is reported
   OLD_LINE: 0;            -- the one line of the remapped pool page
 
   -- FAULT selects one broken rule for make model-broken and is 0 in the real model.
   --   1 a write takes one tag cycle, so the next lookup follows at once
-  --   2 a stale buffer is installed instead of freed
+  --   2 an install ignores the stale flag
   --   3 an install writes tag and data at the same edge
   --   4 an install may take the slot after a write's lookup
   --   5 a stale buffer is never freed
-  --   6 a buffer allocated at the edge that starts BIST is not stale
+  --   6 busy buffers are marked stale only at the edge that starts BIST
   --   7 the writes-ahead count misses a transfer at the marker's edge
   FAULT: 0;
 
@@ -558,12 +558,10 @@ begin
     bank.buffers[allocated].critical := prior.pending.item[0].critical;
     bank.buffers[allocated].landed[0] := false;
     bank.buffers[allocated].landed[1] := false;
-    -- The marker and BIST terms cover an allocation at the very edge that starts either
-    -- of them, which the stale marking of busy buffers does not see.
+    -- The marker term covers an allocation at the very edge that ends the marker's T,
+    -- which the marker's own stale marking does not see.
     bank.buffers[allocated].stale := (prior.sd_active & allocated_line = OLD_LINE)
-      | (prior.t.kind = T_MARKER & allocated_line = OLD_LINE)
-      | prior.bist != BIST_OFF
-      | (bist_level & FAULT != 6);
+      | (prior.t.kind = T_MARKER & allocated_line = OLD_LINE);
     bank.buffers[allocated].installing := false;
     bank.buffers[allocated].victim := prior.pending.item[0].victim;
 
@@ -590,10 +588,11 @@ begin
 
   -- BUFFER MANAGER, FREE STALE AND REQUEST INSTALL
   found := allocated < BUFFER_COUNT;
-  if !found & FAULT != 5 & FAULT != 2 then
+  if !found & FAULT != 5 then
     for c: buffer_t do
       if !found & prior.buffers[c].busy & prior.buffers[c].stale & !prior.buffers[c].installing
-         & full(c) & !entry_linked(c) & !(prior.pick.valid & prior.pick.buffer = c) then
+         & full(c) & !entry_linked(c) & !(prior.pick.valid & prior.pick.buffer = c)
+         & !(FAULT = 2 & prior.install_request & prior.install_buffer = c) then
         found := true;
         clear_buffer(c);
         progress := true;
@@ -794,7 +793,7 @@ begin
     endif;
   endif;
 
-  -- a write that committed in FAULT 4 invalidates here only if nothing took the slot
+  -- in FAULT 4 the slot after a write's lookup is open to an install and idle otherwise
   if prior.t.kind = T_WRITE & FAULT = 4 & !slot_taken then
     slot_taken := true;
   endif;
@@ -902,15 +901,27 @@ begin
   endif;
 
   -- BIST
+  -- Busy buffers are marked stale at every edge of BIST mode, so that one allocated at
+  -- the edge that starts it is caught one edge later.
+  if prior.bist != BIST_OFF & FAULT != 6 then
+    for c: buffer_t do
+      if prior.buffers[c].busy & bank.buffers[c].busy then
+        bank.buffers[c].stale := true;
+      endif;
+    endfor;
+  endif;
+
   switch prior.bist
   case BIST_OFF:
     if bist_level then
       bank.bist := BIST_DRAIN;
-      for c: buffer_t do
-        if prior.buffers[c].busy & bank.buffers[c].busy then
-          bank.buffers[c].stale := true;
-        endif;
-      endfor;
+      if FAULT = 6 then
+        for c: buffer_t do
+          if prior.buffers[c].busy & bank.buffers[c].busy then
+            bank.buffers[c].stale := true;
+          endif;
+        endfor;
+      endif;
     endif;
   case BIST_DRAIN:
     -- the March run is one cycle here and leaves every tag at 0

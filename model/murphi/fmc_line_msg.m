@@ -29,7 +29,7 @@ type
   data_t: array[beat_t] of value_t;
 
   op_t: enum {OP_READ, OP_WRITE, OP_MARKER};
-  slot_t: record
+  head_t: record
     full: boolean;
     op: op_t;
     line: line_t;
@@ -113,7 +113,7 @@ var
   bist: bist_t;
 
   -- BANK
-  slot: slot_t;
+  head: head_t;
   ways: array[way_t] of way_state_t;
   buffers: array[buffer_t] of buffer_state_t;
   entries: array[entry_t] of entry_state_t;
@@ -274,19 +274,19 @@ begin
   endif;
 end;
 
-function slot_ready(): boolean;
+function head_ready(): boolean;
 begin
-  if !slot.full then
+  if !head.full then
     return false;
   endif;
 
-  switch slot.op
+  switch head.op
   case OP_READ:
-    return cached(slot.line) | has_free_entry();
+    return cached(head.line) | has_free_entry();
 
   case OP_WRITE:
     -- hold a write while its line waits for a fetch
-    if waiting_miss(slot.line) & FAULT != 1 then
+    if waiting_miss(head.line) & FAULT != 1 then
       return false;
     endif;
     return remote.count < REMOTE_DEPTH;
@@ -319,12 +319,12 @@ begin
   shootdown := SD_IDLE;
   bist := BIST_OFF;
 
-  slot.full := false;
-  undefine slot.op;
-  undefine slot.line;
-  undefine slot.beat;
-  undefine slot.value;
-  undefine slot.tag;
+  head.full := false;
+  undefine head.op;
+  undefine head.line;
+  undefine head.beat;
+  undefine head.value;
+  undefine head.tag;
   for w: way_t do
     clear_way(w);
   endfor;
@@ -350,7 +350,7 @@ end;
 -- HOST
 ruleset line: line_t; beat: beat_t do
   rule "host read"
-    !slot.full & bist != BIST_DRAIN & budget() & host_may_use(line)
+    !head.full & bist != BIST_DRAIN & budget() & host_may_use(line)
   ==>
   begin
     host[issued].state := WAITING;
@@ -359,38 +359,38 @@ ruleset line: line_t; beat: beat_t do
     host[issued].beat := beat;
     host[issued].sent := 0;
 
-    slot.full := true;
-    slot.op := OP_READ;
-    slot.line := line;
-    slot.beat := beat;
-    slot.tag := issued;
+    head.full := true;
+    head.op := OP_READ;
+    head.line := line;
+    head.beat := beat;
+    head.tag := issued;
     issued := issued + 1;
   end;
 
   rule "host write"
-    !slot.full & bist != BIST_DRAIN & budget() & host_may_use(line)
+    !head.full & bist != BIST_DRAIN & budget() & host_may_use(line)
   ==>
   begin
     host[issued].state := WAITING;
     host[issued].write := true;
 
-    slot.full := true;
-    slot.op := OP_WRITE;
-    slot.line := line;
-    slot.beat := beat;
-    slot.value := issued + 1;
-    slot.tag := issued;
+    head.full := true;
+    head.op := OP_WRITE;
+    head.line := line;
+    head.beat := beat;
+    head.value := issued + 1;
+    head.tag := issued;
     issued := issued + 1;
   end;
 end;
 
 rule "shootdown marker"
-  !slot.full & bist != BIST_DRAIN & shootdown = SD_IDLE & budget()
+  !head.full & bist != BIST_DRAIN & shootdown = SD_IDLE & budget()
 ==>
 begin
   shootdown := SD_MARKED;
-  slot.full := true;
-  slot.op := OP_MARKER;
+  head.full := true;
+  head.op := OP_MARKER;
 end;
 
 -- The pool page is remapped once every bank is done. The new contents reach the
@@ -424,7 +424,7 @@ end;
 
 -- TAG STAGE
 rule "tag stage"
-  slot_ready()
+  head_ready()
 ==>
 var
   line: line_t;
@@ -432,15 +432,15 @@ var
   placed: boolean;
 begin
   -- the order of arrival here is the order of acceptance
-  switch slot.op
+  switch head.op
   case OP_READ:
-    line := slot.line;
-    host[slot.tag].expect := latest[line];
+    line := head.line;
+    host[head.tag].expect := latest[line];
     if cached(line) then
       for w: way_t do
         if ways[w].valid & ways[w].line = line then
-          respond(slot.tag, slot.beat, ways[w].data[slot.beat]);
-          respond(slot.tag, 1 - slot.beat, ways[w].data[1 - slot.beat]);
+          respond(head.tag, head.beat, ways[w].data[head.beat]);
+          respond(head.tag, 1 - head.beat, ways[w].data[1 - head.beat]);
         endif;
       endfor;
     else
@@ -450,8 +450,8 @@ begin
           placed := true;
           entries[e].valid := true;
           entries[e].line := line;
-          entries[e].beat := slot.beat;
-          entries[e].tag := slot.tag;
+          entries[e].beat := head.beat;
+          entries[e].tag := head.tag;
           entries[e].sent := 0;
           for b: buffer_t do
             if live(b, line) then
@@ -464,16 +464,16 @@ begin
     endif;
 
   case OP_WRITE:
-    line := slot.line;
-    latest[line][slot.beat] := slot.value;
+    line := head.line;
+    latest[line][head.beat] := head.value;
     invalidate(line);
     mark_stale(line);
-    last_write[line] := slot.tag + 1;
+    last_write[line] := head.tag + 1;
     item.kind := WRITE;
     item.line := line;
-    item.beat := slot.beat;
-    item.value := slot.value;
-    item.tag := slot.tag;
+    item.beat := head.beat;
+    item.value := head.value;
+    item.tag := head.tag;
     remote_push(item);
 
   case OP_MARKER:
@@ -483,12 +483,12 @@ begin
     marker_ahead := remote.count;
   endswitch;
 
-  slot.full := false;
-  undefine slot.op;
-  undefine slot.line;
-  undefine slot.beat;
-  undefine slot.value;
-  undefine slot.tag;
+  head.full := false;
+  undefine head.op;
+  undefine head.line;
+  undefine head.beat;
+  undefine head.value;
+  undefine head.tag;
 end;
 
 -- MISS TABLE
@@ -579,7 +579,7 @@ begin
 end;
 
 rule "bist done"
-  bist = BIST_DRAIN & !slot.full & remote.count = 0
+  bist = BIST_DRAIN & !head.full & remote.count = 0
   & !(exists e: entry_t do entries[e].valid end)
   & !(exists b: buffer_t do buffers[b].state != FREE end)
 ==>
@@ -677,7 +677,7 @@ end;
 
 -- QUIESCENCE
 rule "idle"
-  !budget() & !slot.full & remote.count = 0 & flight.count = 0
+  !budget() & !head.full & remote.count = 0 & flight.count = 0
   & bist != BIST_DRAIN & shootdown != SD_MARKED & shootdown != SD_DONE
   & !(exists e: entry_t do entries[e].valid end)
   & !(exists b: buffer_t do returns[b].active | buffers[b].state = FILLING end)
