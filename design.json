@@ -79,7 +79,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=bist",
-      "+test=bist_fault +fmc_sram_fault=u_bank2.u_data.g_ram[1].u_sram",
+      "+test=bist_fault +fmc_sram_fault=u_data.g_ram[1].u_sram",
+      "+test=bist_fault_top +fmc_sram_fault=u_wdb.u_sram",
       "+test=wdb_full",
       "+test=workload"
     ],

@@ -188,6 +188,9 @@ module fmc_bank #(
   logic        sd_reading;
   logic [5:0]  sd_next_set;
 
+  // Reset
+  logic        bank_rst_n;            // boundary copy of rst_n
+
   // BIST
   logic        bist_start_seen;
   logic        bist_run;
@@ -206,7 +209,7 @@ module fmc_bank #(
 
   fmc_bank_in u_in (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (bank_rst_n),
     .req_valid (req_valid),
     .req_ready (req_ready),
     .req_op    (req_op),
@@ -230,7 +233,7 @@ module fmc_bank #(
   // TAG STAGE
   fmc_tag u_tag (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (bank_rst_n),
     .head_valid            (head_valid),
     .head_op               (head_op),
     .head_line             (head_line),
@@ -317,7 +320,7 @@ module fmc_bank #(
   // DATA STAGE
   fmc_data u_data (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (bank_rst_n),
     .read_enable       (read_enable),
     .read_set          (read_set),
     .read_way          (read_way),
@@ -348,7 +351,7 @@ module fmc_bank #(
   // FILL BUFFERS
   fmc_fill u_fill (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (bank_rst_n),
     .fill_valid            (fill_valid),
     .fill_buf              (fill_buf),
     .fill_last             (fill_last),
@@ -393,7 +396,7 @@ module fmc_bank #(
     .MISS_ENTRIES(MISS_ENTRIES)
   ) u_mshr (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (bank_rst_n),
     .entry_write      (entry_write),
     .entry_tag        (entry_tag),
     .entry_beat       (entry_beat),
@@ -436,7 +439,7 @@ module fmc_bank #(
   // RESPONSE QUEUE
   fmc_bank_rsp u_rsp (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (bank_rst_n),
     .reserve_read (reserve_read),
     .release_read (release_read),
     .reserve_reply(reserve_reply),
@@ -473,7 +476,7 @@ module fmc_bank #(
     .ENTRIES(RR_ENTRIES)
   ) u_rr (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (bank_rst_n),
     .reserve   (rr_reserve),
     .unreserve (rr_unreserve),
     .push_valid(push_valid),
@@ -503,7 +506,7 @@ module fmc_bank #(
     .RR_ENTRIES(RR_ENTRIES)
   ) u_sd_walk (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (bank_rst_n),
     .start        (page_mark),
     .start_page   (mark_page),
     .read_issued  (walk_read_issued),
@@ -522,13 +525,21 @@ module fmc_bank #(
   );
 
   // BIST DRAIN
+  // RESET BOUNDARY
+  // rst_n is registered at the pin like the other inputs, so that its fan-out
+  // to every flop of the bank has a whole cycle. The bank enters and leaves
+  // reset one edge after the top.
+  always_ff @(posedge clk) begin
+    bank_rst_n <= rst_n;
+  end
+
   // The engine starts only once every table, queue and buffer that can
   // touch an array is empty. The response queue may still hold beats.
   assign drained = input_empty && !tag_busy && !hit_valid && miss_empty && buffer_busy == 2'b00
                    && rr_used == '0 && !sd_active && !init_active;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!bank_rst_n) begin
       bist_start_seen <= 1'b0;
       bist_run <= 1'b0;
     end
@@ -543,7 +554,7 @@ module fmc_bank #(
     .RAMS     (8)
   ) u_march (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (bank_rst_n),
     .start      (bist_run),
     .ram_fail   (ram_fail),
     .bist_sel   (bist_sel),
