@@ -1,8 +1,10 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set kit_lib_dir build/kit/lib
 
-# Cells excluded from mapping and repair. DFFHQx4 has no scan twin, and the
-# scan flops and clock gates are placed only on purpose.
+# Cells excluded from mapping and repair. DFFHQx4 has no scan twin, scan
+# flops, clock gates and lockup latches are placed only on purpose, and a
+# latch, a falling-edge flop or an asynchronous reset in the RTL is left
+# unmapped, so that synthesis stops on it.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
 set vt_flavors {L R SL}
@@ -44,6 +46,7 @@ proc read_kit_liberty {corner} {
   foreach lib [concat [kit_liberty $corner] [macro_liberty]] {
     read_liberty $lib
   }
+  # At the top the bank is timed by its own view of the same corner.
   if {[info exists ::env(BANK_DIR)]} {
     read_liberty $::env(BANK_DIR)/abstract/fmc_bank_$corner.lib
   }

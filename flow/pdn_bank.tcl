@@ -25,7 +25,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The SRAM supply pins are M4 bars across the whole macro. The core M5
 # straps pass over the data SRAMs and take vias down. A tag SRAM draws
 # 0.8 mW through bars only 6 um long, so it gets its own M5 straps at a
-# fifth of the core pitch to keep its drop inside the bank's 1% share.
+# tenth of the core pitch to keep its drop inside the bank's 1% share.
 define_pdn_grid -name data_sram -voltage_domains CORE -macro \
   -cells fakeram_256x128 -halo {2 2 2 2}
 add_pdn_connect -grid data_sram -layers {M4 M5}

@@ -12,16 +12,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # The strip keeps the bank's lower grid (rails, M5 and M6 straps). M7 straps
 # join it and the banks' M6 pins to the M8 and M9 straps, which carry the
-# supply over the whole die from bumps on M9 at a 40 um pitch per rail.
-# Cut pitches keep stacked vias on V6, V7 and V8 at the deck's spacing.
+# supply over the whole die from bumps on M9 at a 40 um pitch per rail. M8
+# and M9 carry no signals, so they run at twice the bump density: in the
+# flow's own estimate that took the strip's drop from 1.9% to 1.2%, where a
+# denser M7 would have cost signal tracks. Cut pitches keep stacked vias on
+# V6, V7 and V8 at the deck's spacing.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 40.0 -offset 10.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 10.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -35,9 +38,13 @@ define_pdn_grid -name bank -voltage_domains CORE -macro -cells fmc_bank -halo {1
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
 
 # SRAM GRID
+# As in the bank, the SRAMs' M4 supply bars take vias from M5 straps, here at
+# a fifth of the core pitch, since each SRAM draws 2 mW.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeram7_128x64 fakeram7_64x256} -halo {2 2 2 2}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

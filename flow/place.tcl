@@ -107,7 +107,9 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set chains [llength [regexp -all -inline -line {^chain \d+} [exec cat $result_dir/reports/scan_chains.rpt]]]
+set chain_report [open $result_dir/reports/scan_chains.rpt]
+set chains [regexp -all -line {^chain \d+} [read $chain_report]]
+close $chain_report
 set quoted_pin_layers [lmap layer [lsort $pin_layers] {format {"%s"} $layer}]
 set settings [open $result_dir/settings.json w]
 puts $settings [format {{
@@ -124,7 +126,8 @@ close $settings
 
 # IR DROP ESTIMATE
 # Static drop at the slow corner with a flat input activity of 0.2, and the
-# SRAM power that the specification gives for IR analysis.
+# SRAM power that the specification gives for IR analysis. A bank is fed over
+# all of its M6 pins (FULL), the top from bumps on M9.
 set macro_power {fakeram_256x128 0.003 fakeram7_64x28 0.0008 fakeram7_128x64 0.002 fakeram7_64x256 0.002}
 set_power_activity -input -activity 0.2
 report_power > $result_dir/reports/place_power.rpt

@@ -24,7 +24,10 @@ setattr -unset init
 hierarchy -check -top $top
 
 # GENERIC SYNTHESIS
-synth -flatten -top $top -noabc
+# State machines keep their RTL encoding, and no register is merged into a
+# memory read port, where it would lose its name. Every register then keeps
+# its RTL name for equivalence and scan reports.
+synth -flatten -top $top -noabc -nofsm -nordff
 opt -purge
 
 # Name each register bit after the RTL signal it holds, so that later
@@ -60,10 +63,16 @@ hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge
 
-# The bank is never given a parameter override, and OpenSTA reads no
-# parameters on instances, so its copies at the top go without them.
-if {[info exists ::env(BLACKBOXES)] && "fmc_bank" in $::env(BLACKBOXES)} {
-  setparam -unset MISS_ENTRIES t:fmc_bank
+# A black box keeps its own parameter defaults, since the bank is never
+# given an override, and OpenSTA reads no parameters on instances. Its
+# copies therefore go without them.
+if {[info exists ::env(BLACKBOXES)]} {
+  foreach module $::env(BLACKBOXES) {
+    set cells [tee -q -s result.string dump t:$module]
+    foreach {match name} [regexp -all -inline {parameter \\(\S+)} $cells] {
+      setparam -unset $name t:$module
+    }
+  }
 }
 
 # CHECKS AND REPORTS

@@ -9,11 +9,14 @@ CI_FUNCTION_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mu
 CI_STEPS := top-function bank-function bank-place bank-early bank-targets bank-abstract top-synth top-early
 
 # A step never stops make. It leaves a .pass or .fail mark and its log, and
-# the summary counts the marks.
+# the summary counts the marks. A step whose input step failed fails at once
+# instead of building that input again.
+ci_needs = test -f $(CI_DIR)/$(1).pass || { echo "step $(1) failed, so this step has no input"; exit 1; }
+
 define ci_step
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/$(1).pass $(CI_DIR)/$(1).fail
-	@if { $(2); } > $(CI_DIR)/$(1).log 2>&1; then \
+	@if ( $(2) ) > $(CI_DIR)/$(1).log 2>&1; then \
 	  touch $(CI_DIR)/$(1).pass; echo "PASS $(1)"; \
 	else \
 	  touch $(CI_DIR)/$(1).fail; echo "FAIL $(1) (log $(CI_DIR)/$(1).log)"; tail -n 40 $(CI_DIR)/$(1).log; \
@@ -49,19 +52,19 @@ ci-bank-place:
 	$(call ci_step,bank-place,$(MAKE) --no-print-directory bank-place)
 
 ci-bank-early: ci-bank-place
-	$(call ci_step,bank-early,signoff run signoff/fmc_bank.toml --early build/fmc_bank/place.odb -j $(CI_THREADS) --out $(CI_DIR)/bank-early)
+	$(call ci_step,bank-early,$(call ci_needs,bank-place); signoff run signoff/fmc_bank.toml --early build/fmc_bank/place.odb -j $(CI_THREADS) --out $(CI_DIR)/bank-early)
 
 ci-bank-targets: ci-bank-place
-	$(call ci_step,bank-targets,python3 scripts/check_targets.py --level fmc_bank)
+	$(call ci_step,bank-targets,$(call ci_needs,bank-place); python3 scripts/check_targets.py --level fmc_bank)
 
 # TOP FROM ITS NETLIST
 # The top is judged with the placed bank's views, so that paths into the
 # partition are timed too.
 ci-bank-abstract: ci-bank-place
-	$(call ci_step,bank-abstract,$(MAKE) --no-print-directory bank-abstract)
+	$(call ci_step,bank-abstract,$(call ci_needs,bank-place); $(MAKE) --no-print-directory bank-abstract)
 
 ci-top-synth:
 	$(call ci_step,top-synth,$(MAKE) --no-print-directory top-synth)
 
 ci-top-early: ci-top-synth ci-bank-abstract
-	$(call ci_step,top-early,signoff run signoff/fmc_top.toml --early build/fmc_top/synth.v -j $(CI_THREADS) --out $(CI_DIR)/top-early)
+	$(call ci_step,top-early,$(call ci_needs,top-synth); $(call ci_needs,bank-abstract); signoff run signoff/fmc_top.toml --early build/fmc_top/synth.v -j $(CI_THREADS) --out $(CI_DIR)/top-early)

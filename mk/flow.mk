@@ -1,3 +1,7 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+export FLOW_HOME
+
 FLOW_THREADS := 4
 OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 OPENROAD_PY := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit -python
@@ -17,9 +21,9 @@ KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 # BANK SETTINGS BY STAGE
 BANK_MACRO_HALO := 2.0
 BANK_POWER_PIN_LAYER := M6
-BANK_PLACE_DENSITY := 0.55
+BANK_PLACE_DENSITY := 0.70
 BANK_TOP_LAYER := M6
-BANK_IR_SOURCE := STRAPS
+BANK_IR_SOURCE := FULL
 BANK_ENV = RESULT_DIR=$(BANK) SDC_FILE=$(BANK_SDC) MACRO_HALO=$(BANK_MACRO_HALO) \
   POWER_PIN_LAYER=$(BANK_POWER_PIN_LAYER) PLACE_DENSITY=$(BANK_PLACE_DENSITY) TOP_ROUTING_LAYER=$(BANK_TOP_LAYER) \
   IR_SOURCE=$(BANK_IR_SOURCE)
@@ -37,9 +41,9 @@ TOP_ENV = RESULT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) MACRO_HALO=$(TOP_MACRO_HALO) BAN
 rtl_files = $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(1))
 
 # STAGE STAMPS
-# A stamp holds the checksums of a stage's inputs and its settings. It is
-# rewritten only when they change, so a fresh checkout with new file dates
-# rebuilds nothing.
+# A stamp holds the checksums of a stage's inputs and the settings it reads.
+# It is rewritten only when they change, so a fresh checkout with new file
+# dates rebuilds nothing.
 define stamp
 	@mkdir -p $(dir $@) $(dir $@)reports $(dir $@)logs
 	@{ yosys -V; openroad -version; echo "$(FLOW_THREADS) $(2)"; sha256sum $(sort $(1)); } > $@.new
@@ -85,37 +89,37 @@ $(BANK)/synth.v: $(BANK)/synth.sum | kit
 	RESULT_DIR=$(BANK) DESIGN_JSON=$(BANK_DESIGN) $(YOSYS) -l $(BANK)/logs/synth.log -c flow/synth.tcl
 
 $(BANK)/floorplan.sum: $(BANK)/synth.v flow-force
-	$(call stamp,$< flow/floorplan_bank.tcl flow/kit.tcl $(BANK_SDC),$(BANK_ENV))
+	$(call stamp,$< flow/floorplan_bank.tcl flow/kit.tcl $(BANK_SDC),halo $(BANK_MACRO_HALO))
 
 $(BANK)/floorplan.odb: $(BANK)/floorplan.sum
 	$(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/floorplan.log flow/floorplan_bank.tcl
 
 $(BANK)/pdn.sum: $(BANK)/floorplan.odb flow-force
-	$(call stamp,$< flow/pdn_bank.tcl flow/kit.tcl,$(BANK_ENV))
+	$(call stamp,$< flow/pdn_bank.tcl flow/kit.tcl)
 
 $(BANK)/pdn.odb: $(BANK)/pdn.sum
 	$(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/pdn.log flow/pdn_bank.tcl
 
 $(BANK)/scan.sum: $(BANK)/pdn.odb flow-force
-	$(call stamp,$< flow/scan_swap.py,$(BANK_ENV))
+	$(call stamp,$< flow/scan_swap.py)
 
 $(BANK)/scan.odb: $(BANK)/scan.sum
 	$(BANK_ENV) $(OPENROAD_PY) flow/scan_swap.py > $(BANK)/logs/scan.log 2>&1 || { tail $(BANK)/logs/scan.log; exit 1; }
 
 $(BANK)/global_place.sum: $(BANK)/scan.odb flow-force
-	$(call stamp,$< flow/global_place.tcl flow/kit.tcl $(BANK_SDC),$(BANK_ENV))
+	$(call stamp,$< flow/global_place.tcl flow/kit.tcl $(BANK_SDC),density $(BANK_PLACE_DENSITY) layers $(BANK_TOP_LAYER))
 
 $(BANK)/global_place.odb: $(BANK)/global_place.sum
 	$(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/global_place.log flow/global_place.tcl
 
 $(BANK)/stitch.sum: $(BANK)/global_place.odb flow-force
-	$(call stamp,$< flow/scan_stitch.py,$(BANK_ENV))
+	$(call stamp,$< flow/scan_stitch.py)
 
 $(BANK)/stitch.odb: $(BANK)/stitch.sum
 	$(BANK_ENV) $(OPENROAD_PY) flow/scan_stitch.py > $(BANK)/logs/stitch.log 2>&1 || { tail $(BANK)/logs/stitch.log; exit 1; }
 
 $(BANK)/place.sum: $(BANK)/stitch.odb flow-force
-	$(call stamp,$< flow/place.tcl flow/kit.tcl $(BANK_SDC),$(BANK_ENV))
+	$(call stamp,$< flow/place.tcl flow/kit.tcl $(BANK_SDC),layers $(BANK_TOP_LAYER) power pins $(BANK_POWER_PIN_LAYER) halo $(BANK_MACRO_HALO) feed $(BANK_IR_SOURCE))
 
 $(BANK)/place.odb: $(BANK)/place.sum
 	$(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/place.log flow/place.tcl
@@ -126,7 +130,7 @@ $(BANK)/place.png: $(BANK)/place.odb flow/picture.py
 # One session for each corner, since a view written with several corners
 # loaded takes the slow clock-to-output.
 $(BANK)/abstract.sum: $(BANK)/place.odb flow-force
-	$(call stamp,$< flow/abstract.tcl flow/kit.tcl $(BANK_SDC),$(BANK_ENV))
+	$(call stamp,$< flow/abstract.tcl flow/kit.tcl $(BANK_SDC))
 
 $(BANK)/abstract/fmc_bank.lef: $(BANK)/abstract/fmc_bank_SS.lib
 
@@ -149,37 +153,37 @@ $(TOP)/synth.v: $(TOP)/synth.sum | kit
 	RESULT_DIR=$(TOP) DESIGN_JSON=$(TOP_DESIGN) BLACKBOXES=fmc_bank $(YOSYS) -l $(TOP)/logs/synth.log -c flow/synth.tcl
 
 $(TOP)/floorplan.sum: $(TOP)/synth.v $(BANK)/abstract/fmc_bank.lef $(BANK)/abstract/fmc_bank_SS.lib flow-force
-	$(call stamp,$(filter-out flow-force,$^) flow/floorplan_top.tcl flow/kit.tcl $(TOP_SDC),$(TOP_ENV))
+	$(call stamp,$(filter-out flow-force,$^) flow/floorplan_top.tcl flow/kit.tcl $(TOP_SDC),halo $(TOP_MACRO_HALO))
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sum
 	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/floorplan.log flow/floorplan_top.tcl
 
 $(TOP)/pdn.sum: $(TOP)/floorplan.odb flow-force
-	$(call stamp,$< flow/pdn_top.tcl flow/kit.tcl,$(TOP_ENV))
+	$(call stamp,$< flow/pdn_top.tcl flow/kit.tcl)
 
 $(TOP)/pdn.odb: $(TOP)/pdn.sum
 	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/pdn.log flow/pdn_top.tcl
 
 $(TOP)/scan.sum: $(TOP)/pdn.odb flow-force
-	$(call stamp,$< flow/scan_swap.py,$(TOP_ENV))
+	$(call stamp,$< flow/scan_swap.py)
 
 $(TOP)/scan.odb: $(TOP)/scan.sum
 	$(TOP_ENV) $(OPENROAD_PY) flow/scan_swap.py > $(TOP)/logs/scan.log 2>&1 || { tail $(TOP)/logs/scan.log; exit 1; }
 
 $(TOP)/global_place.sum: $(TOP)/scan.odb $(BANK)/abstract/fmc_bank_SS.lib flow-force
-	$(call stamp,$(filter-out flow-force,$^) flow/global_place.tcl flow/kit.tcl $(TOP_SDC),$(TOP_ENV))
+	$(call stamp,$(filter-out flow-force,$^) flow/global_place.tcl flow/kit.tcl $(TOP_SDC),density $(TOP_PLACE_DENSITY) layers $(TOP_TOP_LAYER))
 
 $(TOP)/global_place.odb: $(TOP)/global_place.sum
 	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/global_place.log flow/global_place.tcl
 
 $(TOP)/stitch.sum: $(TOP)/global_place.odb flow-force
-	$(call stamp,$< flow/scan_stitch.py,$(TOP_ENV))
+	$(call stamp,$< flow/scan_stitch.py)
 
 $(TOP)/stitch.odb: $(TOP)/stitch.sum
 	$(TOP_ENV) $(OPENROAD_PY) flow/scan_stitch.py > $(TOP)/logs/stitch.log 2>&1 || { tail $(TOP)/logs/stitch.log; exit 1; }
 
 $(TOP)/place.sum: $(TOP)/stitch.odb $(BANK)/abstract/fmc_bank_SS.lib flow-force
-	$(call stamp,$(filter-out flow-force,$^) flow/place.tcl flow/kit.tcl $(TOP_SDC),$(TOP_ENV))
+	$(call stamp,$(filter-out flow-force,$^) flow/place.tcl flow/kit.tcl $(TOP_SDC),layers $(TOP_TOP_LAYER) power pins $(TOP_POWER_PIN_LAYER) halo $(TOP_MACRO_HALO) feed $(TOP_IR_SOURCE))
 
 $(TOP)/place.odb: $(TOP)/place.sum
 	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/place.log flow/place.tcl

@@ -36,14 +36,12 @@ BANK_INTERFACES = {
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 
 results = []
-pending = {}
-level_name = ""
+pending = {}                         # item: (row key, reason)
 
 
 def report(name, passed, detail):
-    key = f"check_targets/{level_name}/{name}"
-    if key in pending:
-        reason = pending.pop(key)
+    if name in pending:
+        key, reason = pending.pop(name)
         if not passed:
             results.append("open")
             print(f"OPEN {name}: {detail} [open: {reason}]")
@@ -54,13 +52,14 @@ def report(name, passed, detail):
     print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
 
 
-def read_pending(path):
+def read_pending(path, level):
+    prefix = f"check_targets/{level}/"
     rows = {}
     if path.is_file():
         for line in path.read_text().splitlines():
             words = line.split(None, 1)
-            if words and words[0].startswith("check_targets/"):
-                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+            if words and words[0].startswith(prefix):
+                rows[words[0][len(prefix):]] = (words[0], words[1].strip() if len(words) > 1 else "")
     return rows
 
 
@@ -274,7 +273,7 @@ def check_bank_macros(design, masters, settings):
            f"west to east {orientations} (MX or R180, so address and control face south)")
 
     sides, south = [], []
-    for (name, component), box in zip(data, data_boxes):
+    for (_, component), box in zip(data, data_boxes):
         pins = pin_centres(component, data_master, r".*")
         sides.append("east" if mean(x for x, _ in pins) > (box[0] + box[2]) / 2 else "west")
         address = pin_centres(component, data_master, r"addr_in\[\d+\]|ce_in|we_in")
@@ -553,9 +552,7 @@ def main():
     parser.add_argument("--pending", default="signoff/pending", help="open items, one row each (key check_targets/LEVEL/ITEM)")
     arguments = parser.parse_args()
     level = arguments.level
-    global level_name
-    level_name = level
-    pending.update({key: reason for key, reason in read_pending(Path(arguments.pending)).items() if key.startswith(f"check_targets/{level}/")})
+    pending.update(read_pending(Path(arguments.pending), level))
     def_file = Path(arguments.def_file or f"build/{level}/place.def")
     settings_file = Path(arguments.settings or f"build/{level}/settings.json")
 
@@ -592,8 +589,8 @@ def main():
                     check_chains(design, masters, settings, level)
                     report("scan/levels", False, f"cannot balance chains across levels without {bank_def}")
 
-    for key in sorted(pending):
-        report(key.split("/", 2)[2], True, "the check did not run")
+    for name in sorted(pending):
+        report(name, True, "the check did not run")
     failed, opened = results.count(False), results.count("open")
     if opened:
         print(f"{opened} open, listed in {arguments.pending}")

@@ -59,6 +59,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after floorplan and stitched after global placement"
 
+# UNUSED PINS
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[7]", "apb_prdata[13]", "apb_prdata[15]", "apb_prdata[23]", "apb_prdata[27]", "apb_prdata[31]"]
+reason = "no register of the APB map has a bit in these positions, so they always read 0"
+
+[[allow]]
+what = "constant_output"
+names = ["rf_req_addr[0]", "rf_req_addr[1]", "rf_req_addr[2]", "rf_req_addr[3]", "rf_req_addr[4]"]
+reason = "a remote request addresses a whole 32-byte beat, so the low five address bits are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the APB registers are word-addressed"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "only CTRL bit 0 (BIST start) and STATUS bit 5 (write 1 to clear) take write data"
+
+[[allow]]
+what = "unread_input"
+names = ["host_req_addr[0]", "host_req_addr[1]", "host_req_addr[2]", "host_req_addr[3]", "host_req_addr[4]"]
+reason = "a host request addresses a 32-byte beat, so the byte offset within it is ignored"
+
 # LOCKUP LATCHES
 [[allow]]
 what = "latch"

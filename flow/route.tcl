@@ -1,0 +1,72 @@
+source flow/kit.tcl
+set result_dir $::env(RESULT_DIR)
+
+read_db $result_dir/cts.odb
+
+# CORNERS
+suppress_message STA 1212
+define_corners SS FF
+foreach corner {SS FF} {
+  set libraries [concat [kit_liberty $corner] [macro_liberty]]
+  if {[info exists ::env(BANK_DIR)]} {
+    lappend libraries $::env(BANK_DIR)/views/fmc_bank_$corner.lib
+  }
+  foreach library $libraries {
+    read_liberty -corner $corner $library
+  }
+}
+
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set top_layer $::env(TOP_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# The lower layers keep a quarter of their tracks for pin access. M5 and up
+# carry the crossings over the SRAMs, which block M1 to M4, and the same
+# derating there left the global router with overflow over the data SRAMs.
+set_global_routing_layer_adjustment M2-M4 $::env(LOWER_ADJUSTMENT)
+set_global_routing_layer_adjustment M5-$top_layer $::env(UPPER_ADJUSTMENT)
+set_dont_use $dont_use_cells
+
+# GLOBAL ROUTE
+# Overflow left after the congestion iterations stops the run here. The
+# congestion report then holds the crowded tiles for the DRC viewer.
+pin_access
+global_route -congestion_report_file $result_dir/reports/route_congestion.rpt -verbose
+
+# REPAIR ON ROUTED PARASITICS
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $result_dir/reports/route_congestion_repair.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+foreach corner {SS FF} {
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 > $result_dir/reports/groute_setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 > $result_dir/reports/groute_hold_$corner.rpt
+}
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules and its libraries no diode,
+# so nothing can be repaired. A violation would come from a changed LEF and
+# stops the run.
+if {[check_antennas -report_file $result_dir/reports/route_antennas.rpt]} {
+  error "antenna violations after global route"
+}
+
+# DETAILED ROUTE
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $result_dir/reports/route_drc.rpt -output_maze $result_dir/logs/route_maze.log -verbose 1
+set_thread_count 4
+
+set drc_report [open $result_dir/reports/route_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $drc_report]]
+close $drc_report
+puts "detailed route: $violations violations"
+
+write_db $result_dir/route.odb

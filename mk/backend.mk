@@ -1,0 +1,84 @@
+ROUTE_THREADS := 8
+
+# SETTINGS BY STAGE
+REPAIR_SETTINGS := SETUP_MARGIN=0 HOLD_MARGIN=10
+CTS_SETTINGS := CTS_BUFFER=BUFx12_ASAP7_75t_L $(REPAIR_SETTINGS)
+ROUTE_SETTINGS := ROUTE_THREADS=$(ROUTE_THREADS) LOWER_ADJUSTMENT=0.25 UPPER_ADJUSTMENT=0.05 $(REPAIR_SETTINGS)
+FILL_CELLS := $(foreach flavor,L R SL,FILLER_ASAP7_75t_$(flavor) FILLERxp5_ASAP7_75t_$(flavor))
+FINISH_SETTINGS := FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift bist
+
+GDS_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach flavor,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram7_64x28 fakeram7_128x64 fakeram7_64x256,$(KIT_LEF)/$(macro).lef)
+GDS_CELLS = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+# STAGES AFTER PLACEMENT
+# One set of rules for each level: $(1) target prefix, $(2) build folder,
+# $(3) name of the level's environment, $(4) name of its SDC, $(5) design,
+# $(6) further inputs of every stage, $(7) further LEF and GDS of the stream.
+# The rules are written out here, before flow.mk is read, so they name no
+# variable of flow.mk outside a recipe.
+define backend_level
+.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-views
+$(1)-cts: $(2)/cts.odb
+$(1)-route: $(2)/route.odb
+$(1)-final: $(2)/final.odb
+$(1)-gds: $(2)/final.gds
+$(1)-views: $(2)/views/$(5).lef $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(5)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(2)/views/$(5)_$(mode).sdc) $(2)/views/$(5).v $(2)/views/$(5).spef
+
+$(2)/cts.sum: $(2)/place.odb $(6) flow-force
+	$$(call stamp,$$(filter-out flow-force,$$^) flow/cts.tcl flow/kit.tcl $$($(4)),$$(CTS_SETTINGS))
+
+$(2)/cts.odb: $(2)/cts.sum
+	$$($(3)) $$(CTS_SETTINGS) $$(OPENROAD) -log $(2)/logs/cts.log flow/cts.tcl
+
+$(2)/route.sum: $(2)/cts.odb $(6) flow-force
+	$$(call stamp,$$(filter-out flow-force,$$^) flow/route.tcl flow/kit.tcl $$($(4)),$$(ROUTE_SETTINGS))
+
+$(2)/route.odb: $(2)/route.sum
+	$$($(3)) $$(ROUTE_SETTINGS) $$(OPENROAD) -log $(2)/logs/route.log flow/route.tcl
+
+$(2)/final.sum: $(2)/route.odb $(6) flow-force
+	$$(call stamp,$$(filter-out flow-force,$$^) flow/finish.tcl flow/kit.tcl $$($(4)),$$(FINISH_SETTINGS))
+
+$(2)/final.def $(2)/final.v $(2)/final.spef: $(2)/final.odb
+$(2)/final.odb: $(2)/final.sum
+	$$($(3)) $$(FINISH_SETTINGS) $$(OPENROAD) -log $(2)/logs/final.log flow/finish.tcl
+
+$(2)/gds.sum: $(2)/final.def $(7) flow-force
+	$$(call stamp,$$(filter-out flow-force,$$^) flow/gds.py)
+
+$(2)/final.gds: $(2)/gds.sum
+	$$(KLAYOUT_PY) flow/gds.py --design $(5) --output $$@ --lef $$(GDS_LEFS) $(filter %.lef,$(7)) \
+	  --gds $$(GDS_CELLS) $(filter %.gds,$(7)) --allow-empty 'fakeram.*' $(2)/final.def > $(2)/logs/gds.log 2>&1 \
+	  || { tail $(2)/logs/gds.log; exit 1; }
+
+$(2)/views.sum: $(2)/final.odb $(2)/final.spef $(6) flow-force
+	$$(call stamp,$$(filter-out flow-force,$$^) flow/views.tcl flow/kit.tcl $$($(4)))
+
+# One session for each corner and each mode. A Liberty view written with
+# several corners loaded takes the slow clock-to-output, and OpenSTA cannot
+# read a second SDC once port delays count from a register.
+$(2)/views/$(5).lef: $(2)/views/$(5)_SS.lib
+
+$(2)/views/$(5)_%.lib: $(2)/views.sum
+	@mkdir -p $(2)/views
+	$$($(3)) CORNER=$$* $$(OPENROAD) -log $(2)/logs/views_$$*.log flow/views.tcl
+
+$(2)/views/$(5)_%.sdc: $(2)/views.sum
+	@mkdir -p $(2)/views
+	$$($(3)) MODE=$$* $$(OPENROAD) -log $(2)/logs/views_$$*.log flow/views.tcl
+
+$(2)/views/$(5).v: $(2)/final.v
+	@mkdir -p $(2)/views
+	cp $$< $$@
+
+$(2)/views/$(5).spef: $(2)/final.spef
+	@mkdir -p $(2)/views
+	cp $$< $$@
+endef
+
+$(eval $(call backend_level,bank,build/fmc_bank,BANK_ENV,BANK_SDC,fmc_bank,,))
+$(eval $(call backend_level,top,build/fmc_top,TOP_ENV,TOP_SDC,fmc_top,build/fmc_bank/views/fmc_bank_SS.lib build/fmc_bank/views/fmc_bank_FF.lib,build/fmc_bank/views/fmc_bank.lef build/fmc_bank/final.gds))
