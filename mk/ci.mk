@@ -1,8 +1,8 @@
 CI_DIR := build/ci
 CI_THREADS := 4
 
-# Set CI_MUTANTS = 1 once every bench run passes, so that CI draws mutants too.
-CI_MUTANTS ?= 0
+# Every bench run passes, so CI draws mutants too. CI_MUTANTS=0 leaves them out of a quick local run.
+CI_MUTANTS ?= 1
 comma := ,
 CI_FUNCTION_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 

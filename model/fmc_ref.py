@@ -80,6 +80,57 @@ class RemoteMemory:
                         if index >> shift != pool_page}
 
 
+# LINE PLACEMENT
+
+class BankPlacement:
+    """Ways of one bank's sets, filled by the victim rule of the plan.
+
+    A line takes the lowest invalid way of its set, else the way named by the
+    bank's round-robin counter, which then moves on. Lines are placed in the
+    order of their tag reads. The hardware follows this exactly when every
+    earlier line of the set is installed by the time of a tag read, or, while
+    the set still has an invalid way, at least holds a fill buffer.
+    """
+
+    WAYS = 4
+
+    def __init__(self, counter=0):
+        self.sets = {}
+        self.counter = counter
+
+    def place(self, set_index, line):
+        ways = self.sets.setdefault(set_index, [None] * self.WAYS)
+        if line in ways:
+            return
+        if None in ways:
+            way = ways.index(None)
+        else:
+            way = self.counter
+            self.counter = (way + 1) % self.WAYS
+        ways[way] = line
+
+    def holds(self, set_index, line):
+        return line in self.sets.get(set_index, ())
+
+
+def refetches(placed, again):
+    """Fetches needed to read the lines of again after placing those of placed.
+
+    Both are lists of (set, line) in one bank whose sets start empty. The
+    counter is not visible at the ports, so the count must not depend on its
+    starting value.
+    """
+    counts = set()
+    for start in range(BankPlacement.WAYS):
+        bank = BankPlacement(start)
+        for set_index, line in placed:
+            bank.place(set_index, line)
+        counts.add(sum(1 for set_index, line in again if not bank.holds(set_index, line)))
+    if len(counts) != 1:
+        raise ModelError("the fetch count depends on the victim counter")
+    return counts.pop()
+
+
 # RESPONSES
 
 class Reply:
@@ -377,6 +428,22 @@ def self_test():
     try:
         front.set_mapping(host_page, pool_page)
         check(False, "mapping of a cached page must go through a shootdown")
+    except ModelError:
+        pass
+
+    # victims: invalid ways first, then round-robin over a full set
+    filled = [(9, line) for line in range(4)]
+    check(refetches(filled, filled) == 0, "four lines fit one set")
+    check(refetches(filled + [(9, 4), (9, 5)], [(9, 4), (9, 5)]) == 0,
+          "two newcomers of a full set take different ways")
+    check(refetches(filled + [(9, 4), (9, 5)], filled) == 2, "two old lines leave")
+    check(refetches(filled + [(9, line) for line in range(4, 12)], filled) == 4,
+          "eight newcomers replace every old line")
+    check(refetches(filled + [(9, 4), (10, 0), (9, 5)], [(9, 4)]) == 0,
+          "a line placed in an empty set leaves the counter alone")
+    try:
+        refetches(filled + [(9, 4)], [(9, 0)])
+        check(False, "a count that depends on the counter must be refused")
     except ModelError:
         pass
 

@@ -424,10 +424,60 @@ def case_hits(script):
     script.quiesce()
 
 
+def victim_rotation(script, host_page, set_index=49):
+    """Two new lines in a full set of every bank, each installed before the next one misses.
+
+    The sets must be empty at the start. The fetch of one line per bank is
+    held, so the buffer that has just filled is always the only one that an
+    install can take.
+    """
+    base = host_page << PAGE_SHIFT
+    old = [(set_index, 1 + way) for way in range(4)]
+    newcomers = [(set_index, 5), (set_index, 6)]
+    held = (set_index + 2, 1)
+    pushers = [(set_index + 4 + 2 * step, 1) for step in range(3)]
+    steps = [pushers[0], newcomers[0], pushers[1], newcomers[1], pushers[2]]
+
+    def address(bank, line):
+        return base | offset(bank, line[0], line[1])
+
+    # sets filled one line at a time
+    script.fabric(2, 6)
+    for line in old:
+        for bank in range(4):
+            script.read(address(bank, line))
+        script.quiesce()
+
+    # installs forced one by one behind the held fetch
+    script.fabric(2, 6, fetch_hold=600)
+    for bank in range(4):
+        script.read(address(bank, held))
+    script.idle(30)
+    script.fabric(2, 6)
+    for line in steps:
+        for bank in range(4):
+            script.read(address(bank, line))
+        script.idle(60)
+
+    # both newcomers still cached
+    placed = old + [held] + steps
+    if fmc_ref.refetches(placed, old) != 2:
+        raise fmc_ref.ModelError("the newcomers must replace two of the old lines")
+    expected = 4 * fmc_ref.refetches(placed, newcomers)
+    script.fetch_mark()
+    for bank in range(4):
+        for line in newcomers:
+            script.read(address(bank, line))
+    script.quiesce()
+    script.fetch_expect(expected)
+
+
 def case_misses(script):
     script.fabric(10, 80, beat_gap=8, interleave=True, random_ready=True)
     script.walker(2, 30)
     first, second = script.mapped_page(), script.mapped_page()
+    victim_rotation(script, first)
+    script.fabric(10, 80, beat_gap=8, interleave=True, random_ready=True)
 
     # more misses to each bank than its miss table holds
     for bank in range(4):
@@ -1194,6 +1244,12 @@ def case_bist_fault(script):
         script.write(address | (script.random.randrange(2) << 5), mask=script.random_mask())
         script.read((unmapped << PAGE_SHIFT) | (address & fmc_ref.OFFSET_MASK))
     script.quiesce()
+
+    # Writes held in bank 1 keep it draining while the other engines run, so
+    # its result arrives last and must still be collected.
+    script.stall(600)
+    for address in random_lines(script, page, 8, banks=(1,)):
+        script.write(address, mask=script.random_mask())
     script.bist(fail_engines=(0, 1, 2, 3), fail_sram=FAULT_BANK_SRAM)
     script.apb_read(REG_STATUS, STATUS_READY | STATUS_DONE | STATUS_FAIL, mask=0x7F)
     for address in random_lines(script, page, 24):
