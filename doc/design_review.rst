@@ -4,9 +4,26 @@ storsjon-fmc design review
 The plan was reviewed before design work by reviewers who had only the
 statement of work and the plan (findings R1 to R13), and again later on the
 ordering and reset rules (cases C1 to C4). Every finding below held, and the
-plan was changed for it. A row is open until the test or run that covers it
-exists and passes. The bench results are those of ``signoff run
-signoff/fmc_top.toml --only design,bench`` on the full RTL.
+plan was changed for it. Findings made while the design was built and run
+that changed the architecture or its budgets are reviewed the same way (L1 to
+L5). A row is open until the test or run that covers it exists and passes.
+
+The runs named in the table are these:
+
+* The 12 bench runs (``test=NAME``) all pass in ``signoff run
+  signoff/fmc_top.toml --only design,bench`` on the full RTL, and the bank
+  level passes its own bench items. Sign-off's coverage check passes at both
+  levels (lines 99.8%, branches 99.3% at the top), and its mutant check
+  catches 27 of 30 mutants at each level, which passes.
+* ``make model`` runs the two Murphi models, ``fmc_line_msg.m`` (message
+  level) and ``fmc_bank_pipe.m`` (the bank pipeline cycle by cycle). Both
+  pass. ``make model-broken`` breaks each rule in turn, and the checker
+  reports every broken rule.
+* ``make xcheck`` simulates the top in four states and passes. No control
+  output is unknown from the third edge of a reset on.
+* ``make scan-sim`` shifts every chain of the placed bank and passes.
+* The chain check in ``scripts/check_targets.py`` counts the chains of both
+  placed levels.
 
 .. list-table::
    :header-rows: 1
@@ -23,28 +40,31 @@ signoff/fmc_top.toml --only design,bench`` on the full RTL.
      - high
      - A write owns two tag slots, lookup and invalidation, and the next
        lookup comes after both.
-     - test=collide passes, fmc_bank_pipe.m open
+     - test=collide passes. fmc_bank_pipe.m passes and fails when a write
+       takes one tag slot
    * - R2
      - Both fill buffers are busy, so a read miss waits without a fetch. A
        write to the same line reaches the remote queue first, and the later
        fetch returns the write's data to the earlier read.
      - high
-     - A write waits in the bank while its line is pending, so the fetch
-       leaves first.
-     - test=collide and test=misses pass, fmc_line_msg.m passes and fails with
-       the rule broken
+     - A write is cancelled in the bank and issued again while its line is
+       pending, so the fetch leaves first.
+     - test=collide and test=misses pass. fmc_line_msg.m passes and fails
+       when the write does not wait
    * - R3
      - Responses were to complete in acceptance order, but a write completes
        as it leaves while an earlier read miss still waits for its fill.
      - medium
      - Order of effect per line. Completion order is free and matched by tag.
-     - scoreboard of every bench run
+     - the scoreboard of every bench run, which checks data in acceptance
+       order, passes
    * - R4
      - An install writes tag and data at one edge, so a lookup that hit the
        victim one cycle earlier reads the new line as the old.
      - high
      - The install writes its tag at its slot and its data one edge later.
-     - test=collide passes, fmc_bank_pipe.m open
+     - test=collide passes. fmc_bank_pipe.m passes and fails when tag and
+       data are written at one edge
    * - R5
      - Two translation misses to one page in consecutive cycles open two
        lists and two walks, and a read can then pass a write.
@@ -59,7 +79,7 @@ signoff/fmc_top.toml --only design,bench`` on the full RTL.
      - high
      - A marker follows every earlier request to each bank, and a bank marks
        stale every buffer of the old page until it is done.
-     - test=shootdown passes, fmc_line_msg.m passes
+     - test=shootdown passes. fmc_line_msg.m passes
    * - R7
      - After a core reset alone, fills and walk results of requests from
        before the reset are taken as answers to new requests with the same
@@ -67,7 +87,8 @@ signoff/fmc_top.toml --only design,bench`` on the full RTL.
      - high
      - Fetch and walk ids carry a generation bit, and results of the other
        generation are dropped.
-     - test=reset_core passes
+     - test=reset_core passes. make xcheck passes and fails when the
+       power-on clear of the generation is removed
    * - R8
      - A BIST start during traffic rewrites the write-data SRAM under queued
        writes, which leave as March data, and a hit can read March data.
@@ -80,7 +101,8 @@ signoff/fmc_top.toml --only design,bench`` on the full RTL.
        entry leaks and a shootdown waiting for it never completes.
      - medium
      - A faulting write frees its entry and is retired.
-     - test=shootdown passes, with faulting writes then 64 writes
+     - test=shootdown passes, with 80 faulting writes, a shootdown and 64
+       more writes
    * - R10
      - One bank's response link with registered valid and ready at both ends
        carries a beat only every other cycle, its queue was too short, and
@@ -97,26 +119,25 @@ signoff/fmc_top.toml --only design,bench`` on the full RTL.
      - medium
      - Data SRAMs flipped with address and control to the south, channel
        mouths near the middle, and an 80 um budget for the way-select wire.
-     - floorplan target check passes on the placed bank (way-select wire
-       68.9 um), tag path +172 ps at placement with ideal clocks, open until
-       routed
+     - open. The floorplan check passes on the placed bank (way-select
+       wire 71.2 um), but the tag path has been timed only at placement with
+       ideal clocks, and no routed bank exists
    * - R12
      - The top was counted at 3,000 flops, fewer than its named registers,
        and 40 chains balanced within 10% need similar flop counts at both
        levels.
      - medium
      - Top recounted at about 5,000 flops and up to 18,000 cells, with the
-       balance taken across all 40 chains.
-     - chain check, open: at synthesis a bank has 5,499 flops (687 a chain)
-       and the top 5,556 (695 a chain), a ratio of 1.01, not yet checked on
-       placed chains. Scan shift simulation not run yet
+       balance taken across all 40 chains (see L2).
+     - the chain check passes on both placed levels, 685 to 694 flops a
+       chain (1.013). make scan-sim passes on the placed bank
    * - R13
      - A full write-data buffer also refuses reads, so a held remote port
        stops every read hit.
      - medium
      - Only writes are refused, when no entry is free or the write's bank has
-       used its quota of 16 writes, and the host may offer another request in
-       place of a refused write.
+       used its write quota, and the host may offer another request in place
+       of a refused write (see L1).
      - test=wdb_full passes
    * - C1
      - The fabric was asked only to keep a write ahead of a later fetch to
@@ -127,7 +148,7 @@ signoff/fmc_top.toml --only design,bench`` on the full RTL.
      - The fabric must perform all requests to one line in the order they
        leave the block. The block cannot enforce this itself, since the
        remote port has no write response.
-     - test=collide passes with a fabric model that reorders across lines,
+     - test=collide passes with a fabric model that reorders across lines.
        fmc_line_msg.m passes and fails when the fabric reorders one line
    * - C2
      - An install takes the tag slot between a write's lookup and its
@@ -136,7 +157,9 @@ signoff/fmc_top.toml --only design,bench`` on the full RTL.
      - high
      - No install between a write's lookup and its invalidation, and the
        stale flag is read in the cycle before the install's tag slot.
-     - test=collide passes (gaps 0 to 6 cycles), fmc_bank_pipe.m open
+     - test=collide passes (gaps 0 to 7 cycles in every bank).
+       fmc_bank_pipe.m passes and fails when an install may take the slot
+       after a write's lookup
    * - C3
      - A stale fill buffer is released only by a later miss. With the host
        idle, a shootdown after a miss is never acknowledged, and a BIST start
@@ -145,7 +168,7 @@ signoff/fmc_top.toml --only design,bench`` on the full RTL.
      - A stale buffer is freed once both beats have landed and its reads are
        answered, and a BIST start marks every buffer stale.
      - test=shootdown with an idle host and test=bist after read misses
-       pass, fmc_line_msg.m passes and fails when a stale buffer is kept
+       pass. Both models pass and hang when a stale buffer is kept
    * - C4
      - An asynchronous reset assertion reaches synchronous-reset flops and a
        ready output at an arbitrary time. Valid outputs can go metastable and
@@ -154,8 +177,61 @@ signoff/fmc_top.toml --only design,bench`` on the full RTL.
      - Both reset synchronizers synchronize assertion as well as release, and
        every ready falls from the synchronized reset flop before the logic
        behind it is reset.
-     - test=reset_core and test=reset_apb pass, crossings check of sign-off
-       open (passed only on the synthesized top with the bank as a stub)
+     - test=reset_core and test=reset_apb pass, make xcheck passes. Open:
+       sign-off's crossings check has passed on the placed top but not yet
+       run on a final netlist
+   * - L1
+     - The R13 fix as first built did not hold. With the remote port held,
+       writes filled a bank's remote queue, the write at the bank's head
+       waited for room, the distribution register stopped behind it, and
+       every read stopped after 33 to 49 writes, before the write-data buffer
+       was full.
+     - medium
+     - A write quota of 16 per bank, checked at the host port from address
+       bits [7:6], and a bank remote queue of 19 entries, so that no write
+       waits for room in the bank.
+     - test=wdb_full passes (it failed with the 8-entry queue)
+   * - L2
+     - At first synthesis the top had 6,051 flops and a bank 4,712. The
+       placed chains then ran 762 flops at the top and 589 in a bank, 1.29
+       against the 1.10 allowed.
+     - medium
+     - The top's request store went from 16 slots to 8, and the bank's remote
+       queue grew to 19 entries for the write quota. The placed levels have
+       5,548 and 5,484 scan flops.
+     - the chain check in scripts/check_targets.py passes, 685 to 694 flops
+       a chain over all 40
+   * - L3
+     - A read that is still in a bank's request queue when ``bist_start``
+       rises misses during the drain, or has its buffer allocated at the very
+       edge at which the drain starts. The buffer is not stale, nothing frees
+       it, and BIST never starts (model findings P1 and M1).
+     - high
+     - Every busy buffer is marked stale in every cycle of the drain.
+     - test=bist passes (the command given during a stream of read misses,
+       at 4 gaps). Both models pass and hang when a buffer claimed in the
+       drain stays live
+   * - L4
+     - A fetch that leaves the remote queue at the edge that ends a marker's T
+       stage was still counted as a write ahead of the marker. The count
+       never reached 0, and with no later traffic the shootdown was never
+       acknowledged (model finding P2).
+     - high
+     - The writes-ahead count is loaded with the entries left after that
+       edge.
+     - test=shootdown passes (a miss and a shootdown offered -3 to +6 cycles
+       apart, then idle). fmc_bank_pipe.m passes and hangs with the old
+       count
+   * - L5
+     - The bank's ``rst_n`` arrives with 40% of the cycle left and fans out
+       to about 5,500 flops. Placed timing failed on it by 80 ps.
+     - medium
+     - ``rst_n`` is registered at the bank boundary and every bank unit
+       takes that copy. The bank enters and leaves reset one edge after the
+       top, which no port shows.
+     - the 12 bench runs pass. Func-mode timing of the placed bank gives
+       the pin 314 ps of slack to its register and the copy 440 ps to its
+       worst endpoint
 
 Lesser points, fixed in the plan:
 

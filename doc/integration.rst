@@ -38,6 +38,12 @@ block's second core reset after it. Where the far ends cannot bound their
 latency, the reset controller must wait for them to drain before it resets
 the core a second time.
 
+A core reset that comes too close to an APB reset may be taken as both resets
+together, which clears the generation instead of inverting it. The reset
+controller must then treat it like power-on, with nothing in flight at the far
+ends, or keep the two resets as far apart as the interface specification asks
+of a core reset alone.
+
 Page walker and remaps
 ----------------------
 

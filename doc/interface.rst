@@ -27,7 +27,8 @@ which both are high, and carries the payload present at that edge.
   keep it on every input port except the host request port.
 * The host may change or withdraw a request while ``host_req_ready`` is low.
   This lets a host whose write is refused offer a read instead (see
-  `Full tables and back-pressure`_).
+  `Full tables and back-pressure`_). A request that is withdrawn was never
+  taken and has no effect.
 * Valid never waits for ready. Every valid and data output of the block comes
   from a flop.
 * Every ready output comes from a flop, except ``host_req_ready``, which also
@@ -203,8 +204,9 @@ Translation and the walk port
 The translation cache holds up to 512 translations. A request whose host page
 is not held waits for a walk. Requests to a page that is being walked join
 that walk, so a page has at most one walk outstanding (except after a
-shootdown, see `Shootdown`_), and at most 8 walks are outstanding in all. The
-miss table entry is the low three bits of the walk id.
+shootdown, see `Shootdown`_), and at most one walk is outstanding for each
+entry of the translation miss table. The entry is the low three bits of the
+walk id.
 
 * The walker answers every walk request exactly once, with the request's id.
   Results may come in any order and after any delay, and ``walk_req_ready``
@@ -320,14 +322,15 @@ Full tables and back-pressure
 The block never drops a request because a table is full. It lowers a ready
 instead, and it takes no transfer that it cannot complete.
 
-Writes are counted against a quota of 16 per bank, where the bank is address
-bits [7:6] (host and pool addresses agree there). A write holds its place from
-the transfer until it is retired, that is, until it leaves on the remote
-request port or takes a translation fault, and the place can be taken again 2
-cycles later. ``host_req_ready`` is low for a write while any of these holds,
-and none of them holds back a read:
+Every bank has a write quota of 16 writes, where the bank of a write is its
+address bits [7:6] (host and pool addresses agree there). A write holds its
+place from the transfer until it is retired, that is, until it leaves on the
+remote request port or takes a translation fault, and the place can be taken
+again 2 cycles later. ``host_req_ready`` is low for a write while any of these
+holds, and none of them holds back a read:
 
-* the write's bank has 16 writes that are not retired
+* the write's bank has used its quota, with every place held by a write that
+  is not retired
 * no write-data entry is free
 * a write was taken in the cycle before
 
@@ -337,7 +340,7 @@ queues, so reads and writes to other banks go on.
 =================================  ===========================================================================
 Resource (size)                    When it is full
 =================================  ===========================================================================
-write quota (16 per bank)          writes to that bank are refused as above, everything else is taken
+write quota of a bank              writes to that bank are refused as above, everything else is taken
 write-data buffer (64 beats)       writes are refused as above, reads are still taken
 translation miss table (8)         a request that misses waits, and ``host_req_ready`` falls when the input stages fill
 bank miss table (8 per bank)       reads to that bank wait, and the stall spreads back to ``host_req_ready``
@@ -358,6 +361,12 @@ low for at least 4 cycles of its own clock while the clock runs.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
+
+A core reset counts as alone when ``apb_presetn`` is high from at least 4
+``apb_pclk`` cycles before ``rst_n`` falls until ``rst_n`` rises again.
+Otherwise the block may take the two resets as asserted together and clear
+the generation bit instead of inverting it, so nothing may then be in flight
+at the far ends, as at power-on.
 
 Let R be the first edge at which ``rst_n`` is low.
 
@@ -392,7 +401,8 @@ remote traffic go on, and a BIST run continues. STATUS bits other than bit 5,
 BIST and BISTTOP are copies of core state and keep showing it.
 
 The APB master makes no access while ``apb_presetn`` is low. ``apb_pready``
-is low while the APB registers are in reset and rises at the third
+is low while the APB registers are in reset. It falls after the second
+``apb_pclk`` edge at which ``apb_presetn`` is low and rises at the third
 ``apb_pclk`` edge at which ``apb_presetn`` is high. An access that begins in
 the first cycle after the release therefore sees up to two wait states and is
 then served normally.
@@ -404,6 +414,28 @@ At power-on both resets are asserted together, with both clocks running, for
 at least 4 ``apb_pclk`` cycles. This clears the generation bit, so the first
 fetches and walks after power-on carry generation 0. The two resets may be
 released in either order.
+
+Known values
+~~~~~~~~~~~~
+
+From the third edge at which a reset input is low, counted in its own clock,
+every control output of that domain has a known value, through the reset and
+after it. A payload output has a known value whenever its valid is high.
+
+================================  ============================================================================
+Kind                              Outputs
+================================  ============================================================================
+control, known in every cycle     ``host_req_ready``, ``host_rsp_valid``, ``host_rsp_last``, ``host_rsp_error``,
+                                  ``walk_req_valid``, ``walk_rsp_ready``, ``sd_req_ready``, ``sd_ack_valid``,
+                                  ``rf_req_valid``, ``rf_fill_ready``, ``apb_pready``, ``apb_pslverr``
+payload, known with its valid     ``host_rsp_tag`` and ``host_rsp_data`` (``host_rsp_valid``), ``walk_req_id``
+                                  and ``walk_req_page`` (``walk_req_valid``), ``rf_req_write``,
+                                  ``rf_req_addr``, ``rf_req_id`` and ``rf_req_wmask`` (``rf_req_valid``),
+                                  ``rf_req_wdata`` (``rf_req_valid`` with ``rf_req_write``), ``apb_prdata``
+                                  (the access phase of a read, with ``apb_pready``)
+================================  ============================================================================
+
+``scan_out`` has a meaning only in scan shift.
 
 Registers
 ---------
@@ -475,9 +507,10 @@ registers. The block then:
 Every array is 0 after the run, so the cache and the translation cache are
 empty. Responses, walks, fills and remote requests go on while the block
 drains, so a run only ends once the far ends answer and the host takes its
-responses. With the block idle, a run takes at most 30,000 ``clk`` cycles
-from the edge of the APB write that gives the command to the first
-``apb_pclk`` edge at which STATUS bit 3 reads 1 (figure ``bist_cycles``).
+responses. The figure ``bist_cycles`` is the number of ``clk`` cycles, with
+the block idle, from the edge of the APB write that gives the command to the
+first ``apb_pclk`` edge at which STATUS bit 3 reads 1. Its limit is under
+`Performance`_.
 
 Test ports
 ----------
@@ -486,6 +519,12 @@ Test ports
 ``test_mode`` at 1 the reset synchronizers pass their inputs straight through,
 so the tester controls every reset. Scan shift runs at 100 MHz with ``clk``
 and ``apb_pclk`` driven from one source. The SRAMs are outside the chains.
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` and moves one bit per shift
+cycle. A chain of L flops shows at ``scan_out[k]`` the bit that entered
+``scan_in[k]`` L cycles earlier, inverted when L is odd, because every scan
+flop has an inverting output. The lengths are fixed at placement and listed
+with each placed level.
 
 Performance
 -----------

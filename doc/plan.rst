@@ -39,10 +39,12 @@ Top units (about 16,000 cells):
 
 * ``fmc_host_in`` registers the host request. A write takes a write-data entry
   from the free list and writes its beat there.
-* ``fmc_xlate`` holds the translation cache (4 ways of 128 sets) and the
-  8-entry linked translation miss table. It issues one walk per page with the
-  table entry as walk id.
-* ``fmc_wdb`` is the write-data buffer (64 beats) and its free list.
+* ``fmc_xlate`` holds the translation cache (4 ways of 128 sets), the
+  8-entry linked translation miss table and the 8-slot request store that
+  holds its lists. It issues one walk per page with the table entry as walk
+  id.
+* ``fmc_wdb`` is the write-data buffer (64 beats), its free list and the
+  write quota count of each bank.
 * ``fmc_dist`` is a registered broadcast bus to the four banks with a valid
   and a ready per bank. Pool address bits [7:6] pick the bank.
 * ``fmc_merge`` merges the four bank response links, each through a 2-entry
@@ -57,6 +59,7 @@ Top units (about 16,000 cells):
 Bank units (about 24,000 cells):
 
 * ``fmc_bank_in``, the boundary registers and a 4-entry request queue
+  (the reset register at the boundary is in ``fmc_bank`` itself)
 * ``fmc_tag``, the tag arrays, way compare, fill-buffer compare and victim
   choice
 * ``fmc_data``, the data arrays and beat select
@@ -145,14 +148,14 @@ Tables and queues
 ==================  =================  ================================================================
 Table               Entries            Contents
 ==================  =================  ================================================================
-request queue       4                  op, line, beat, host tag, mask, write-data entry
+request queue       4 + boundary       op, line, beat, host tag, mask, write-data entry
 T register          1                  kind (read, write, marker, install, walk read, idle) and request
 D register          1                  kind (array hit, buffer hit, install), beat, tag, buffer, set, way
 tag SRAM            64 sets per way    valid, 26-bit line tag, one reserved bit written 0
 fill buffer         2                  line, critical beat, beat valid [1:0], stale, installing, victim
                                        way, two beats of data
 pending line        4, in order        line, critical beat, victim way
-miss entry          MISS_ENTRIES       host tag, beat, link to a buffer or a pending line, first beat sent
+miss entry          MISS_ENTRIES (8)   host tag, beat, link to a buffer or a pending line, first beat sent
 reply pick          1                  buffer, beat, host tag, last
 response queue      6 beats            data, tag, last (the output register is its head)
 remote queue        19                 write, line, beat, buffer, host tag, mask, write-data entry
@@ -254,9 +257,18 @@ it are buffer hits. This keeps hits going under misses, as in the line-fill
 circuit of R. Mehra and J.D. Garside, "A Line Fill Circuit for a
 Micropipelined, Asynchronous Microprocessor".
 
-The victim is the lowest invalid way of the read's own tag read, else a
-round-robin counter. A way is skipped when a busy buffer of the same set that
-is not stale already has it as victim.
+The victim is chosen in T of the read that pushes the pending line:
+
+* the lowest invalid way of that read's own tag read
+* else the way of the bank's round-robin counter, which is 0 after reset and
+  moves to the way after the one it gave each time it is used
+
+A way is skipped in both cases when a busy buffer of the same set that is not
+stale already has it as victim, and the counter then gives the next way that
+is not skipped. Two lines fetched for one set therefore never evict each
+other, and two new lines installed one after the other into a full set take
+different ways. The testbench checks this rule through the number of fetches
+when such lines are read again.
 
 Miss replies
 ~~~~~~~~~~~~
@@ -279,21 +291,31 @@ or the count would never reach 0 with the queue empty.
 The walk reads a set and writes 0 into the ways that hold a line of P, in two
 slots back to back, for all 64 sets. An install may take a slot between two
 sets. Head requests wait until the walk has read its last set. While the
-shootdown is active,
-every buffer allocated for a line of P is stale.
+shootdown is active, every buffer allocated for a line of P is stale.
 
 The bank reports done with a one-cycle pulse on ``sd_done`` once the walk has
-ended, no pending line or busy buffer belongs to P and every write that was in
-its remote queue at the marker has left it.
+ended, no pending line or busy buffer belongs to P and every entry that was in
+its remote queue at the marker has left it. A marker that follows waits at Q
+until this one is done.
 
 Reset, init and BIST in the bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The bank registers its ``rst_n`` pin once at the boundary (``bank_rst_n``),
+and every unit of the bank takes that copy. The pin arrives with only the
+bank's 40% of the cycle left, which is not enough to fan out to about 5,500
+reset-qualified flops, while the register gives the fan-out a whole cycle. The
+bank therefore enters reset and leaves it one edge after the rest of the core.
+No port shows this. The top's ready outputs fall from its own reset flop, and
+the bank's init ends long before the top's.
+
 Reset clears every valid bit, flag, counter and table. The init walk then
 writes 0 into one set of all four tag SRAMs per cycle (64 cycles), and
-``req_ready`` stays low until it ends. It is first high 65 edges after the
-first edge at which the bank's ``rst_n`` is high. Data arrays, buffer data and queue
-payloads are not reset.
+``req_ready`` stays low until it ends, about 66 edges after the bank's
+``rst_n`` pin is released. Data arrays, buffer data and queue payloads are not
+reset. The output registers ``rsp_valid``, ``rsp_last``, ``rr_valid``,
+``rr_write``, ``sd_done`` and the BIST outputs are reset, and the other output
+fields mean something only with their valid.
 
 ``bist_start`` is registered at the boundary. From the next cycle the bank
 lowers ``req_ready``, serves the requests it already holds, and marks every
@@ -302,8 +324,7 @@ bank's request queue at that point, because the top waits only for its own
 stages, and its buffer may even be allocated at the edge that starts the drain.
 Marking in every cycle makes that buffer stale one edge later. Without it a
 read that misses during the drain leaves a full buffer that nothing frees, and
-BIST never starts. The March engine
-starts once the request queue, the stages, the miss table, the pending lines
+BIST never starts. The March engine starts once the request queue, the stages, the miss table, the pending lines
 and the remote queue are empty, every buffer is free and no shootdown is
 active. A shootdown in progress at that point completes and pulses
 ``sd_done`` before the engine runs. ``bist_done``, ``bist_fail`` and
@@ -325,14 +346,29 @@ fill        no ready, every beat is taken
 
 The response queue is sized to the round trip of the bank response link,
 which has registered valid and ready at both ends. The top never sends
-``req_op`` 3, which the bank would take as a marker. The data and tag of the response and remote queue
-outputs are not reset and mean something only with their valid.
+``req_op`` 3, which the bank would take as a marker.
 
-The remote queue carries fetches and write-throughs. It holds the top's write
-quota of 16 writes, the fetches of both fill buffers and one spare entry, so no
-write or fetch waits for room in it while the remote port is held. The top adds
-the bank bits to the line address and reads the write beat from the write-data
-buffer.
+The remote queue carries fetches and write-throughs. The top adds the bank
+bits to the line address and reads the write beat from the write-data buffer.
+The queue is sized so that, within the top's write quota of 16 writes per bank,
+no write or fetch ever waits for room in it, and a held remote port cannot stop
+the reads behind a write:
+
+* A write counts in the queue from its issue and a fetch from its push. At
+  most 2 fetches are queued, one per fill buffer, since a buffer is freed only
+  after its beats have landed.
+* A write that issues finds at most 15 other writes and 2 fetches, and a fetch
+  that is pushed finds at most 16 writes and 1 fetch, 17 entries either way.
+* A write and a fetch can be added at one edge, so the space check asks for
+  two free entries, and 17 used must still pass. That gives 17 + 2 = 19
+  entries, the output register included.
+
+With the quota kept, at most 18 entries are ever used. A write beyond the
+quota would wait at the head of the request queue rather than overflow the
+queue. With 4 entries and no quota, a held remote port stopped every read
+after 33 to 49 writes, because the write at a bank's head waited for room and
+the distribution register stopped behind it. With the quota and 8 entries the
+reads still stopped, after 49 writes.
 
 =================  ====================================  ==========================
 Field              Fetch                                 Write-through
@@ -379,6 +415,7 @@ request store              8 slots         shared by all lists of the miss table
 replay queue               8 entries       lists in the order their walk results came
 walk request and result    1 each          at most one walk request and one result every 2 cycles
 write-data buffer          64 entries      busy map, lowest free entry chosen a cycle ahead
+write quota                16 a bank       four counts of writes taken and not yet retired
 distribution register      1               a marker waits until all four banks have taken it
 merge skid                 2 beats a bank  ready from a flop, low when the skid will be full
 remote arbiter             1 a bank        plus one output register and a 2-entry completion queue
@@ -522,7 +559,8 @@ The synchronized core reset clears every ready output through an AND with the
 synchronizer's output flop, and the core registers are reset from the same
 flop one edge later. A ready therefore falls before the logic behind it is in
 reset, and no port takes a transfer while that logic is held. The same reset
-reaches the banks as their ``rst_n``.
+reaches the banks as their ``rst_n``, and each bank registers it once more at
+its boundary.
 
 A generation bit at the top inverts at each core reset and goes into every
 fetch and walk id. It is cleared when both resets are asserted together, so it
@@ -724,7 +762,12 @@ On each side of a bank port the top gets 60% of the cycle and the bank 40%.
 The bank is constrained with 600 ps of input and output delay, which leaves
 1000 - 600 - 30 = 370 ps for its own pin-to-flop and flop-to-pin paths. Every
 bank input is registered at the boundary and every output comes from a flop,
-so these paths are a buffer and a short wire. The top's 600 ps must cover its
+so these paths are a buffer and a short wire. This includes ``rst_n``, whose
+fan-out to every reset-qualified flop of the bank starts at the boundary
+register. The two ready inputs, ``rsp_ready`` and ``rr_ready``, are the
+exception. They are used in the same cycle to move the output registers of the
+response and remote queues, so the bank's 370 ps must cover the fan-out to
+those registers' enables. The top's 600 ps must cover its
 register's clock to output, the wire between the strip and the bank pin (up to
 about 370 um for the pins of ``u_bank0`` seen from the centre of the strip) and
 the difference in clock arrival between the levels. Where that does not fit,
@@ -763,6 +806,13 @@ between 0.91 and 1.10 times a bank's. For about 4,800 flops per level that is
 about 600 flops a chain, and one load takes about 600 shift cycles (6 us at
 100 MHz). This decides where queues and skids are placed.
 
+At first synthesis the top had 6,051 flops and a bank 4,712, a ratio of 1.28.
+The top's request store went from 16
+slots to 8 (584 flops), and each bank's remote queue grew from 8 to 19 entries
+for the write quota (about 920 flops). The placed levels now have 5,548 scan
+flops at the top and 5,484 in a bank, 685 to 694 flops a chain over all 40
+chains, a ratio of 1.013. One load takes about 700 shift cycles.
+
 Test
 ----
 
@@ -777,8 +827,12 @@ and each chain runs up and down four columns of its slice. The ``clk`` flops
 come first. At the top the ``apb_pclk`` flops follow behind one lockup latch
 (``DLLx1``) clocked by the last flop's clock. No chain ends on the first stage
 of a synchronizer. A buffer from the last flop drives each ``scan_out`` bit in
-place of the RTL tie. SDFH has only an inverting output, so every element of a
-chain inverts. The scan ports are held to 40% of the 10 ns shift period.
+place of the RTL tie. The scan ports are held to 40% of the 10 ns shift period.
+
+SDFH has only an inverting output, so every element of a chain inverts and a
+chain of odd length inverts its data. The lockup latch adds neither a cycle
+nor an inversion. The flow lists every chain in order in
+``build/<level>/scan_chains.txt``, from which the tester's lengths are taken.
 
 BIST
 ~~~~
@@ -791,6 +845,9 @@ cycles. All five start together from one APB command, so the engines take
 about 2,560 of the 30,000 cycles allowed, and the rest is left for the drain
 and the crossings. An engine records the lowest-numbered SRAM that fails
 first, and every array is 0 at the end because the last element only reads.
+With the block idle a bank raises ``bist_done`` 2,567 cycles after
+``bist_start``, and the testbench measures 2,641 cycles from the APB command to
+STATUS bit 3 (figure ``bist_cycles``).
 
 The command sequence is run by ``fmc_bist_ctrl``:
 
@@ -834,77 +891,197 @@ Verification
 
 The specification and a reference model (``model/fmc_ref.py``) come before
 the RTL. The self-checking testbench (``tb/``) is written from the interface
-specification by an engineer other than the RTL's author, and its expected
-values come from the reference model.
+specification by an engineer other than the RTL's author. Its expected values
+come from the reference model through ``tests/gen/make_cases.py``, which writes
+the case files in ``tests/cases``. Where the interface allows either
+translation, around a shootdown, a case carries both answers.
 
-====================  ==================================================================================
-Bench run             What it covers
-====================  ==================================================================================
-test=hits             read hits on all banks, response back-pressure, APB identifier and unmapped address
-test=misses           misses, hits under misses, fill beats with gaps and out of order, full tables
-test=collide          write and read on one line, back to back, with fills and installs in flight
-test=xlate            translation misses, coalescing, faults, walk results out of order
-test=shootdown        shootdown with reads of the old page queued, idle host after a miss, a shootdown
-                      0 to 6 cycles behind a single miss, faulting writes
-test=reset_core       core reset alone in mid-traffic, both generations, first access after release
-test=reset_apb        APB reset alone in mid-traffic, first access after release
-test=bist             BIST with writes held by a stalled remote port, BIST after read misses, the command
-                      0 to 8 cycles behind a single read miss
-test=bist_fault       BIST catching a fault in data SRAM 1 of every bank
-test=bist_fault_top   BIST catching a fault in the write-data SRAM
-test=wdb_full         writes offered until refused with a stalled remote port, read hits going on
-test=workload         sustained read hits, latency and throughput figures, activity for power
-====================  ==================================================================================
+Bench runs
+~~~~~~~~~~
+
+Sign-off's bench check runs the 12 cases at the top, and the bank level runs
+the same bench with ``u_bank0`` as its instance.
+
+=================================  ===================================================================================
+Bench run                          What it covers
+=================================  ===================================================================================
+test=hits                          read hits on all banks and both beats, response back-pressure, write invalidation,
+                                   APB reads, read-only writes ignored, unmapped reads and writes
+test=misses                        round-robin victims (one set per bank filled line by line, then two new lines
+                                   installed one after the other, read again with no fetch), 24 misses per bank, hits
+                                   under misses, fill beats critical first, with gaps, out of order and interleaved,
+                                   the miss table filled in every bank, the response port held while fills are taken
+test=collide                       R1, R2 (gaps 0 to 3), R4, the fabric order of C1 with reordering across lines, C2
+                                   (gaps 0 to 7 in every bank), eight new lines evicting four in one set, random
+                                   traffic on a hot set
+test=xlate                         R5 walk counts, 12 pages over the 8-entry miss table, faults on reads and writes,
+                                   walk results out of order, a faulting page that later gets a translation, 7 pages
+                                   in one translation set
+test=shootdown                     reads of the old page queued in every bank, a walk outstanding at the shootdown, a
+                                   miss and a shootdown offered -3 to +6 cycles apart and then nothing (L4), writes
+                                   held in every remote queue at the marker, 16 shootdowns in dense traffic, an idle
+                                   host after a miss (C3), STATUS bit 6, 80 faulting writes (R9)
+test=reset_core                    core reset alone, long and short (5 to 7 cycles), with fetches and walks
+                                   outstanding whose answers come after init, both resets together, the port timing of
+                                   reset entry and release, commands dropped in reset and init, a shootdown cancelled
+test=reset_apb                     APB reset alone twice during host traffic, an ID read in the first cycle after
+                                   release, the dropped bit cleared, BIST started before the APB reset ends
+test=bist                          16 writes held by a stalled remote port at the command (R8), a second command
+                                   dropped, BIST after read misses (C3), a shootdown held open at the command, the
+                                   command during a stream of misses at 4 gaps (L3), ports closed during the run
+test=bist_fault                    a stuck bit in data SRAM 1 of every bank, with bank 1 draining last behind writes
+                                   held at the remote port, so its result must still be collected after the others
+test=bist_fault_top                a stuck bit in the write-data SRAM, seen in the top engine's fail bit and BISTTOP
+test=wdb_full                      one bank's write quota used with the remote port held, its writes refused while
+                                   reads and other banks' writes are taken, then 64 writes over all banks until the
+                                   buffer is full, with read hits answered (R13, L1)
+test=workload                      256 lines filled, then the latency and throughput figures, activity for power
+=================================  ===================================================================================
+
+Every run also checks every response beat (tag outstanding, data, beat order,
+last, error, data 0 on completions and faults), that every valid output holds
+its payload until taken, the fields and id reuse of remote and walk requests,
+the write quota at the host port, the shootdown acknowledge conditions, the
+reset timing at the ports and the ports closed during BIST. A run ends only
+when everything is answered, the far ends are empty and no output is valid for
+200 cycles.
 
 A bench run can plant a fault in any SRAM model with
 ``+fmc_sram_fault=TEXT``. Every model whose instance path contains TEXT then
 returns bit 0 of every word stuck at 1, and prints one line naming itself.
+A tag SRAM fault must not be combined with read traffic before BIST, because
+the bank's own assertions then fire on the corrupted tags.
+
+Other runs
+~~~~~~~~~~
+
+==============================  ==========================================================================
+Run                             What it checks
+==============================  ==========================================================================
+make unit                       the wrappers elaborate cleanly, every collar has one 2:1 mux per SRAM
+                                input, the March sequence is right operation by operation, and a fault
+                                planted in any SRAM is found
+sign-off coverage               line and branch coverage of the bench runs, at both levels
+sign-off mutants                the bench runs must catch a drawn set of mutants of the netlist, at both
+                                levels
+make model                      the two protocol models below, each within 300 s
+make model-broken               each broken rule of the models is reported by the checker
+make xcheck                     four-state simulation of the top: no control output unknown from the
+                                third edge of a reset on, no payload unknown while its valid is high
+make scan-sim                   every chain of a placed level shifts a pattern through at its listed
+                                length and polarity
+scripts/check_targets.py        floorplan, pin, threshold mix and chain targets of a placed level,
+                                including the chain balance over all 40 chains
+==============================  ==========================================================================
+
+The results, finding by finding, are in the storsjon-fmc design review.
 
 Protocol models
 ~~~~~~~~~~~~~~~
 
-The line protocol is model-checked in Murphi before the bank's tag, fill and
-miss-table RTL is written, once at message level (``model/murphi/fmc_line_msg.m``)
-and once as the bank pipeline cycle by cycle (``model/murphi/fmc_bank_pipe.m``).
-``make model`` runs both outside CI.
+The line protocol of the bank is model-checked in Murphi twice, once at
+message level (``model/murphi/fmc_line_msg.m``) and once as the bank pipeline
+cycle by cycle (``model/murphi/fmc_bank_pipe.m``). Ways, buffers and entries
+are scalarsets, so symmetric states are counted once. ``make model`` runs both
+outside CI.
 
 The message model has one bank with 3 lines in one set, 2 ways, 2 fill
 buffers, 3 miss entries and a 2-entry remote queue. Its fabric holds 2
 requests, keeps the order of one line and may reorder different lines. A run
 has 4 events, drawn from host reads, host writes, one shootdown marker and one
-BIST start, and every write carries its own value. It checks:
+BIST start. After ``sd_done`` the old page is remapped and may be used again.
+Every write carries its own value and every line and beat its own reset value,
+so a mixed-up line, beat or write is seen. It checks:
 
 * the data of every beat against the last write accepted before the read, and
   the addressed beat first
 * no response to a read that is not waiting, and every write completed once
 * at most one live copy of a line, with the data of the reference
 * no fetch queued behind a write accepted after one of its reads
-* no fill beat for a buffer that does not expect it
+* no fill beat for a buffer that does not expect it, and no second fetch of a
+  line
 * no line of the old page cached when the bank reports the shootdown done
 * no deadlock: every path ends with all reads answered, the shootdown done and
-  BIST done
+  BIST done (the state graph has no cycle, so this covers liveness)
 
-It leaves out translation, the walk port, the other banks, resets and APB.
+It leaves out timing (every step is atomic), the response queue and host
+back-pressure, translation, the other banks, resets, APB and runs of more than
+4 events.
 
-==============================  =====================================  =========================  ==============
-Model run                       Rule broken on purpose                 Check that fails           States
-==============================  =====================================  =========================  ==============
-message model as designed       none                                   none (passes, 89 s)        9,771,821
-write ahead of a pending fetch  a write does not wait for a pending    fetch queued behind a      3,525
-                                line                                   later write
-install of a stale buffer       the install ignores the stale flag     cached data is current     812,811
-fabric order                    the fabric reorders one line           live buffer data current   45,107
-stale buffer kept               a stale buffer is never freed          deadlock (shootdown)       471
-buffer claimed in BIST drain    not stale                              deadlock (BIST)            586,749
-==============================  =====================================  =========================  ==============
+The pipeline model fires one rule per clock edge, and every stage reads the
+state of the cycle that ends at the edge. The same-edge races of the bank
+pipeline are therefore all exercised: slot priority, forced slots, the skew of
+install tag and data, allocation against a read in T, write commit against
+allocation, a marker or BIST start against allocation, reply pick against a
+read in T, and the writes-ahead load against a remote transfer. Its size:
 
-The models found three races, each now closed in the bank pipeline above and
-each turned into a bench case:
+* 5 lines in set 0, 2 ways, 2 fill buffers, 3 miss entries, 2 pending lines
+* a request queue of 2 with the boundary register folded in
+* a remote queue of 4 with two entries kept free, a response queue of 6 beats
+  and a fabric that holds 2 requests
+* a shootdown walk over 2 sets
+* 3 events per run, from reads, writes, one marker and one BIST start
+* an eager environment, except in at most 2 cycles in which it holds back the
+  response, remote, fabric and fill ports all at once
 
-* A read still in a bank queue at the BIST command misses during the drain and
-  leaves a full buffer that is not stale, so BIST never starts.
-* The same happens when the buffer is allocated at the very edge at which the
-  drain starts (pipeline model).
-* An entry that leaves the remote queue at the edge that ends a marker's T was
-  still counted as a write ahead of the marker, so ``sd_done`` waited for
-  traffic that might never come (pipeline model).
+It starts from an empty cache and from a warm one (lines 1 and 2 in ways 0 and
+1, buffer 0 full with line 3, buffer 1 full with line 0 of the old page), in
+which one miss starts an install, so that R2, R4 and C2 are reached in two
+requests. Besides the data and response checks of the message model it checks
+that hit beats and a miss reply never reach the response queue at one edge,
+that held and reserved beats never exceed 6, that no queue or table overflows,
+that fill beats, buffer hits and replies only use buffers and beats that are
+live, that an install never duplicates a valid line, that a live buffer's line
+is never valid in the array, and that work never stands still for 6 cycles
+while the environment is eager.
+
+It leaves out reset and the init walk, the boundary register, the response
+queue payload, lines outside set 0, the March run (taken as one cycle), the
+round-robin reply arbiter (lowest entry first), the full sizes (the 19-entry
+remote queue and the write quota, 4 pending lines, 8 miss entries), and runs of
+more than 3 events or more than 2 held-back cycles. With only 2 ways and 2
+buffers every way can be reserved by a busy buffer, which 4 ways never allow,
+and the model then takes the counter's way.
+
+=============  ==========  ===========  ======  ===============
+Model          States      Rules fired  Time    Result
+=============  ==========  ===========  ======  ===============
+fmc_line_msg   9,560,052   31,566,540   72 s    no error found
+fmc_bank_pipe  6,761,541   12,622,154   176 s   no error found
+=============  ==========  ===========  ======  ===============
+
+The times are for 4 threads on a loaded machine. ``make model-broken`` builds
+each model again with one rule broken and passes only when the checker reports
+the expected violation. With 4 threads the state count at which the first
+error is found varies from run to run, so the counts below are from one run.
+
+===========  ==================================================  ===================================  ==========
+Model        Rule broken on purpose                              Check that fails                     States
+===========  ==================================================  ===================================  ==========
+message      a write does not wait for a pending line (R2)       fetch queued behind a later write    2,537
+message      the install ignores the stale flag                  cached data is current               93,545
+message      the fabric reorders one line (C1)                   live buffer data is current          1,057
+message      a stale buffer is never freed (C3)                  deadlock                             142
+message      a buffer claimed in the BIST drain is live (L3)     deadlock                             155
+pipeline     a write takes one tag slot (R1)                     read returned old data               200,583
+pipeline     the install ignores the stale flag                  read returned old data               944,387
+pipeline     the install writes tag and data at one edge (R4)    read of the victim got the new line  262,097
+pipeline     an install may take the slot after a write's        read returned old data               931,081
+             lookup (C2)
+pipeline     a stale buffer is never freed (C3)                  no progress, BIST drain hangs        38,462
+pipeline     busy buffers marked stale at the BIST edge only     no progress, BIST drain hangs        2,118,170
+             (L3)
+pipeline     the writes-ahead load misses the same-edge          no progress, ``sd_done`` never       2,238,130
+             transfer (L4)
+===========  ==================================================  ===================================  ==========
+
+The models settled three rules of the bank pipeline, each now in the sections
+above and each turned into a bench case:
+
+* Every buffer allocated in the BIST drain, including at the edge at which the
+  drain starts, becomes stale before it could be installed.
+* The writes-ahead count of a marker is loaded with the remote queue entries
+  left after the marker's edge.
+* The idle slot after a cancelled write stays. Without it the write issues
+  again at once, T always holds a write, and the allocator, which waits for T
+  to hold none, never runs.
