@@ -17,7 +17,8 @@ module fmc_host_in (
   // WRITE-DATA ENTRIES
   input  logic [5:0]   entry_id,
   input  logic [3:0]   space_next,      // entry and quota place free, per bank
-  output logic         entry_take,
+  output logic         entry_take,      // write taken at the previous edge
+  output logic [1:0]   entry_take_bank,
   output logic         write_request,
   output logic [5:0]   write_entry,
   output logic [255:0] write_data,
@@ -35,9 +36,11 @@ module fmc_host_in (
   output logic         empty
 );
 
-  logic         ready_q;
-  logic [3:0]   write_open;       // a write to this bank can be taken
+  logic         ready_base_q;     // queue has room and the port is open
+  logic [3:0]   write_open_q;     // a write to this bank can be taken
+  logic         write_taken;
   logic [1:0]   slot_valid;
+  logic [1:0]   valid_next;
   logic         slot_write [2];
   logic [45:5]  slot_addr [2];
   logic [9:0]   slot_tag [2];
@@ -55,22 +58,27 @@ module fmc_host_in (
   logic         head_valid;
   logic         head_write;
   logic         head_written;
-  logic [1:0]   count;
-  logic [1:0]   count_next;
   logic         beat_busy_next;
   logic         slot_clock [2];
   logic         beat_clock;
 
   // PORT
   // A write is refused in the same cycle when its bank has used its quota, no
-  // entry is free or the beat register is still full, so a host can offer a
-  // read or a write to another bank instead. The bank bits of the host address
-  // equal the pool bank bits. The per-bank answer is registered, which leaves
-  // a 4:1 select and two gates between the port inputs and host_req_ready.
-  assign host_req_ready = ready_q && rst_n && (!host_req_write || write_open[host_req_addr[7:6]]);
+  // entry is free or a write was taken at the previous edge, so a host can
+  // offer a read or a write to another bank instead. The bank bits of the host
+  // address equal the pool bank bits. The host budgets leave about 170 ps for
+  // this feedthrough, so only a 4:1 select of flops and two gates lie on it,
+  // and the accept reaches no flop outside this unit's own control bits.
+  assign host_req_ready = ready_base_q && rst_n && (!host_req_write || write_open_q[host_req_addr[7:6]]);
   assign push = host_req_valid && host_req_ready;
   assign push_write = push && host_req_write;
-  assign entry_take = push_write;
+
+  // ENTRY TAKE
+  // The write-data buffer marks the entry busy and counts the quota one edge
+  // after the accept, from the registered request. No write can be taken in
+  // between, so the entry is never handed out twice.
+  assign entry_take = write_taken;
+  assign entry_take_bank = slot_addr[beat_slot][7:6];
 
   // WRITE BEAT
   // The beat goes to the SRAM as soon as the port is granted, whether or not
@@ -96,14 +104,21 @@ module fmc_host_in (
   assign lookup_entry = slot_entry[read_pointer];
 
   // OCCUPANCY
-  assign count = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]};
-  assign count_next = count + {1'b0, push} - {1'b0, pop};
-  assign empty = count == 2'd0 && !ready_q;
+  always_comb begin
+    valid_next = slot_valid;
+    if (pop)
+      valid_next[read_pointer] = 1'b0;
+    if (push)
+      valid_next[write_pointer] = 1'b1;
+  end
+
+  assign empty = slot_valid == 2'b00 && !ready_base_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q <= 1'b0;
-      write_open <= '0;
+      ready_base_q <= 1'b0;
+      write_open_q <= '0;
+      write_taken <= 1'b0;
       slot_valid <= 2'b00;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
@@ -111,27 +126,28 @@ module fmc_host_in (
       beat_slot <= 1'b0;
     end
     else begin
-      ready_q <= port_open && count_next < 2'd2;
+      ready_base_q <= port_open && valid_next != 2'b11;
       // a write taken now fills the beat register, so no bank opens
-      write_open <= {4{!beat_busy_next}} & space_next;
+      write_open_q <= space_next & ~{4{beat_busy_next}};
+      write_taken <= push_write;
       beat_busy <= beat_busy_next;
+      slot_valid <= valid_next;
 
-      if (push) begin
-        slot_valid[write_pointer] <= 1'b1;
+      if (push)
         write_pointer <= !write_pointer;
-      end
 
-      if (pop) begin
-        slot_valid[read_pointer] <= 1'b0;
+      if (pop)
         read_pointer <= !read_pointer;
-      end
 
-      if (push_write)
+      if (!beat_busy)
         beat_slot <= write_pointer;
     end
   end
 
   // PAYLOAD
+  // A free slot and a free beat register load every offered request, taken
+  // or not, so no clock gate enable waits for host_req_ready. A request that
+  // was not taken is overwritten, because only the valid bits record a take.
   for (genvar slot = 0; slot < 2; slot++) begin : gen_slot
     logic        write_q;
     logic [45:5] addr_q;
@@ -141,7 +157,7 @@ module fmc_host_in (
 
     fmc_clock_gate u_gate (
       .clk        (clk),
-      .enable     (push && write_pointer == 1'(slot)),
+      .enable     (host_req_valid && write_pointer == 1'(slot) && !slot_valid[slot]),
       .test_enable(test_enable),
       .gclk       (slot_clock[slot])
     );
@@ -163,7 +179,7 @@ module fmc_host_in (
 
   fmc_clock_gate u_beat_gate (
     .clk        (clk),
-    .enable     (push_write),
+    .enable     (host_req_valid && host_req_write && !beat_busy),
     .test_enable(test_enable),
     .gclk       (beat_clock)
   );

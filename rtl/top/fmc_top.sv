@@ -93,6 +93,7 @@ module fmc_top (
 
   // WRITE-DATA BUFFER
   logic               entry_take;
+  logic [1:0]         entry_take_bank;
   logic [5:0]         entry_id;
   logic [63:0]        wdb_busy_map;
   logic               wdb_all_free;
@@ -240,32 +241,33 @@ module fmc_top (
 
   // HOST INPUT
   fmc_host_in u_host_in (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .test_enable   (scan_en),
-    .port_open     (port_open),
-    .host_req_valid(host_req_valid),
-    .host_req_ready(host_req_ready),
-    .host_req_write(host_req_write),
-    .host_req_addr (host_req_addr),
-    .host_req_tag  (host_req_tag),
-    .host_req_wdata(host_req_wdata),
-    .host_req_wmask(host_req_wmask),
-    .entry_id      (entry_id),
-    .space_next    (wdb_space_next),
-    .entry_take    (entry_take),
-    .write_request (wdb_write_request),
-    .write_entry   (wdb_write_entry),
-    .write_data    (wdb_write_data),
-    .write_grant   (wdb_write_grant),
-    .lookup_ready  (lookup_ready),
-    .lookup_valid  (lookup_valid),
-    .lookup_write  (lookup_write),
-    .lookup_addr   (lookup_addr),
-    .lookup_tag    (lookup_tag),
-    .lookup_wmask  (lookup_wmask),
-    .lookup_entry  (lookup_wbuf),
-    .empty         (host_in_empty)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .test_enable    (scan_en),
+    .port_open      (port_open),
+    .host_req_valid (host_req_valid),
+    .host_req_ready (host_req_ready),
+    .host_req_write (host_req_write),
+    .host_req_addr  (host_req_addr),
+    .host_req_tag   (host_req_tag),
+    .host_req_wdata (host_req_wdata),
+    .host_req_wmask (host_req_wmask),
+    .entry_id       (entry_id),
+    .space_next     (wdb_space_next),
+    .entry_take     (entry_take),
+    .entry_take_bank(entry_take_bank),
+    .write_request  (wdb_write_request),
+    .write_entry    (wdb_write_entry),
+    .write_data     (wdb_write_data),
+    .write_grant    (wdb_write_grant),
+    .lookup_ready   (lookup_ready),
+    .lookup_valid   (lookup_valid),
+    .lookup_write   (lookup_write),
+    .lookup_addr    (lookup_addr),
+    .lookup_tag     (lookup_tag),
+    .lookup_wmask   (lookup_wmask),
+    .lookup_entry   (lookup_wbuf),
+    .empty          (host_in_empty)
   );
 
   // WRITE-DATA BUFFER
@@ -273,7 +275,7 @@ module fmc_top (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .take               (entry_take),
-    .take_bank          (host_req_addr[7:6]),
+    .take_bank          (entry_take_bank),
     .entry_id           (entry_id),
     .busy_map           (wdb_busy_map),
     .all_free           (wdb_all_free),

@@ -4,12 +4,12 @@ module fmc_wdb (
   input  logic         rst_n,
 
   // ALLOCATION
-  input  logic         take,
+  input  logic         take,             // write taken at the previous edge
   input  logic [1:0]   take_bank,
   output logic [5:0]   entry_id,
   output logic [63:0]  busy_map,
   output logic         all_free,
-  output logic [3:0]   space_next,       // entry and quota place free after the edge, if nothing is taken now
+  output logic [3:0]   space_next,       // entry and quota place free after the edge
 
   // HOST WRITES
   input  logic         write_request,
@@ -55,8 +55,6 @@ module fmc_wdb (
   logic         fault_q;
   logic [5:0]   fault_entry_q;
   logic [1:0]   fault_bank_q;
-  logic         take_q;
-  logic [1:0]   take_bank_q;
   logic [3:0][4:0] quota_used;
   logic [3:0][4:0] quota_next;
   logic         ram_ce;
@@ -65,8 +63,10 @@ module fmc_wdb (
   logic [255:0] ram_wdata;
 
   // FREE LIST
-  // The candidate entry is chosen a cycle ahead from registered state, so the
-  // host port only needs a 2:1 mux on the taken entry.
+  // The candidate entry is chosen a cycle ahead from registered state. The
+  // host port copies it at the accept, and the take that arrives one edge
+  // later marks it busy and moves on. The port refuses every write in the
+  // cycle between, so the candidate cannot be handed out twice.
   always_comb begin
     other_free = ~busy;
     if (candidate_valid)
@@ -145,23 +145,10 @@ module fmc_wdb (
 
   // BANK QUOTAS
   // Each bank may hold 16 writes from acceptance to retirement, so its writes
-  // always fit in its remote queue. A take is counted one cycle late to keep
-  // the host inputs off the adders. That is safe because the full beat
-  // register closes the port to writes in that cycle.
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      take_q <= 1'b0;
-    else
-      take_q <= take;
-  end
-
-  always_ff @(posedge clk) begin
-    take_bank_q <= take_bank;
-  end
-
+  // always fit in its remote queue.
   always_comb begin
     for (int bank = 0; bank < 4; bank++)
-      quota_next[bank] = quota_used[bank] + 5'(take_q && take_bank_q == 2'(bank))
+      quota_next[bank] = quota_used[bank] + 5'(take && take_bank == 2'(bank))
                                           - 5'(sent_q && sent_bank_q == 2'(bank))
                                           - 5'(fault_q && fault_bank_q == 2'(bank));
   end
@@ -174,11 +161,11 @@ module fmc_wdb (
   end
 
   // SPACE AFTER THE EDGE
-  // Built from registers only, so it is exact only in a cycle without a take.
-  // After a take the port is closed to writes anyway. The count never passes
-  // 16, so its top bit says the quota is used.
+  // Built from registers only. A write taken at the coming edge is not
+  // included, and the host port blocks every bank after it anyway. The count
+  // never passes 16, so its top bit says the quota is used.
   for (genvar bank = 0; bank < 4; bank++) begin : gen_space
-    assign space_next[bank] = (candidate_valid || other_valid) && !quota_next[bank][4];
+    assign space_next[bank] = (other_valid || (candidate_valid && !take)) && !quota_next[bank][4];
   end
 
   // PORT ARBITRATION
