@@ -35,9 +35,11 @@ if {$sdc_mode in {func bist}} {
     # Shift timing holds the scan mux on the chain and the reset and clock-gate bypasses open.
     set_case_analysis 1 [get_ports {scan_en test_mode}]
 } else {
-    # The flow leaves the test inputs free, but the tester changes them only between 10 ns shift cycles, so they get ten core cycles to settle and keep the usual hold check.
-    set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}]
-    set_multicycle_path 9 -hold -from [get_ports {scan_en test_mode}]
+    # The flow holds test_mode in its mission position, so that the reset bypass muxes do not put the reset pins on every port path at 1 GHz. Those paths are timed in the shift mode.
+    set_case_analysis 0 [get_ports test_mode]
+    # scan_en stays free so that shift paths get hold repair, but the tester changes it only between 10 ns shift cycles, so it gets ten core cycles to settle and keeps the usual hold check.
+    set_multicycle_path 10 -setup -from [get_ports scan_en]
+    set_multicycle_path 9 -hold -from [get_ports scan_en]
 }
 
 if {$sdc_mode eq "bist"} {

@@ -29,7 +29,9 @@ set block [ord::get_db_block]
 # SRAM CLOCK PINS
 # The tree builder puts every macro on a tree of its own, which clocks the
 # SRAMs well ahead of the flops beside them. Take them off the clock net
-# here and hang each on the nearest leaf of the register tree afterwards.
+# here and hang each on the register tree afterwards. A hardened bank stays
+# on the tree, whose builder takes the bank's own insertion delay from its
+# Liberty view.
 set root_nets {}
 set sram_clock_pins {}
 foreach clock [all_clocks] {
@@ -37,7 +39,8 @@ foreach clock [all_clocks] {
     set net [[$block findBTerm [get_full_name $port]] getNet]
     lappend root_nets $net
     foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] && [string match fakeram* [$master getName]]} {
         lappend sram_clock_pins $iterm
       }
     }

@@ -14,10 +14,15 @@ set dbu [$block getDbUnitsPerMicron]
 # Cells and macros are to fill 56% of the core once the bank is placed. The
 # netlist grows before then: each flop becomes an SDFH, each port gets a
 # buffer, and taps, endcaps and electrical repair add about 4% of the cells.
-proc master_area {name} {
+proc master_size {name} {
   set master [[ord::get_db] findMaster $name]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+proc master_area {name} {
+  lassign [master_size $name] width height
+  return [expr {$width * $height}]
 }
 set cell_area 0.0
 set macro_area 0.0
@@ -42,13 +47,19 @@ set placed_area [expr {1.04 * ($cell_area + $scan_growth + $port_growth) + $macr
 # The width is fixed by four banks and their channels across the die. The
 # height is the one free size and sets the utilization. The data SRAMs stand
 # flush with the north edge, and their M4 pins fall on tracks only when the
-# row count above the pin strip is a multiple of 8. 384 rows is the least
-# that holds the data SRAMs over two tag SRAMs and their halos.
+# row count above the pin strip is a multiple of 8. At the least height the
+# data SRAMs stand just above the two stacked tag SRAMs and their halos.
+set macro_halo $::env(MACRO_HALO)
+lassign [master_size fakeram_256x128] data_width data_height
+lassign [master_size fakeram7_64x28] tag_width tag_height
 set row_height 0.27
 set die_width 176.0
 set pin_strip [expr {4 * $row_height}]
-set needed_rows [expr {$placed_area / 0.56 / $die_width / $row_height}]
-set core_rows [expr {max(384, 8 * int(ceil($needed_rows / 8)))}]
+set tag_floor [expr {$pin_strip + 3.0}]
+set tag_stack [expr {2 * $tag_height + 2 * $macro_halo}]
+set least_rows [expr {($tag_floor + $tag_stack + $macro_halo + $data_height - $pin_strip) / $row_height}]
+set needed_rows [expr {max($least_rows, $placed_area / 0.56 / $die_width / $row_height)}]
+set core_rows [expr {8 * int(ceil($needed_rows / 8))}]
 set die_height [expr {$pin_strip + $core_rows * $row_height}]
 puts [format "cells %.0f um2, macros %.0f um2, expected at placement %.0f um2, %d core rows" \
   $cell_area $macro_area $placed_area $core_rows]
@@ -71,17 +82,12 @@ proc unit_macros {master_name unit_pattern count} {
   return [lsort -dictionary $found]
 }
 
-set macro_halo $::env(MACRO_HALO)
-
 # DATA SRAMS
 # Pins of fakeram_256x128 sit on one long edge with address and control at
 # the top. MX puts them at the bottom facing west and R180 facing east, so
 # D0|D1 and D2|D3 face each other across two channels and D1, D2 stand back
 # to back in the middle.
 set data_srams [unit_macros fakeram_256x128 *u_data* 4]
-set data_master [[$block findInst [lindex $data_srams 0]] getMaster]
-set data_width [expr {[$data_master getWidth] / double($dbu)}]
-set data_height [expr {[$data_master getHeight] / double($dbu)}]
 set channel_width 36.0
 set side_width [expr {($die_width - 4 * $data_width - 2 * $channel_width) / 2}]
 set data_y [expr {$die_height - $data_height}]
@@ -98,18 +104,16 @@ set centre_x [expr {$side_width + 2 * $data_width + $channel_width}]
 # compare sits between them. MX and R180 put read data at the top, towards
 # the data SRAM address pins. The columns keep a band for the compare below
 # the data SRAMs, or sit on the pin strip when the bank is at its least
-# height.
+# height. The two SRAMs of a column stand a double halo apart, since each
+# needs an M6 strap of both supplies inside its own power grid.
 set tag_srams [unit_macros fakeram7_64x28 *u_tag* 4]
-set tag_master [[$block findInst [lindex $tag_srams 0]] getMaster]
-set tag_width [expr {[$tag_master getWidth] / double($dbu)}]
-set tag_height [expr {[$tag_master getHeight] / double($dbu)}]
 set tag_gap 8.0
 set compare_band 6.0
-set tag_y [expr {max($pin_strip + 3.0, $data_y - $macro_halo - $compare_band - 2 * $tag_height)}]
+set lower_y [expr {max($tag_floor, $data_y - $macro_halo - $compare_band - $tag_stack)}]
+set upper_y [expr {$lower_y + $tag_height + 2 * $macro_halo}]
 set west_x [expr {$centre_x - $tag_gap / 2 - $tag_width}]
 set east_x [expr {$centre_x + $tag_gap / 2}]
-foreach name $tag_srams x [list $west_x $west_x $east_x $east_x] \
-    y [list $tag_y [expr {$tag_y + $tag_height}] $tag_y [expr {$tag_y + $tag_height}]] \
+foreach name $tag_srams x [list $west_x $west_x $east_x $east_x] y [list $lower_y $upper_y $lower_y $upper_y] \
     orientation {R180 R180 MX MX} {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }

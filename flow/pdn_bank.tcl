@@ -38,4 +38,25 @@ add_pdn_connect -grid tag_sram -layers {M5 M6}
 
 pdngen
 
+# SUPPLY PINS
+# Rails that end on the die edge also come out as pin shapes on M1, M2 and
+# M5. Only the M6 straps are meant as the bank's supply pins, so each supply
+# pin is made anew from its M6 shapes alone.
+set block [ord::get_db_block]
+foreach net {VDD VSS} {
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set kept [odb::dbBPin_create $bterm]
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getName] eq $::env(POWER_PIN_LAYER)} {
+          odb::dbBox_create $kept $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+      $kept setPlacementStatus FIRM
+      odb::dbBPin_destroy $bpin
+    }
+  }
+}
+
 write_db $result_dir/pdn.odb

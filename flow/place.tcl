@@ -14,6 +14,12 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 buffer_ports
 repair_design
+
+# TIMING REPAIR
+# Setup is repaired against ideal clocks here, so that the clock tree starts
+# from a placement that meets the period and the tree stage only has to
+# recover what skew and wires take.
+repair_timing -setup -setup_margin 0 -repair_tns 100
 global_connect
 
 # LEGALIZATION

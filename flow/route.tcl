@@ -16,8 +16,6 @@ foreach corner {SS FF} {
   }
 }
 
-set ::clock_tree_built 1
-read_sdc_strict $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set top_layer $::env(TOP_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -32,11 +30,14 @@ set_dont_use $dont_use_cells
 # GLOBAL ROUTE
 # Overflow left after the congestion iterations stops the run here. The
 # congestion report then holds the crowded tiles for the DRC viewer.
-pin_access
 global_route -congestion_report_file $result_dir/reports/route_congestion.rpt -verbose
 
 # REPAIR ON ROUTED PARASITICS
+# The constraints are read only now, so that the register that stands for
+# the mean clock arrival is picked on routed clock wires.
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FILE)
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -95,7 +95,7 @@ $(BANK)/floorplan.odb: $(BANK)/floorplan.sum
 	$(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/floorplan.log flow/floorplan_bank.tcl
 
 $(BANK)/pdn.sum: $(BANK)/floorplan.odb flow-force
-	$(call stamp,$< flow/pdn_bank.tcl flow/kit.tcl)
+	$(call stamp,$< flow/pdn_bank.tcl flow/kit.tcl,power pins $(BANK_POWER_PIN_LAYER))
 
 $(BANK)/pdn.odb: $(BANK)/pdn.sum
 	$(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/pdn.log flow/pdn_bank.tcl

@@ -1,0 +1,106 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the SS corner (0.63 V,
+100 C) with 5% OCV and 30 ps setup uncertainty. Before the clock tree the
+clocks are ideal and the wires are estimated from placement. The SRAM
+figures rest on the typical-only fakeram Liberty with a 10% derate, so every
+slack here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - `trial synthesis`_ S1
+     - bank
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 30,963
+     - 3,803 std + 5,805 macro
+   * - `trial synthesis`_ S2
+     - bank, MISS_ENTRIES 8, 19-entry remote queue
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 34,789
+     - 
+   * - `trial synthesis`_ S3
+     - top, bank as a black box
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 17,591
+     - 5,662 incl. SRAMs
+   * - `bank placement`_ P1
+     - bank
+     - placement
+     - -98.0
+     - -77,897
+     - +8.1
+     - 
+     - 
+     - 31,671
+     - 18,626 core
+   * - `bank placement`_ P2
+     - bank
+     - placement
+     - -133.8
+     - -74,964
+     - +8.1
+     - 
+     - 
+     - 31,281
+     - 18,626 core
+   * - `bank placement`_ P3
+     - bank
+     - global placement (diverged)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `bank placement`_ P4
+     - bank
+     - placement
+     - -80.4
+     - -8,867
+     - +8.0
+     - 
+     - 
+     - 34,756
+     - 19,958 core
+   * - `top placement`_ T1
+     - top
+     - placement
+     - -3,662
+     - -47,721
+     - +11.5
+     - 
+     - 
+     - 23,877
+     - 87,038
+
+.. _trial synthesis: trial_synthesis.rst
+.. _bank placement: bank_placement.rst
+.. _top placement: top_placement.rst
