@@ -715,19 +715,23 @@ Final sizes
 
 The outlines above are the first numbers. After trial synthesis the bank
 outline is resized so that cells and macros fill 56% of it, and the die and
-strip follow. The measured figures go here.
+strip follow. The placed figures come from ``make bank-place`` and ``make
+top-place`` with setup repair at placement. Placed cells over all levels come
+to 4 x 33,484 + 23,415 = 157,351, 40% above the first estimate of 112,000.
+The 19-entry remote queue of each bank accounts for about 4,800 of a bank's
+cells.
 
-==========================  ============  ==========================
-Figure                      First plan    After trial synthesis
-==========================  ============  ==========================
-bank cells                  24,000        not yet measured
-bank flops                  4,500-5,000   not yet measured
-top cells                   16,000        not yet measured
-top flops                   about 5,000   not yet measured
+==========================  ============  ==================================
+Figure                      First plan    Placed
+==========================  ============  ==================================
+bank cells                  24,000        33,484 (34,789 after synthesis)
+bank flops                  4,500-5,000   5,484
+top cells                   16,000        23,415
+top flops                   about 5,000   5,569
 MISS_ENTRIES                16            8
-bank outline (um)           176 x 104     not yet decided
-die (um)                    744 x 179     not yet decided
-==========================  ============  ==========================
+bank outline (um)           176 x 104     176 x 111.24
+die (um)                    744 x 179     744 x 186.3
+==========================  ============  ==================================
 
 Budgets
 -------

@@ -4,8 +4,8 @@ Bank placement
 Each run is ``make bank-place``: synthesis, floorplan, power grid, scan swap,
 global placement, chain stitching, port buffers, electrical repair and
 legalization, with timing at SS from placement parasitics and ideal clocks.
-There is no timing repair at this stage, so the figures show what synthesis
-and placement alone give.
+Up to P4 there was no timing repair at this stage, so those figures show
+what synthesis and placement alone give. P5 adds setup repair.
 
 =====  ==========  =========  ========  =========  =========================
 run    WNS (ps)    TNS (ps)   hold      util.      worst endpoint
@@ -15,6 +15,7 @@ P2     -133.8      -74,964    +8.1      55.6%      rsp_data from rsp_ready
 P3     diverged                                    global placement
 P4     -80.4       -8,867     +8.0      54.7%      rst_n to queue pointers
 P4 f   -41.6       -3,055                          rsp_data from rsp_ready
+P5     0.0         0          +8.7      55.6%      rsp_data, +1.4 ps slack
 =====  ==========  =========  ========  =========  =========================
 
 P1 to P4 are timed with the flow's own view of the constraints, in which
@@ -53,9 +54,33 @@ cycle for the fan-out. The bank now registers rst_n at its boundary, so the
 fan-out starts at a flop and has the whole cycle, at the cost of one cycle of
 reset latency. The 12 bench runs pass with the change.
 
-In the func mode the bank is 41.6 ps short at placement, within the 50 ps
-allowed at this stage, and the worst path is again rsp_ready to the output
-register. The clock-tree stage repairs timing next.
+In the func mode the bank was 41.6 ps short at placement, and 67.9 ps short
+once the tag SRAM columns had moved apart (see P5). The worst paths were
+rsp_ready to the output register and the tag compare, which synthesis had
+mapped as a chain of five AND5 gates because ABC does not see the 240 ps
+clock-to-output of the tag SRAMs.
 
-Not checked here: clocks (ideal), routing congestion (global routing is the
-next stage) and hold at FF.
+P5. The place stage now runs setup repair against ideal clocks after the
+electrical repair, and the flow view holds test_mode at 0, so that the reset
+bypass of scan no longer puts the reset pins on every port path. The two
+tag SRAMs of a column stand 4 um apart, because the lower one's macro grid
+had been clipped to 3 um and lost its VSS strap (PSM-0069). The bank is 176 x
+111.24 um. Repair swapped the threshold voltage of 30 cells and found 476
+failing endpoints; afterwards the worst slack in the func mode is +1.4 ps
+(rsp_data[169]) and no endpoint fails. This is run ``make bank-place`` at
+commit bd8db99.
+
+::
+
+    Endpoint                       Required  Arrival  Slack
+    rsp_data[169]_reg/D               941.2    939.8    1.4 (MET)
+    rsp_data[9]_reg/D                 941.2    939.7    1.5 (MET)
+    pending_lines[125]_reg/D          941.1    939.6    1.5 (MET)
+    u_tag.victim_counter[1]_reg/D     946.9    944.8    2.1 (MET)
+
+A trial of the clock tree and global routing on the P4 placement (before
+this repair) met setup after the tree (0 ps worst) and read -0.6 ps at SS
+and +10 ps of hold at FF after global routing.
+
+Not checked here: clocks (ideal), hold at FF and routing of the P5
+placement.

@@ -89,7 +89,17 @@ slack here is an estimate.
      - 
      - 
      - 34,756
-     - 19,958 core
+     - 176 x 113.4 outline
+   * - `bank placement`_ P5
+     - bank
+     - placement with setup repair
+     - 0.0
+     - 0
+     - +8.7
+     - 
+     - 
+     - 33,484
+     - 176 x 111.24 outline
    * - `top placement`_ T1
      - top
      - placement
@@ -99,8 +109,21 @@ slack here is an estimate.
      - 
      - 
      - 23,877
-     - 87,038
+     - 87,038 (banks as macros)
+   * - `top placement`_ T3
+     - top
+     - placement with setup repair
+     - -243.8
+     - -3,563
+     - +11.5
+     - 
+     - 
+     - 23,415
+     - 744 x 186.3 die
 
 .. _trial synthesis: trial_synthesis.rst
 .. _bank placement: bank_placement.rst
 .. _top placement: top_placement.rst
+.. _function checks: function_checks.rst
+
+The bench, coverage and mutant results are in `function checks`_.
