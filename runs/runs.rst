@@ -120,6 +120,16 @@ slack here is an estimate.
      - 
      - 23,415
      - 744 x 186.3 die
+   * - `top placement`_ T4
+     - top, reset synchronizer moved to the die centre (reverted)
+     - placement with setup repair
+     - -652.0
+     - -147,441
+     - 
+     - 
+     - 
+     - 
+     - 
 
 .. _trial synthesis: trial_synthesis.rst
 .. _bank placement: bank_placement.rst

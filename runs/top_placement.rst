@@ -14,6 +14,7 @@ T1     -3,662      -47,721    +11.5     apb_presetn to apb_pready
 T1 f   -290        -30,072              host_req_ready
 T2 f   -241        -12,136              scan_out[7], host_req_ready
 T3     -243.8      -3,563     +11.5     rf_fill_ready
+T4     -652.0      -147,441             rf_fill_ready (reverted)
 =====  ==========  =========  ========  ===========================
 
 "f" marks the func mode of sign-off, read from the same database in a
@@ -55,6 +56,13 @@ enters reset. That moves the reset pipeline by one stage, so the
 specification, the four-state check and the reset bench run change with it.
 It is the next work. The -104 ps paths run from the far banks' remote-queue
 outputs into the arbiter at the east end and are the next in line.
+
+T4. As a cheaper try than the RTL change, the place stage moved the two
+core reset synchronizer flops and the two gates of their test bypass to the
+middle of the die before electrical repair, so that both ends would be
+about 370 um away. Repair then started from -830 ps and stopped at -652 ps
+on the same endpoint, much worse than T3. We did not analyse the cause
+further and reverted the change; the figures in the README are those of T3.
 
 Chains: 8 of 692 or 693 flops at the top, one lockup latch, all 40 chains
 within 1.012 of each other. scripts/check_targets.py passes at the top.
