@@ -80,7 +80,11 @@ commit bd8db99.
 
 A trial of the clock tree and global routing on the P4 placement (before
 this repair) met setup after the tree (0 ps worst) and read -0.6 ps at SS
-and +10 ps of hold at FF after global routing.
+and +10 ps of hold at FF after global routing. Its detailed routing ended
+after 57 iterations with 2 markers, both M4 spacing between a wire leaving
+rd_out[0] of a lower tag SRAM and the abutting upper tag SRAM. The P5
+floorplan stands the stacked tag SRAMs 4 um apart, for the grid reason
+above, which also removes that contact; it has not been routed yet.
 
 Not checked here: clocks (ideal), hold at FF and routing of the P5
 placement.
