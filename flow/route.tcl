@@ -65,9 +65,6 @@ set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $result_dir/reports/route_drc.rpt -output_maze $result_dir/logs/route_maze.log -verbose 1
 set_thread_count 4
 
-set drc_report [open $result_dir/reports/route_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $drc_report]]
-close $drc_report
-puts "detailed route: $violations violations"
-
+set violations [drt::detailed_route_num_drvs]
 write_db $result_dir/route.odb
+puts "detailed route: $violations violations, listed in reports/route_drc.rpt"
