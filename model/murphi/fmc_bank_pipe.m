@@ -205,7 +205,7 @@ var
   quiet: 0..QUIET_LIMIT;
   progress: boolean;              -- set within a cycle, undefined between cycles
 
--- HELPERS ON THE PRIOR STATE
+-- FUNCTIONS ON THE PRIOR STATE
 function free_entries(): 0..ENTRY_COUNT;
 var
   count: 0..ENTRY_COUNT;
@@ -275,7 +275,7 @@ begin
   end;
 end;
 
--- HELPERS ON THE CURRENT STATE
+-- FUNCTIONS ON THE CURRENT STATE
 function quiescent(): boolean;
 begin
   return bank.queue.count = 0 & bank.t.kind = T_NONE & bank.d.kind = D_NONE
