@@ -126,7 +126,7 @@ var
   returns: array[buffer_t] of return_t;
   memory: array[line_t] of data_t;
 
--- HELPERS
+-- FUNCTIONS
 function budget(): boolean;
 begin
   return issued + (shootdown = SD_IDLE ? 0 : 1) + (bist = BIST_OFF ? 0 : 1) < REQUEST_COUNT;
