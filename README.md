@@ -15,9 +15,10 @@ clock as four hardened bank partitions (`fmc_bank`) under a top (`fmc_top`).
 The design is **not signed off**. Both levels are placed at 1.0 GHz, the
 bank within its timing target and the top 244 ps short. The clock-tree and
 routing stages have been tried on an earlier bank placement (setup met after
-the tree, -0.6 ps after global routing). Detailed routing, GDS and the
-hand-off views have not been run to completion, and no level has had a whole
-sign-off run yet.
+the tree, -0.6 ps after global routing, and detailed routing ended with two
+spacing markers at tag SRAMs that the current floorplan no longer abuts). GDS
+and the hand-off views have not been run to completion, and no level has had
+a whole sign-off run yet.
 
 ## Targets and results
 
