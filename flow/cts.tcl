@@ -373,6 +373,12 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# A level's own step between the tree and the repair, named by its settings.
+if {[info exists ::env(POST_TREE_TCL)]} {
+  source $::env(POST_TREE_TCL)
+  estimate_parasitics -placement
+}
+
 # TIMING REPAIR
 # The port budgets count from the mean clock arrival, which exists only now,
 # so the constraints are read again with the tree marked as built.

@@ -4,6 +4,11 @@ ROUTE_THREADS := 8
 # Shift paths from a scan flop straight into the next one's SI take most of
 # the hold buffers, more than the repair's default share of the cells.
 CTS_SETTINGS := CTS_BUFFER=BUFx12_ASAP7_75t_L SETUP_MARGIN=0 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=40
+bank_CTS_SETTINGS := $(CTS_SETTINGS)
+# Between the tree and the repair, the top moves clock gates onto the
+# register tree and reorders its scan chains by leaf.
+top_CTS_SETTINGS := $(CTS_SETTINGS) POST_TREE_TCL=flow/top_tree.tcl
+top_CTS_SCRIPTS := flow/top_tree.tcl flow/scan_reorder.tcl
 ROUTE_ADJUSTMENTS := LOWER_ADJUSTMENT=0.25 UPPER_ADJUSTMENT=0.05
 ROUTE_SETTINGS := ROUTE_THREADS=$(ROUTE_THREADS) $(ROUTE_ADJUSTMENTS) SETUP_MARGIN=15 HOLD_MARGIN=15 \
   HOLD_BUFFER_PERCENT=40 SLEW_MARGIN=20 CAP_MARGIN=20
@@ -34,10 +39,10 @@ $(1)-views: $(2)/views/$(5).lef $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(5)
   $(foreach mode,$(VIEW_MODES),$(2)/views/$(5)_$(mode).sdc) $(2)/views/$(5).v $(2)/views/$(5).spef
 
 $(2)/cts.sum: $(2)/place.odb $(6) flow-force
-	$$(call stamp,$$(filter-out flow-force,$$^) flow/cts.tcl flow/kit.tcl $$($(4)),$$(CTS_SETTINGS))
+	$$(call stamp,$$(filter-out flow-force,$$^) flow/cts.tcl flow/kit.tcl $$($(4)) $$($(1)_CTS_SCRIPTS),$$($(1)_CTS_SETTINGS))
 
 $(2)/cts.odb: $(2)/cts.sum
-	$$($(3)) $$(CTS_SETTINGS) $$(OPENROAD) -log $(2)/logs/cts.log flow/cts.tcl
+	$$($(3)) $$($(1)_CTS_SETTINGS) $$(OPENROAD) -log $(2)/logs/cts.log flow/cts.tcl
 
 $(2)/route.sum: $(2)/cts.odb $(6) flow-force
 	$$(call stamp,$$(filter-out flow-force,$$^) flow/route.tcl flow/kit.tcl $$($(4)),$$(ROUTE_SETTINGS))
