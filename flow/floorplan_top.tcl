@@ -91,8 +91,23 @@ foreach inst [$block getInsts] {
 }
 
 # ROWS AND TAPS
+# Rows in the channels and margins beside the banks are removed. The
+# legalizer had filled the 4 um margin east of bank 3 with the remote port
+# buffers and their hold buffers, which the port column region kept out of
+# the strip, and global routing then overflowed there on 2,700 edges with no
+# horizontal track.
 set macro_halo $::env(MACRO_HALO)
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+set dbu [$block getDbUnitsPerMicron]
+set strip_top [expr {round(($bank_y - $macro_halo) * $dbu)}]
+set removed_rows 0
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] > $strip_top} {
+    odb::dbRow_destroy $row
+    incr removed_rows
+  }
+}
+puts "rows removed beside the banks: $removed_rows"
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
@@ -145,13 +160,17 @@ proc place_edge_pins {pins edge from to layers} {
 set placed 0
 set host_pins [interface_pins $buses {host_req_valid host_req_ready host_req_write host_req_addr host_req_tag host_req_wmask
   host_req_wdata host_rsp_*}]
+# The clock enters in the middle of the host pins, under the centre of the
+# registers. From the west edge it took five wire buffers (175 ps at SS) to
+# reach the root, and a port path's hold check pays the derates on all of it.
+set host_pins [linsert $host_pins [expr {[llength $host_pins] / 2}] clk]
 set host_span [expr {0.3 * [llength $host_pins]}]
 incr placed [place_edge_pins $host_pins south [expr {($die_width - $host_span) / 2}] [expr {($die_width + $host_span) / 2}] M5]
 
 set strip_from [expr {$core_margin + 1.0}]
 set strip_to [expr {$core_margin + $strip_height - 2.0}]
 incr placed [place_edge_pins [interface_pins $buses {rf_req_* rf_fill_*}] east $strip_from $strip_to {M4 M6}]
-incr placed [place_edge_pins [interface_pins $buses {clk rst_n walk_req_* walk_rsp_* sd_req_* sd_ack_* apb_* scan_en test_mode scan_in scan_out}] \
+incr placed [place_edge_pins [interface_pins $buses {rst_n walk_req_* walk_rsp_* sd_req_* sd_ack_* apb_* scan_en test_mode scan_in scan_out}] \
   west $strip_from $strip_to {M4 M6}]
 if {$placed != [llength [$block getBTerms]]} {
   error "[expr {[llength [$block getBTerms]] - $placed}] ports belong to no interface"

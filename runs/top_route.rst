@@ -61,9 +61,87 @@ endpoint. The same stage without the east column region gave the same
 figures (hold TNS -105.5 ns at SS, latency 504 to 956 ps), so the region is
 not the cause.
 
-The stage has not been rerun. The next run needs the chains stitched in leaf
-order after the tree, so that shift neighbours share a leaf, and the kit's
-hold delay cells, which the flow's dont-use list bars today.
+The next runs reorder the chains by leaf after the tree and shorten the
+clock's way in.
+
+Scan order by leaf
+------------------
+
+``flow/scan_reorder.tcl`` runs inside the clock-tree stage, after the tree
+is legalized and before the repair (``POST_TREE_TCL``, top only). It reads
+each chain from the netlist, stops unless the chain matches the stitching's
+list, and regroups the flops between the two ends of every stretch so that
+neighbours share a leaf. Chain membership, lengths, lockup latches and chain
+ends stay as stitched, so the balance across the levels is unchanged. The
+order after the tree is written to ``reports/scan_order_cts.txt``. The check
+stopped, as it should, on a copy of the stitching's list with two names of
+chain 3 swapped.
+
+On the T12 tree (SS, estimated wires):
+
+======================================  ===========  ==============
+figure                                  as stitched  reordered
+======================================  ===========  ==============
+leaf changes along the chains           4,378        751
+shift (SI) hold misses                  2,814        327
+shift hold TNS                          -55.6 ns     -5.6 ns
+other hold misses                       874          861
+hold buffers after repair               9,000 (cap)  3,783
+======================================  ===========  ==============
+
+A trial with the kit's HB delay cells freed for the repair was worse. The
+design repair took 2,813 of them as ordinary buffers, and 44 fast-corner
+hold misses were left. The dont-use list keeps barring them.
+
+Port paths and the clock's way in
+---------------------------------
+
+The remaining functional hold misses are port paths. The input budgets hold
+-min 0 against the register that stands for the mean clock arrival, and the
+timer gives no reconvergence credit between that reference pin and the
+capture clock. Every port path therefore pays the 5% derates on the whole
+clock latency (about 75 ps at SS with R1's 760 ps). T13 moves the clk pin
+from the west edge into the middle of the host pins on the south edge, which
+removes the five wire buffers (175 ps at SS) in front of the root.
+
+R2 (T13, reordered chains) then finished the stage:
+
+::
+
+    SS setup WNS -107.7 ps TNS -6683.6 ps, hold WNS 10.3 ps TNS 0.0 ps
+    FF setup WNS 62.0 ps TNS 0.0 ps, hold WNS 7.8 ps TNS 0.0 ps
+    [INFO RSZ-0032] Inserted 3732 hold buffers.
+
+Its worst setup paths run from rf_fill_data into the fill registers, which
+took seven BUFx2 hold buffers each (330 ps at SS). The fill gate hangs from
+the early net at the end of its long wire buffers toward bank 3, whose delay
+scales less between corners than the cells of the register tree. Its
+registers came 8 ps after the mean arrival at SS and 27 ps after it at FF,
+so the fast-corner hold fix outgrew the slow-corner setup budget.
+
+Clock gates on the register tree
+--------------------------------
+
+``flow/top_tree.tcl`` moves a clock gate off the early net when a branch of
+the register tree lies within 40 um of it and comes within 15 ps of the
+gate's target. The gate then hangs from that branch through a buffer of its
+own, and its padding chain is removed. A first form, which took the branch
+above the gate's nearest leaf wherever it was, placed the buffer up to
+100 um away and left gated registers up to 68 ps late (5,922 hold buffers).
+
+R3 moved 17 of the 29 gates:
+
+======================  =================  =================
+figure                  R2                 R3
+======================  =================  =================
+setup WNS / TNS (SS)    -107.7 / -6.68 ns  -48.9 / -1.16 ns
+hold WNS SS / FF        +10.3 / +7.8       +10.2 / +9.9
+hold buffers            3,732              3,314
+======================  =================  =================
+
+R3's worst setup paths start at rf_req_ready (-48.9 ps to
+release_sent_bank[1]_reg, across about 300 um of buffered wire) and at
+rf_fill_data (-32.9 ps), since the fill gate found no branch near it.
 
 A trial of the same stage with the placed bank's abstract in place of the
 routed views gave a bank clock pin latency of 7.4 ns. The abstract's clock
