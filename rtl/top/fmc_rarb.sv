@@ -298,12 +298,12 @@ module fmc_rarb (
       done_push_q <= pop && rf_req_write;
   end
 
+  // These load on every edge and are read only beside done_push_q, one edge
+  // after the pop, so rf_req_ready does not reach their enables.
   always_ff @(posedge clk) begin
-    if (pop) begin
-      done_tag_q <= out_tag;
-      release_entry <= out_wbuf;
-      release_bank <= rf_req_id[2:1];
-    end
+    done_tag_q <= out_tag;
+    release_entry <= out_wbuf;
+    release_bank <= rf_req_id[2:1];
   end
 
   assign release_valid = done_push_q;
