@@ -708,9 +708,13 @@ only within the strip's height.
   and entry, are kept in a 25 um column along the east edge of the strip.
   The remote port leaves 420 ps inside the die on each side.
 * Host pins are on the south edge (M5, centred, 0.3 um apart), with the
-  request's valid, ready, write and address pins first and together. Remote pins are
-  on the east edge, and walk, shootdown, APB, test, clock and reset on the
-  west edge, on M4 and M6 in turn.
+  request's valid, ready, write and address pins first and together. The
+  clock pin stands in the middle of them, under the centre of the registers.
+  Remote pins are on the east edge, and walk, shootdown, APB, test and reset
+  on the west edge, on M4 and M6 in turn.
+* The strip has rows only below the banks' halo. Rows in the channels and
+  margins beside the banks would take cells that only vertical tracks can
+  reach.
 
 The strip holds 16,000 to 18,000 cells (2,900 to 3,200 um2) and
 4 x 16.72 x 21.6 + 33.25 x 46.8 = 3,001 um2 of SRAM, 11 to 12% of its
@@ -720,6 +724,13 @@ queue links (2 x 85), the shared distribution bus (about 90) and the shared
 fill bus (259), about 1,050 wires. At half the tracks of M4 and M6
 (0.048 and 0.064 um pitch) that needs about 58 um, which fits the 70 um. This is
 a planning estimate that global routing must confirm.
+
+Global routing of the placed top did not confirm it at the write-data SRAM.
+The SRAM blocks M1 to M4 over 47 um of the strip's height, so the bank 2 and
+bank 3 response links cross its column on M6 alone or in the 18 um above
+it, and the router was short of up to 46 horizontal tracks in a column there
+(875 overflowed edges). The strip is therefore 80 um tall, which gives that
+channel 28 um.
 
 The east edge carries 598 remote pins within the strip's 70 um, one per
 0.12 um. The horizontal layers M4 and M6 offer 2,550 tracks there. The south
@@ -763,7 +774,7 @@ top cells                   16,000        23,415
 top flops                   about 5,000   5,569
 MISS_ENTRIES                16            8
 bank outline (um)           176 x 104     176 x 111.24
-die (um)                    744 x 179     744 x 186.3
+die (um)                    744 x 179     744 x 196.3 (80 um strip)
 ==========================  ============  ==================================
 
 Budgets

@@ -39,7 +39,7 @@ proc instances_of {master_name pattern count} {
 lassign [size_of fmc_bank] bank_width bank_height
 set edge_margin 5.0
 set bank_channel 10.0
-set strip_height 70.0
+set strip_height 80.0
 set row_height 0.27
 set core_margin [expr {4 * $row_height}]
 set die_width [expr {2 * $edge_margin + 4 * $bank_width + 3 * $bank_channel}]
