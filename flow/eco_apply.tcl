@@ -44,4 +44,4 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $swapped cells swapped, every routed net keeps its wires"
-write_db $result_dir/eco.odb
+write_db $result_dir/eco_swapped.odb

@@ -13,6 +13,11 @@ ROUTE_ADJUSTMENTS := LOWER_ADJUSTMENT=0.25 UPPER_ADJUSTMENT=0.05
 ROUTE_SETTINGS := ROUTE_THREADS=$(ROUTE_THREADS) $(ROUTE_ADJUSTMENTS) SETUP_MARGIN=15 HOLD_MARGIN=15 \
   HOLD_BUFFER_PERCENT=40 SLEW_MARGIN=20 CAP_MARGIN=20
 ECO_SETTINGS := $(ROUTE_ADJUSTMENTS) ECO_SETUP_MARGIN=10 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# On the routed bank every register clock pin but one lies within 27.7 um
+# of its leaf driver, and that one is 45 um away. Moving the seven pins
+# beyond 15 um left two hold paths into data SRAM 3 short by 0.7 ps at FF,
+# so only pins beyond 30 um move.
+ECO_ROUTE_SETTINGS := $(ROUTE_ADJUSTMENTS) LEAF_DISTANCE=30
 FILL_CELLS := $(foreach flavor,L R SL,FILLER_ASAP7_75t_$(flavor) FILLERxp5_ASAP7_75t_$(flavor))
 FINISH_SETTINGS := FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 VIEW_CORNERS := SS TT FF
@@ -51,13 +56,15 @@ $(2)/route.odb: $(2)/route.sum
 	$$($(3)) $$(ROUTE_SETTINGS) $$(OPENROAD) -log $(2)/logs/route.log flow/route.tcl
 
 $(2)/eco.sum: $(2)/route.odb $(6) flow-force
-	$$(call stamp,$$(filter-out flow-force,$$^) flow/eco.tcl flow/eco_apply.tcl flow/kit.tcl $$($(4)),$$(ECO_SETTINGS))
+	$$(call stamp,$$(filter-out flow-force,$$^) flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/kit.tcl $$($(4)),$$(ECO_SETTINGS) $$(ECO_ROUTE_SETTINGS))
 
-# The repair's session chooses the swaps, and a second one sets them on the
-# routed database.
+# The repair's session chooses the swaps, a second one sets them on the
+# routed database, and a third moves far clock pins and reroutes the nets
+# that changed or kept a marker.
 $(2)/eco.odb: $(2)/eco.sum
 	$$($(3)) $$(ECO_SETTINGS) $$(OPENROAD) -log $(2)/logs/eco.log flow/eco.tcl
 	$$($(3)) $$(OPENROAD) -log $(2)/logs/eco_apply.log flow/eco_apply.tcl
+	$$($(3)) $$(ECO_ROUTE_SETTINGS) $$(OPENROAD) -log $(2)/logs/eco_route.log flow/eco_route.tcl
 
 $(2)/final.sum: $(2)/eco.odb $(6) flow-force
 	$$(call stamp,$$(filter-out flow-force,$$^) flow/finish.tcl flow/kit.tcl $$($(4)),$$(FINISH_SETTINGS))

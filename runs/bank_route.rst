@@ -171,3 +171,63 @@ threshold swaps in one session             the stage's own wire check stopped on
 
 The one M2 spacing marker and the clock slew at ``buffer_data[250]_reg``
 need rerouting, which this ECO cannot do, and stay open.
+
+Routing ECO
+-----------
+
+A third session of the ECO stage, ``flow/eco_route.tcl``, now follows the
+threshold swaps. It moves every register clock pin that lies more than 30 um
+from its leaf driver onto the nearest leaf of the same clock, rerouting both
+leaf nets, and reroutes every net that the router's DRC report names. The
+rerouted nets lose their wires first (``odb::dbWire_destroy`` between
+``global_route -start_incremental`` and ``-end_incremental``), and the
+stage stops on any violation that the router leaves or any net that has lost
+its wires. It stops too when a moved pin would be clocked outside the other
+registers' arrivals.
+
+On B5 only ``buffer_data[250]_reg`` lies that far (45.0 um, every other pin
+within 27.7 um). It moved from ``clknet_leaf_398_clk`` to
+``clknet_leaf_232_clk`` (3.9 um), and the router then rerouted those two
+nets and net2619:
+
+::
+
+    violations by iteration: 39, 1, 1, 1, 0 (29 minutes, 4 threads)
+    eco route: 0 violations, every routed net keeps its wires
+
+A first form that moved the seven pins beyond 15 um left two hold paths into
+data SRAM 3 short at FF (``hold/func/FF: -0.000651 ns``,
+``buffer_data[984]_reg/QN`` to ``wd_in[88]``), so the limit is 30 um. A
+second one stopped in the router with DRT-1231 (a pin with no access point)
+next to a trunk net that carries the tree's double-spacing rule. The stage
+now lifts that rule from every net that it does not reroute and restores it
+after routing. Each check of the stage was seen to stop on a bad input: a
+moved pin sent to the farthest leaf (461.0 ps against 308.6 to 361.4 ps),
+net2619's wire destroyed, a DRC report naming a net that does not exist, and
+a run with no wires destroyed (12 violations left). That last run did not
+reproduce the 1.7 million violations of the earlier form with this tool
+version.
+
+==========================  ====================================  =========================
+figure                      B5 ECO (swaps)                        B6 (swaps and reroute)
+==========================  ====================================  =========================
+routing markers             1 (M2 spacing, net2619)               0
+worst clock-pin slew (TT)   98.3 ps at buffer_data[250]_reg       16.9 ps
+setup (SS, sign-off)        +10.0 ps                              +10.0 ps
+hold (FF, sign-off)         +10.6 ps                              +6.2 ps
+==========================  ====================================  =========================
+
+The worst hold is now the moved flop's shift path
+(``buffer_data[250]_reg/QN`` to ``buffer_data[762]_reg/SI`` at FF).
+
+The whole sign-off run on B6 (``signoff run signoff/fmc_bank.toml
+--record``, 35 minutes with 4 jobs) ends in
+
+::
+
+    SIGNOFF PASS fmc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, record
+
+slack (setup +0.010 ns, hold +0.006 ns), clocks, routing, drc, lvs, equiv,
+rtl, gatesim, bench, coverage, mutants and ir pass among the 28. The bank is
+signed off. runs/signoff.csv holds this run's figures (power 52.5 mW at TT
+on the bench workload, an estimate).
