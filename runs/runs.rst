@@ -220,6 +220,16 @@ slack here is an estimate.
      - 1
      - 
      - 176 x 111.24 outline, 57%
+   * - `bank route`_ B6
+     - B5 ECO with one clock pin moved and three nets rerouted
+     - routed, GDS, views, whole sign-off run (PASS)
+     - +10.0
+     - 0
+     - +6.2 (FF)
+     - 
+     - 0
+     - 
+     - 176 x 111.24 outline, 57%
    * - `top clock tree`_ R1
      - top T12 on the B5 views
      - clock tree (stopped in legalization)
@@ -230,6 +240,56 @@ slack here is an estimate.
      - 
      - 
      - 744 x 186.3 die
+   * - `top clock tree`_ R2
+     - top T13 (clk pin on the south edge), chains reordered by leaf
+     - clock tree
+     - -107.7
+     - -6,684
+     - +7.8 (FF)
+     - 
+     - 
+     - 
+     - 744 x 186.3 die
+   * - `top clock tree`_ R3
+     - R2 with 17 clock gates on register-tree branches
+     - clock tree
+     - -48.9
+     - -1,159
+     - +9.9 (FF)
+     - 
+     - 
+     - 
+     - 744 x 186.3 die
+   * - `top clock tree`_ R4
+     - top T14 (no rows beside the banks)
+     - clock tree; global route overflow (scratch)
+     - -44.4
+     - -419
+     - +10.1 (FF)
+     - 875 edges
+     - 
+     - 
+     - 744 x 186.3 die
+   * - `top clock tree`_ R5
+     - top T15 (80 um strip, release registers off rf_req_ready)
+     - clock tree, global route; detailed route stopped in its second pass
+     - -40.9
+     - -120
+     - +7.4 (FF)
+     - 0
+     - 
+     - 
+     - 744 x 196.3 die
+   * - `top clock tree`_ R6
+     - R5's placement on the B6 views
+     - clock tree
+     - -40.9
+     - -120
+     - +7.4 (FF)
+     - 
+     - 
+     - 
+     - 744 x 196.3 die
 
 .. _trial synthesis: trial_synthesis.rst
 .. _bank placement: bank_placement.rst

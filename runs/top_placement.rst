@@ -186,3 +186,22 @@ clocks:
 25,913 cells, 5,980 of them flops, 4.5% SLVT. check_targets passes all 26
 items, with the write-data SRAM at x 459.1 um in the middle third.
 
+
+T13 to T15 follow from the top's clock-tree and routing runs, recorded in
+runs/top_route.rst. T13 (commit ec2bf1e, without its row change) puts the
+clk pin in the middle of the host pins on the south edge. T14 (ec2bf1e)
+removes the rows beside the banks. T15 (438fc8f) makes the strip 80 um tall
+and loads the arbiter's release registers on every edge.
+
+======  ==========  ===========  ====================================================
+run     WNS (ps)    TNS (ps)     worst endpoint
+======  ==========  ===========  ====================================================
+T13     -7.6        -16.4
+T14     -14.1       -23.1
+T15     -38.9       -64.3        host_req_ready, from host_req_addr[6] (feed-through)
+======  ==========  ===========  ====================================================
+
+The feed-through from host_req_addr[6] to host_req_ready has 200 ps inside
+the die less 30 ps of uncertainty. On R5's tree its input buffer and the
+buffer before the output buffer each drive about 17 fF of wire, and every
+cell on the path is SLVT already.

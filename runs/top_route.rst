@@ -147,3 +147,96 @@ A trial of the same stage with the placed bank's abstract in place of the
 routed views gave a bank clock pin latency of 7.4 ns. The abstract's clock
 pin carries the whole unbuffered clock net of the bank (2,734 fF), so only
 routed views can time the top's tree.
+
+Margins beside the banks
+------------------------
+
+A global route of R2's tree overflowed on 3,844 edges, 2,747 of them with no
+capacity at all, in the 4 um margin between bank 3 and the east edge
+(x 700 to 744 um, y 70 to 100 um). The legalizer had put the remote port
+buffers and their hold buffers there, beside the port column region that
+kept them out of the strip's east end:
+
+::
+
+    net19590: output19591 (BUFx2) at (741.96, 91.80), _31881_ at (718.20, 66.42)
+    net19087: input19088 (BUFx2) at (741.42, 79.92), hold24777 at (717.07, 67.77)
+
+T14 removes every row above the banks' halo (2,146 row pieces), so no cell
+stands beside a bank. Its tree, R4, moved 15 gates and took 6,397 hold
+buffers, with setup at -44.4 ps (TNS -0.42 ns) on rf_req_ready paths into
+the release registers. A global route of R4's tree still overflowed on 875
+edges, all within x 425 to 475 um. The write-data SRAM blocks M1 to M4 over
+47 um of the 70 um strip there, and the bank 2 and bank 3 response links
+into the merge at x 400 um crossed it on M6 alone or in the 18 um above it,
+up to 46 horizontal tracks short in one column:
+
+::
+
+    net16942: u_merge.gen_bank[3].gen_slot[1].data_q[75]_reg/D at (405, 55), place16942 at (523, 56)
+
+Two changes follow, each from these reports:
+
+* The strip is 80 um tall (T15), which gives the channel above the SRAM
+  28 um.
+* The arbiter's release and done-tag registers load on every edge, since
+  they are read only one edge after the pop. rf_req_ready then no longer
+  reaches their enables (commit 263b9ad).
+
+R5 (T15, commit 438fc8f)
+------------------------
+
+T15 placed at -38.9 ps (TNS -64.3 ps) with ideal clocks, its worst path the
+host_req_addr[6] to host_req_ready feed-through. R5 moved 14 gates and took
+4,831 hold buffers:
+
+::
+
+    SS setup WNS -40.9 ps TNS -120.4 ps, hold WNS 10.2 ps TNS 0.0 ps
+    FF setup WNS 29.4 ps TNS 0.0 ps, hold WNS 7.4 ps TNS 0.0 ps
+
+    -40.9  rf_req_ready -> rf_req_addr[6]_reg/D
+    -39.9  host_req_addr[6] -> host_req_ready
+    -39.4  rf_req_ready -> rf_req_addr[7]_reg/D
+
+Global routing of R5 ended with no overflow after five extra iterations.
+The repair on global-route parasitics added 844 buffers for 611 slew
+misses and 1,452 hold buffers, and left setup short on a few port paths
+(SS):
+
+::
+
+    -86.7  rf_req_ready -> rf_req_addr[6]_reg/D
+    -84.0  rf_req_ready -> rf_req_addr[7]_reg/D
+    -59.1  host_req_addr[6] -> host_req_ready
+    -38.2  rf_fill_data[226] -> fill_data[226]_reg/D
+
+rf_req_addr[7:6] carry the pick of the arbiter, whose logic synthesis merged
+with the request register's advance mux, so rf_req_ready travels from the
+east edge to the pick logic and back. The feed-through to host_req_ready
+has 170 ps inside the die. Both want their logic beside their pins, which
+the next placement must give them.
+
+Detailed routing ran slowly. Its first pass took 41 minutes on 8 threads and
+left 17,374 violations, against 14,236 for the whole bank, and the second
+pass stood at 10,214 after 60% of the die:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 17374.
+    [INFO DRT-0267] cpu time = 04:48:02, elapsed time = 00:40:59, memory = 17447.12 (MB), peak = 19801.54 (MB)
+        Completing 60% with 10214 violations.
+
+The run was stopped there. The bank had meanwhile passed its whole sign-off
+run after its routing ECO (B6), and its new views change the top's clock
+targets, so R5's tree no longer stands. The next top run starts from a new
+tree on the B6 views. That tree, R6 (commit a7e5e0e), came out as R5's
+within a tenth of a picosecond on the worst paths:
+
+::
+
+    SS setup WNS -40.9 ps TNS -120.4 ps, hold WNS 10.1 ps TNS 0.0 ps
+    FF setup WNS 29.4 ps TNS 0.0 ps, hold WNS 7.4 ps TNS 0.0 ps
+    [INFO RSZ-0032] Inserted 4832 hold buffers.
+
+R6 has not been routed.

@@ -12,12 +12,11 @@ clock as four hardened bank partitions (`fmc_bank`) under a top (`fmc_top`).
 
 ![Placed top with its four banks](runs/fmc_top_place.png)
 
-The design is **not signed off**. The bank is routed to GDS with its
-hand-off views. After an ECO of 13 threshold swaps it meets setup and hold
-at SS and FF, and its last whole sign-off run passes 26 checks and leaves two
-open (one routing marker and one clock pin over the slew limit). The top is
-placed within its timing target, and its clock-tree stage stopped in
-legalization after 9,000 hold buffers, so the top has no routed database
+The design is **not signed off**. The bank is signed off: after its ECO
+(13 threshold swaps, then one clock pin moved and three nets rerouted) its
+whole sign-off run ends in SIGNOFF PASS. The top has a clock tree on the
+bank's final views, and the tree before it routed globally with no
+overflow, but the top's detailed routing has not finished, so it has no GDS
 and no sign-off run yet.
 
 ## Targets and results
@@ -31,35 +30,35 @@ placement.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, bank | 1.0 GHz, placed worst slack at least -50 ps | 0.0 ps | runs/bank_route.rst B5, 5ca5f0d |
-| core clock, top | 1.0 GHz, placed worst slack at least -50 ps | -3.0 ps (TNS -7.8 ps) | runs/top_placement.rst T12, 44537a4 |
-| setup and hold at SS and FF, every mode, routed | slack not negative | bank: setup +10.1 ps, hold +28.8 ps (SS) and +10.6 ps (FF), sign-off slack passes; top: **not routed** (clock-tree stage stopped, hold -176.7 ps before repair) | runs/bank_route.rst B5 ECO, b9616d0; runs/top_route.rst R1, 44537a4 |
+| core clock, top | 1.0 GHz, placed worst slack at least -50 ps | -38.9 ps (TNS -64.3 ps) | runs/top_placement.rst T15, 438fc8f |
+| setup and hold at SS and FF, every mode, routed | slack not negative | bank: setup +10.0 ps, hold +6.2 ps (sign-off, worst of SS and FF); top: **not routed** (after R5's tree -40.9 ps, on global-route parasitics -86.7 ps) | runs/bank_route.rst B6, a7e5e0e; runs/top_route.rst R5, 438fc8f |
 | read-hit throughput | one 64-byte hit every 2 cycles | 2.00 cycles per hit | bench workload, b4305ef |
 | read-hit latency | at most 11 cycles | 8 cycles | bench workload, b4305ef |
-| BIST of all 37 SRAMs | within 30,000 cycles | 2,641 cycles on RTL; the bench passes on the bank's final netlist (gatesim), the top's final netlist does not exist yet | bench bist, b4305ef; sign-off gatesim on B5 ECO |
-| placed cells | about 112,000 (estimate) | 160,717 (4 x 33,701 + 25,913), with `MISS_ENTRIES` at its lower bound of 8 | B5, T12 |
+| BIST of all 37 SRAMs | within 30,000 cycles | 2,641 cycles on RTL; the bench passes on the bank's final netlist (gatesim), the top's final netlist does not exist yet | bench bist, 263b9ad; sign-off gatesim on B6 |
+| placed cells | about 112,000 (estimate) | 161,429 (4 x 33,701 + 26,625), with `MISS_ENTRIES` at its lower bound of 8 | B5, T15 |
 | partition utilization | 56% | 55.5% placed, 57% routed | scripts/check_targets.py on B5 |
-| channels between partitions | at most 10 um | 10.0 um | scripts/check_targets.py on T12 |
-| SLVT share | at most 32% of cells | bank 5.4%, top 3.4% (placed, all cells) | scripts/check_targets.py on B5, T12 |
-| scan | 8 chains per instance and 8 at the top, within 10% | 40 chains of 685 to 744 flops (1.086); the bank's final netlist shifts every chain | scripts/check_targets.py on T12; make scan-sim on B5 ECO |
-| static IR drop | 3% per rail: 1.0% in a bank, 2.0% at the top | bank passes sign-off's ir check; top not run | sign-off on B5 ECO |
-| coverage | 90% of lines and branches | bank passes (sign-off coverage) | sign-off on B5 ECO |
-| mutants | 85% of 30, 70% of 20 in control | top 28 of 30, bank 29 of 30, control sets pass; the bank's check passes again on the current RTL | runs/function_checks.rst, 5ca5f0d draw; sign-off on B5 ECO |
-| sign-off | SIGNOFF PASS at every level | bank: SIGNOFF OPEN, 26 checks pass, routing and clocks open; top: not run | runs/bank_route.rst B5 ECO, b9616d0; signoff/pending |
+| channels between partitions | at most 10 um | 10.0 um | scripts/check_targets.py on T12; the banks stand as before on T15 |
+| SLVT share | at most 32% of cells | bank 5.4%, top 3.5% (placed, all cells) | scripts/check_targets.py on B5; flow report on T15 |
+| scan | 8 chains per instance and 8 at the top, within 10% | 40 chains of 685 to 744 flops (1.086), unchanged by the top's reorder by clock leaf; the bank's final netlist shifts every chain | scripts/check_targets.py on T12; make scan-sim on B6 |
+| static IR drop | 3% per rail: 1.0% in a bank, 2.0% at the top | bank passes sign-off's ir check; top not run | sign-off on B6 |
+| coverage | 90% of lines and branches | bank passes (sign-off coverage) | sign-off on B6 |
+| mutants | 85% of 30, 70% of 20 in control | top and bank checks pass on the current RTL; top 28 of 30 and bank 29 of 30 in the recorded draw | sign-off on B6, and on 263b9ad for the top; runs/function_checks.rst, 5ca5f0d draw |
+| sign-off | SIGNOFF PASS at every level | bank: SIGNOFF PASS, 28 checks pass; top: not run | runs/bank_route.rst B6, a7e5e0e; signoff/pending |
 
 Closed so far: the specification and review table, the Murphi models of the
-line protocol, the full RTL with 37 collared SRAMs, the bench (12 runs, all
-pass) and its mutant tests, constraints for the modes func, shift and bist,
-the flow through placement at both levels within the timing target, scan
-stitched and balanced across both levels, the bank's clock tree, routing,
-ECO, fill, GDS and views, and the bank's equivalence with the RTL.
+line protocol, the full RTL with 37 collared SRAMs, the bench and its mutant
+tests, constraints for the modes func, shift and bist, the flow through
+placement at both levels within the timing target, scan stitched and
+balanced across both levels, and the bank to GDS and views with its whole
+sign-off run passing.
 
 Open, with the rows of signoff/pending saying what each check lacks: the
-top's clock tree (scan neighbours hang from leaves 785 to 822 ps apart, so
-nearly every shift path misses hold, see runs/top_route.rst), and therefore
-its routing, GDS, views and sign-off run;
-flat timing across the levels; the bank's M2 spacing marker at data SRAM 1
-and its one clock pin at 98 ps of slew; the collar rule on the bank's read
-data. RTL freeze is not declared.
+top's routing (its detailed route was slow and has not finished, see
+runs/top_route.rst), and therefore its GDS, views and sign-off run; two
+port paths at the top that miss setup after the tree (rf_req_ready into
+rf_req_addr[7:6] and the host_req_ready feed-through); flat timing across
+the levels; the collar rule on the bank's read data. RTL freeze is not
+declared.
 
 ## Using the repository
 
