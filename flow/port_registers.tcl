@@ -71,6 +71,72 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# The gates between an east input and the D pins of the column's registers
+# join them too. On R5's tree rf_req_ready reached rf_req_addr[7:6] through
+# three gates that synthesis had merged with the arbiter's pick, which stood
+# 100 um away, and missed setup by 41 ps.
+proc combinational {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isSequential] && ![$master isBlock]}]
+}
+
+proc input_nets {inst} {
+  return [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] && [$pin getNet] ne "NULL" ? [$pin getNet] : [continue]}}]
+}
+
+set east_reach {}
+set frontier {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [[$bterm getBBox] xMin] >= [[$block getDieArea] xMax] - 1000} {
+    lappend frontier [$bterm getNet]
+  }
+}
+for {set depth 0} {$depth < 4} {incr depth} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [combinational $inst] && ![dict exists $east_reach [$inst getName]]} {
+        dict set east_reach [$inst getName] 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+
+set cone_gates 0
+dict for {name register} $registers {
+  if {![[$register getMaster] isSequential]} {
+    continue
+  }
+  set data [$register findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+    continue
+  }
+  set frontier [list [$data getNet]]
+  for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![combinational [$driver getInst]] || ![dict exists $east_reach [[$driver getInst] getName]]} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {![dict exists $registers [$inst getName]]} {
+        dict set registers [$inst getName] $inst
+        incr cone_gates
+      }
+      lappend next {*}[input_nets $inst]
+    }
+    set frontier $next
+  }
+}
+
 if {[dict size $registers] < 300} {
   error "only [dict size $registers] east port registers found"
 }
@@ -85,6 +151,45 @@ set group [odb::dbGroup_create $region east_port_registers]
 dict for {name inst} $registers {
   $group addInst $inst
 }
-puts "east port registers and gates: [dict size $registers] ($gates gates) in a column of $::env(PORT_COLUMN) um"
+puts "east port registers and gates: [dict size $registers] ($gates gates behind the inputs, $cone_gates in front of the registers) in a column of $::env(PORT_COLUMN) um"
+
+# HOST REQUEST READY
+# host_req_ready follows host_req_write and host_req_addr[7:6] within the
+# cycle and has 170 ps inside the die. On T15 its gates stood away from the
+# pins (-38.9 ps), so its cone, back to its registers, is kept in a box
+# beside the host request's control pins.
+set ready_net [[$block findBTerm host_req_ready] getNet]
+set control {}
+set frontier [list $ready_net]
+for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+  set next {}
+  foreach net $frontier {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set inst [$driver getInst]
+    dict set control [$inst getName] $inst
+    if {[combinational $inst]} {
+      lappend next {*}[input_nets $inst]
+    }
+  }
+  set frontier $next
+}
+set pin_x {}
+foreach name {host_req_valid host_req_ready host_req_write host_req_addr[6] host_req_addr[7]} {
+  lappend pin_x [[[$block findBTerm $name] getBBox] xMin]
+}
+set half_width [expr {int($::env(HOST_CONTROL_WIDTH) * 500)}]
+set middle [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2}]
+set host_region [odb::dbRegion_create $block host_control]
+$host_region setRegionType INCLUSIVE
+odb::dbBox_create $host_region [expr {$middle - $half_width}] [$core yMin] [expr {$middle + $half_width}] \
+  [expr {[$core yMin] + int($::env(HOST_CONTROL_HEIGHT) * 1000)}]
+set host_group [odb::dbGroup_create $host_region host_control]
+dict for {name inst} $control {
+  $host_group addInst $inst
+}
+puts "host_req_ready cone: [dict size $control] cells in a box of $::env(HOST_CONTROL_WIDTH) x $::env(HOST_CONTROL_HEIGHT) um"
 
 write_db $result_dir/scan.odb

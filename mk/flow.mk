@@ -36,6 +36,8 @@ TOP_TOP_LAYER := M7
 TOP_IR_SOURCE := BUMPS
 TOP_PORT_COLUMN := 25.0
 TOP_PORT_COLUMN_HEIGHT := 66.0
+TOP_HOST_CONTROL_WIDTH := 20.0
+TOP_HOST_CONTROL_HEIGHT := 8.0
 TOP_ENV = RESULT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) MACRO_HALO=$(TOP_MACRO_HALO) BANK_DIR=$(BANK) \
   POWER_PIN_LAYER=$(TOP_POWER_PIN_LAYER) PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_ROUTING_LAYER=$(TOP_TOP_LAYER) \
   IR_SOURCE=$(TOP_IR_SOURCE)
@@ -167,12 +169,13 @@ $(TOP)/pdn.odb: $(TOP)/pdn.sum
 	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/pdn.log flow/pdn_top.tcl
 
 $(TOP)/scan.sum: $(TOP)/pdn.odb flow-force
-	$(call stamp,$< flow/scan_swap.py flow/port_registers.tcl,column $(TOP_PORT_COLUMN) x $(TOP_PORT_COLUMN_HEIGHT))
+	$(call stamp,$< flow/scan_swap.py flow/port_registers.tcl,column $(TOP_PORT_COLUMN) x $(TOP_PORT_COLUMN_HEIGHT) host control $(TOP_HOST_CONTROL_WIDTH) x $(TOP_HOST_CONTROL_HEIGHT))
 
 # The east port registers get their region once they are scan flops.
 $(TOP)/scan.odb: $(TOP)/scan.sum
 	$(TOP_ENV) $(OPENROAD_PY) flow/scan_swap.py > $(TOP)/logs/scan.log 2>&1 || { tail $(TOP)/logs/scan.log; exit 1; }
-	$(TOP_ENV) PORT_COLUMN=$(TOP_PORT_COLUMN) PORT_COLUMN_HEIGHT=$(TOP_PORT_COLUMN_HEIGHT) $(OPENROAD) -log $(TOP)/logs/port_registers.log flow/port_registers.tcl
+	$(TOP_ENV) PORT_COLUMN=$(TOP_PORT_COLUMN) PORT_COLUMN_HEIGHT=$(TOP_PORT_COLUMN_HEIGHT) \
+	  HOST_CONTROL_WIDTH=$(TOP_HOST_CONTROL_WIDTH) HOST_CONTROL_HEIGHT=$(TOP_HOST_CONTROL_HEIGHT) $(OPENROAD) -log $(TOP)/logs/port_registers.log flow/port_registers.tcl
 
 $(TOP)/global_place.sum: $(TOP)/scan.odb $(BANK)/abstract/fmc_bank_SS.lib flow-force
 	$(call stamp,$(filter-out flow-force,$^) flow/global_place.tcl flow/kit.tcl $(TOP_SDC),density $(TOP_PLACE_DENSITY) layers $(TOP_TOP_LAYER))
