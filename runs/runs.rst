@@ -290,6 +290,16 @@ slack here is an estimate.
      - 
      - 
      - 744 x 196.3 die
+   * - `top clock tree`_ R7
+     - T16: rf_req_ready gates and host_req_ready cone beside their pins
+     - clock tree
+     - 0.0
+     - 0
+     - +9.9 (FF)
+     - 
+     - 
+     - 
+     - 744 x 196.3 die
 
 .. _trial synthesis: trial_synthesis.rst
 .. _bank placement: bank_placement.rst

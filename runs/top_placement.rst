@@ -191,7 +191,8 @@ T13 to T15 follow from the top's clock-tree and routing runs, recorded in
 runs/top_route.rst. T13 (commit ec2bf1e, without its row change) puts the
 clk pin in the middle of the host pins on the south edge. T14 (ec2bf1e)
 removes the rows beside the banks. T15 (438fc8f) makes the strip 80 um tall
-and loads the arbiter's release registers on every edge.
+and loads the arbiter's release registers on every edge. T16 (21844fb)
+keeps the rf_req_ready gates and host_req_ready's cone beside their pins.
 
 ======  ==========  ===========  ====================================================
 run     WNS (ps)    TNS (ps)     worst endpoint
@@ -199,6 +200,7 @@ run     WNS (ps)    TNS (ps)     worst endpoint
 T13     -7.6        -16.4
 T14     -14.1       -23.1
 T15     -38.9       -64.3        host_req_ready, from host_req_addr[6] (feed-through)
+T16     -9.7        -27.5        host_rsp_data[247]_reg, from u_merge.skid_valid[1][0]_reg
 ======  ==========  ===========  ====================================================
 
 The feed-through from host_req_addr[6] to host_req_ready has 200 ps inside

@@ -240,3 +240,43 @@ within a tenth of a picosecond on the worst paths:
     [INFO RSZ-0032] Inserted 4832 hold buffers.
 
 R6 has not been routed.
+
+Port gates beside their pins (T16, R7)
+--------------------------------------
+
+Both misses of R5's tree come from gates that the placer put with the logic
+they share rather than with the pins they serve. The port-register script
+now adds two groups:
+
+* Every gate within four levels of an east input that feeds the D pin of a
+  column register joins the east column (88 gates on this netlist, among
+  them the three behind rf_req_addr[7:6]).
+* host_req_ready's cone, back to its registers (14 cells), is kept in a
+  20 x 8 um box beside the host request's control pins.
+
+A trial build of this selection in a separate build folder, from the same
+netlist and the B6 views, gave:
+
+======================  ================  ===============
+figure                  T15 / R6          T16 / R7 trial
+======================  ================  ===============
+placed WNS / TNS        -38.9 / -64.3 ps  -9.7 / -27.5 ps
+setup after the tree    -40.9 / -120 ps   0.0 / 0 ps
+hold after the tree     +10.1 / +7.4 ps   +11.6 / +9.9 ps
+hold buffers            4,832             4,054
+gates moved             14                16
+======================  ================  ===============
+
+The trial's script held the same selection in longer code (436 column
+cells, 88 of them the new gates, and 14 in the box, checked on the same
+netlist). make then rebuilt T16 and R7 from commit 21844fb, and R7's
+database came out byte for byte as the trial's. R7 has not been routed.
+
+A global route of R7's tree outside the flow (three congestion iterations
+in place of the flow's 50, same layer adjustments) took 1 minute 48 seconds
+and left 8 overflowed edges, where R5's needed five extra iterations of the
+flow's run to clear its overflow:
+
+::
+
+    Total         10673161       1943158           18.21%             3 /  0 /  8

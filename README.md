@@ -14,10 +14,9 @@ clock as four hardened bank partitions (`fmc_bank`) under a top (`fmc_top`).
 
 The design is **not signed off**. The bank is signed off: after its ECO
 (13 threshold swaps, then one clock pin moved and three nets rerouted) its
-whole sign-off run ends in SIGNOFF PASS. The top has a clock tree on the
-bank's final views, and the tree before it routed globally with no
-overflow, but the top's detailed routing has not finished, so it has no GDS
-and no sign-off run yet.
+whole sign-off run ends in SIGNOFF PASS. The top's clock tree on the
+bank's final views meets setup and hold on placement estimates, but the top
+has not been routed, so it has no GDS and no sign-off run yet.
 
 ## Targets and results
 
@@ -30,15 +29,15 @@ placement.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, bank | 1.0 GHz, placed worst slack at least -50 ps | 0.0 ps | runs/bank_route.rst B5, 5ca5f0d |
-| core clock, top | 1.0 GHz, placed worst slack at least -50 ps | -38.9 ps (TNS -64.3 ps) | runs/top_placement.rst T15, 438fc8f |
-| setup and hold at SS and FF, every mode, routed | slack not negative | bank: setup +10.0 ps, hold +6.2 ps (sign-off, worst of SS and FF); top: **not routed** (after R5's tree -40.9 ps, on global-route parasitics -86.7 ps) | runs/bank_route.rst B6, a7e5e0e; runs/top_route.rst R5, 438fc8f |
+| core clock, top | 1.0 GHz, placed worst slack at least -50 ps | -9.7 ps (TNS -27.5 ps) | runs/top_placement.rst T16, 21844fb |
+| setup and hold at SS and FF, every mode, routed | slack not negative | bank: setup +10.0 ps, hold +6.2 ps (sign-off, worst of SS and FF); top: **not routed** (after R7's tree setup 0.0 ps, hold +11.6 ps SS and +9.9 ps FF, on placement estimates) | runs/bank_route.rst B6, a7e5e0e; runs/top_route.rst R7, 21844fb |
 | read-hit throughput | one 64-byte hit every 2 cycles | 2.00 cycles per hit | bench workload, b4305ef |
 | read-hit latency | at most 11 cycles | 8 cycles | bench workload, b4305ef |
 | BIST of all 37 SRAMs | within 30,000 cycles | 2,641 cycles on RTL; the bench passes on the bank's final netlist (gatesim), the top's final netlist does not exist yet | bench bist, 263b9ad; sign-off gatesim on B6 |
-| placed cells | about 112,000 (estimate) | 161,429 (4 x 33,701 + 26,625), with `MISS_ENTRIES` at its lower bound of 8 | B5, T15 |
+| placed cells | about 112,000 (estimate) | 162,727 (4 x 33,701 + 27,923), with `MISS_ENTRIES` at its lower bound of 8 | B5, T16 |
 | partition utilization | 56% | 55.5% placed, 57% routed | scripts/check_targets.py on B5 |
-| channels between partitions | at most 10 um | 10.0 um | scripts/check_targets.py on T12; the banks stand as before on T15 |
-| SLVT share | at most 32% of cells | bank 5.4%, top 3.5% (placed, all cells) | scripts/check_targets.py on B5; flow report on T15 |
+| channels between partitions | at most 10 um | 10.0 um | scripts/check_targets.py on T12; the banks stand as before on T16 |
+| SLVT share | at most 32% of cells | bank 5.4%, top 3.3% (placed, all cells) | scripts/check_targets.py on B5; flow report on T16 |
 | scan | 8 chains per instance and 8 at the top, within 10% | 40 chains of 685 to 744 flops (1.086), unchanged by the top's reorder by clock leaf; the bank's final netlist shifts every chain | scripts/check_targets.py on T12; make scan-sim on B6 |
 | static IR drop | 3% per rail: 1.0% in a bank, 2.0% at the top | bank passes sign-off's ir check; top not run | sign-off on B6 |
 | coverage | 90% of lines and branches | bank passes (sign-off coverage) | sign-off on B6 |
@@ -53,12 +52,11 @@ balanced across both levels, and the bank to GDS and views with its whole
 sign-off run passing.
 
 Open, with the rows of signoff/pending saying what each check lacks: the
-top's routing (its detailed route was slow and has not finished, see
-runs/top_route.rst), and therefore its GDS, views and sign-off run; two
-port paths at the top that miss setup after the tree (rf_req_ready into
-rf_req_addr[7:6] and the host_req_ready feed-through); flat timing across
-the levels; the collar rule on the bank's read data. RTL freeze is not
-declared.
+top's routing (the latest tree, R7, meets setup and hold on placement
+estimates but has not been routed, and the detailed route of the tree
+before it was slow, see runs/top_route.rst), and therefore its GDS, views
+and sign-off run; flat timing across the levels; the collar rule on the
+bank's read data. RTL freeze is not declared.
 
 ## Using the repository
 
