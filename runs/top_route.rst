@@ -280,3 +280,12 @@ flow's run to clear its overflow:
 ::
 
     Total         10673161       1943158           18.21%             3 /  0 /  8
+
+The reordered chains shift. ``scripts/scan_sim.py --level fmc_top --netlist``
+on R7's netlist (written from the clock-tree database, with net names
+suffixed as the final stage does), together with the four B6 bank
+netlists, passed every chain:
+
+::
+
+    SCAN PASS: 40 chains, 27886 flops, 1552 shift cycles (fmc_top, given netlist)

@@ -38,7 +38,7 @@ placement.
 | partition utilization | 56% | 55.5% placed, 57% routed | scripts/check_targets.py on B5 |
 | channels between partitions | at most 10 um | 10.0 um | scripts/check_targets.py on T12; the banks stand as before on T16 |
 | SLVT share | at most 32% of cells | bank 5.4%, top 3.3% (placed, all cells) | scripts/check_targets.py on B5; flow report on T16 |
-| scan | 8 chains per instance and 8 at the top, within 10% | 40 chains of 685 to 744 flops (1.086), unchanged by the top's reorder by clock leaf; the bank's final netlist shifts every chain | scripts/check_targets.py on T12; make scan-sim on B6 |
+| scan | 8 chains per instance and 8 at the top, within 10% | 40 chains of 685 to 744 flops (1.086), unchanged by the top's reorder by clock leaf; every chain shifts in the bank's final netlist and, across both levels, in R7's tree netlist | scripts/check_targets.py on T12; make scan-sim on B6; scripts/scan_sim.py on R7 |
 | static IR drop | 3% per rail: 1.0% in a bank, 2.0% at the top | bank passes sign-off's ir check; top not run | sign-off on B6 |
 | coverage | 90% of lines and branches | bank passes (sign-off coverage) | sign-off on B6 |
 | mutants | 85% of 30, 70% of 20 in control | top and bank checks pass on the current RTL; top 28 of 30 and bank 29 of 30 in the recorded draw | sign-off on B6, and on 263b9ad for the top; runs/function_checks.rst, 5ca5f0d draw |
