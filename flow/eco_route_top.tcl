@@ -177,6 +177,18 @@ set sinks [leaf_sinks]
 lassign [worst_slew $sinks] worst_before where_before
 puts $summary [format "worst register clock slew %.1f ps at %s (slowest corner, extracted)" $worst_before $where_before]
 
+# With ECO_CHANGES=0 the step only reports: on R8 its detailed route went
+# from 0 to 2.8 million violations in the first pass and then crashed
+# (checkConnectivity break), where the same detailed route run straight on
+# route.odb kept to about a hundred. Until that is mended, the routed
+# database passes on unchanged and its misses stand as they were extracted.
+if {!$::env(ECO_CHANGES)} {
+  puts $summary "no changes made (ECO_CHANGES=0): the routed database passes on unchanged"
+  close $summary
+  write_db $result_dir/eco.odb
+  exit
+}
+
 # GROUPS
 # Over-target registers of one leaf net are grouped greedily: each joins the
 # first group whose first register lies within the radius.
