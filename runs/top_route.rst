@@ -341,3 +341,47 @@ The ECO stage then ran twice and was stopped or failed:
 Next: balance the host response registers against the merge (the 95 ps
 of skew on the worst path), and shorten the select from
 u_merge.skid_read, before the top is routed again.
+
+R8c: the routed top to final and GDS, first sign-off run
+--------------------------------------------------------
+
+R8's ECO step (flow/eco_route_top.tcl) did end before the last landing,
+with an error: after its 118 hold buffers its detailed route counted
+2,831,799 violations at the end of the first pass (0 at 10%, 410,090 at
+20%), then printed 1,925 lines ``checkConnectivity break`` and stopped on a
+segmentation fault. Three trials on R8's route.odb, each stopped during
+the first pass, placed the cause after the global-route step:
+
+* the detailed route alone: 61 violations at 20%, 107 at 40% (8 threads);
+* nets renamed as in the step, then an incremental global route with no
+  change: 86 at 30% (6 threads);
+* the incremental global route alone: 86 at 30% (6 threads).
+
+So the break comes from a later part of the step (extraction and
+estimates, the inserted buffers, the hold repair, legalization or the
+non-default rules taken off), not yet found. The step's changes are off
+for now (``ECO_CHANGES=0``, ee88d0b): it extracts, reports and passes
+route.odb on unchanged. final.odb then took 2 minutes, final.gds 3 and the
+views 14.
+
+First whole run of the top, ``make signoff-top`` on R8c (ee88d0b), as far
+as it had come at landing: lock, size, design, bench, coverage and mutants
+pass. structure, equiv, rtl, antenna and placement fail only because their
+pending rows had nothing left to cover, so the rows are removed. gatesim
+fails all 24 items on the synthesis netlist: the bank's assertion
+``used <= ENTRIES`` in fmc_bank_rr fires in u_bank2 at 1000 ns in every
+test and seed; not yet diagnosed. crossings lists 35 unlisted crossings,
+and lvs finds 6 M2 wires or vias of the database missing from the GDS.
+
+Flat timing (``make own-checks``, scripts/flat_timing.py) on R8c's final
+netlists and SPEF: func and bist at SS setup -104.2 ps (643 endpoints),
+hold -1.6 ps; at FF setup +81.2 ps, hold -66.0 ps (28 endpoints); shift
+hold -505.9 ps at SS and -351.8 ps at FF (5 and 39 endpoints, not yet
+read). Clock arrival at the top's port registers at SS: 488.0 / 513.4 /
+557.2 ps (least / mean / most). The collar rule fails on the read data of
+the line data SRAMs and the write-data SRAM (first flop behind a compare
+or mux). SLVT share 5.7% of 201,940 cells over all levels.
+
+The clock slew at the top comes from its leaves: on the merge's gated
+branches one leaf buffer drives registers spread up to 171 um along the
+strip (clknet_leaf_14 of bank 3 slot 0, 475 to 644 um), read from cts.odb.

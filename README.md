@@ -43,7 +43,7 @@ placement.
 | static IR drop | 3% per rail: 1.0% in a bank, 2.0% at the top | bank passes sign-off's ir check; top not run | sign-off on B6 |
 | coverage | 90% of lines and branches | bank passes (sign-off coverage) | sign-off on B6 |
 | mutants | 85% of 30, 70% of 20 in control | top and bank checks pass on the current RTL; top 28 of 30 and bank 29 of 30 in the recorded draw | sign-off on B6, and on 263b9ad for the top; runs/function_checks.rst, 5ca5f0d draw |
-| sign-off | SIGNOFF PASS at every level | bank: SIGNOFF PASS, 28 checks pass; top: not run | runs/bank_route.rst B6, a7e5e0e; signoff/pending |
+| sign-off | SIGNOFF PASS at every level | bank: SIGNOFF PASS, 28 checks pass; top: first run on R8c unfinished, gatesim, crossings and lvs fail | runs/bank_route.rst B6, a7e5e0e; signoff/pending |
 
 Closed so far: the specification and review table, the Murphi models of the
 line protocol, the full RTL with 37 collared SRAMs, the bench and its mutant
@@ -53,11 +53,12 @@ balanced across both levels, and the bank to GDS and views with its whole
 sign-off run passing.
 
 Open, with the rows of signoff/pending saying what each check lacks: the
-top's timing closure after routing (R8: setup behind the merge's skid
-select, hold on scan inputs behind far leaves, clock slew on gated
-branches; see runs/top_route.rst), and therefore its GDS, views and
-sign-off run; flat timing across the levels; the collar rule on the
-bank's read data. RTL freeze is not declared.
+top's timing closure after routing (R8c, the routed top taken to final and
+GDS with its ECO step's changes off: setup -104.2 ps at SS behind the
+merge's skid select, hold -66.0 ps at FF on scan inputs behind far leaves,
+clock slew on gated branches; see runs/top_route.rst); the top's first
+sign-off run, of which gatesim, crossings and lvs had failed by landing;
+flat timing across the levels; the collar rule on the read data. RTL freeze is not declared.
 
 ## Using the repository
 
