@@ -456,6 +456,15 @@ that is not ready stops the others. The merge takes one beat per cycle,
 round-robin over six sources: the four bank skids, write completions and
 translation faults.
 
+Among the banks, the round robin always picks the lowest bank that requests
+after the last grant, or else the lowest bank that requests, whatever the
+write completions and faults do. The merge therefore registers that bank
+choice from the skids' next state and selects the beat with it, and the grant
+only decides whether a bank beat is taken at all. On the routed top the grant
+had driven the 1,024 select gates of the four skids along about 500 um of the
+strip, and the path into the host response register missed setup by 104 ps.
+An assertion checks that every bank grant names the registered bank.
+
 Write-data buffer and remote arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -33,17 +33,27 @@ module fmc_merge (
   localparam int SOURCES = 6;
 
   logic [1:0]            skid_valid [4];
+  logic [1:0]            skid_valid_next [4];
   logic [9:0]            skid_tag [4][2];
   logic [255:0]          skid_data [4][2];
   logic                  skid_last [4][2];
   logic                  skid_clock [4][2];
   logic [3:0]            skid_write;      // slot for the next beat
   logic [3:0]            skid_read;       // slot of the oldest beat
+  logic [3:0]            skid_read_next;
   logic [3:0]            push;
   logic [3:0]            pop;
   logic [SOURCES-1:0]    request;
+  logic [3:0]            request_next;
   logic [SOURCES-1:0]    grant;
   logic [SOURCES-1:0]    after_last;      // sources after the last grant
+  logic [SOURCES-1:0]    after_last_next;
+  logic [3:0]            masked_next;
+  logic [3:0]            select;          // the bank that a bank pick will name
+  logic                  pick_bank;
+  logic [9:0]            bank_tag;
+  logic [255:0]          bank_data;
+  logic                  bank_last;
   logic [SOURCES-1:0]    masked;
   logic [SOURCES-1:0]    pick;
   logic                  pick_valid;
@@ -69,6 +79,18 @@ module fmc_merge (
   // the write pointer loads whenever the skid is ready, valid or not, which
   // keeps the banks' rsp_valid off the clock gate enable.
   assign push = rsp_valid & rsp_ready;
+  assign skid_read_next = skid_read ^ pop;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      skid_valid_next[bank] = skid_valid[bank];
+      if (pop[bank])
+        skid_valid_next[bank][skid_read[bank]] = 1'b0;
+      if (push[bank])
+        skid_valid_next[bank][skid_write[bank]] = 1'b1;
+      request_next[bank] = skid_valid_next[bank][skid_read_next[bank]];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -80,19 +102,11 @@ module fmc_merge (
     end
     else begin
       for (int bank = 0; bank < 4; bank++) begin
-        logic [1:0] valid_next;
-        valid_next = skid_valid[bank];
-        if (pop[bank])
-          valid_next[skid_read[bank]] = 1'b0;
-        if (push[bank])
-          valid_next[skid_write[bank]] = 1'b1;
-        skid_valid[bank] <= valid_next;
-        rsp_ready[bank] <= valid_next != 2'b11;
-        if (push[bank])
-          skid_write[bank] <= !skid_write[bank];
-        if (pop[bank])
-          skid_read[bank] <= !skid_read[bank];
+        skid_valid[bank] <= skid_valid_next[bank];
+        rsp_ready[bank] <= skid_valid_next[bank] != 2'b11;
       end
+      skid_write <= skid_write ^ push;
+      skid_read <= skid_read_next;
     end
   end
 
@@ -143,26 +157,56 @@ module fmc_merge (
   assign fault_taken = grant[5];
 
   always_comb begin
-    head_tag = pick[4] ? done_tag : '0;
-    if (pick[5])
-      head_tag = fault_tag;
-    head_data = '0;
-    head_last = pick[4] || pick[5];
-    for (int bank = 0; bank < 4; bank++) begin
-      if (pick[bank]) begin
-        head_tag = head_tag | skid_tag[bank][skid_read[bank]];
-        head_data = head_data | skid_data[bank][skid_read[bank]];
-        head_last = head_last | skid_last[bank][skid_read[bank]];
-      end
-    end
+    for (int source = 0; source < SOURCES; source++)
+      after_last_next[source] = take ? (pick & ((SOURCES)'(1) << source) - (SOURCES)'(1)) != '0 : after_last[source];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       after_last <= '0;
-    else if (take)
-      for (int source = 0; source < SOURCES; source++)
-        after_last[source] <= (pick & ((SOURCES)'(1) << source) - (SOURCES)'(1)) != '0;
+    else
+      after_last <= after_last_next;
+  end
+
+  // BANK SELECT
+  // The grant reaches the data select late, after the request mux and the
+  // round robin, and the select fans out to 1,024 gates along the whole
+  // strip. Among the banks the round robin always names the lowest bank
+  // after the last grant, or else the lowest bank, whatever the write
+  // completions and faults request, so that choice is registered from the
+  // skids' next state. The grant then only decides whether a bank is taken.
+  assign masked_next = request_next & after_last_next[3:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      select <= '0;
+    else
+      select <= masked_next != '0 ? masked_next & ~(masked_next - 4'd1) : request_next & ~(request_next - 4'd1);
+  end
+
+  always_comb begin
+    bank_tag = '0;
+    bank_data = '0;
+    bank_last = 1'b0;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (select[bank]) begin
+        bank_tag = bank_tag | skid_tag[bank][skid_read[bank]];
+        bank_data = bank_data | skid_data[bank][skid_read[bank]];
+        bank_last = bank_last | skid_last[bank][skid_read[bank]];
+      end
+    end
+  end
+
+  assign pick_bank = pick[3:0] != '0;
+
+  always_comb begin
+    head_tag = pick_bank ? bank_tag : '0;
+    if (pick[4])
+      head_tag = done_tag;
+    if (pick[5])
+      head_tag = fault_tag;
+    head_data = pick_bank ? bank_data : '0;
+    head_last = pick[4] || pick[5] || (pick_bank && bank_last);
   end
 
   // HOST RESPONSE REGISTER AND SKID
@@ -211,5 +255,10 @@ module fmc_merge (
       host_rsp_data <= out_skid_valid ? out_skid_data : head_data;
     end
   end
+
+  // CHECKS
+  always @(posedge clk)
+    if (rst_n)
+      assert (!pick_bank || pick[3:0] == select);
 
 endmodule
