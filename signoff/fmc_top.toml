@@ -137,6 +137,20 @@ scheme = "qualified"
 from = ["bist_engine_fail*", "bist_engine_sram*", "u_apb.drop_reg"]
 reason = "the core holds the BIST results and the drop flag still while bist_done or the acknowledge is high, and the APB side captures them only under the synchronised copy of that flag"
 
+# The scan ports have no setup check outside shift mode, so the search takes them as asynchronous there.
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func", "bist"]
+reason = "the tester drives scan_in only in shift mode; in func and bist scan_en is held low, so the banks' first scan flops take their functional input and the port stands still"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb.*", "u_apb_reset_sync.*"]
+to = ["scan_out*"]
+modes = ["func", "bist"]
+reason = "a top chain may end on an apb_pclk register; scan_out is sampled by the tester only in shift mode and carries no function in func and bist"
+
 # Shift mode is not searched once the flops are scan cells with scan_en held at 1, so the reset bypass of test mode needs no entry.
 [[crossing]]
 scheme = "reset"

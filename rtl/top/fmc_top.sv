@@ -175,7 +175,8 @@ module fmc_top (
   logic               sd_invalidated;
   logic               sd_marker_sent;
   logic [3:0]         bank_sd_done;
-  logic               sd_busy;
+  logic               sd_busy_early;
+  logic               sd_busy;         // crosses to apb_pclk
   logic               sd_quiet;
 
   // BIST
@@ -483,9 +484,18 @@ module fmc_top (
     .marker_sent     (sd_marker_sent),
     .bank_done       (bank_sd_done),
     .busy_map        (wdb_busy_map),
-    .busy            (sd_busy),
+    .busy            (sd_busy_early),
     .quiet           (sd_quiet)
   );
+
+  // The shootdown's busy is an OR of two registers, which can glitch as one
+  // falls and the other rises, so the APB side samples a register of its own.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      sd_busy <= 1'b0;
+    else
+      sd_busy <= sd_busy_early;
+  end
 
   // REGISTERS
   fmc_apb u_apb (
