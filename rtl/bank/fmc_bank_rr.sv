@@ -120,8 +120,15 @@ module fmc_bank_rr #(
   assign space = used <= COUNT_BITS'(ENTRIES - 2);
 
   // CHECKS
-  always @(posedge clk)
-    if (rst_n)
+  // Gate-level runs start from random register values, and reset takes
+  // several edges to reach rst_n, so the checks wait until it has been seen.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (rst_n && reset_seen)
       assert (used <= COUNT_BITS'(ENTRIES));
+  end
 
 endmodule

@@ -139,10 +139,17 @@ module fmc_bank_rsp (
   assign reply_space = used <= 4'(BEATS - 1);
 
   // CHECKS
-  always @(posedge clk)
-    if (rst_n) begin
+  // Gate-level runs start from random register values, and reset takes
+  // several edges to reach rst_n, so the checks wait until it has been seen.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (rst_n && reset_seen) begin
       assert (used <= 4'(BEATS));
       assert (!(hit_valid && reply_valid));
     end
+  end
 
 endmodule

@@ -187,8 +187,15 @@ module fmc_fill (
   assign reply_data = data[512*reply_buffer + 256*reply_beat +: 256];
 
   // CHECKS
-  always @(posedge clk)
-    if (rst_n)
+  // Gate-level runs start from random register values, and reset takes
+  // several edges to reach rst_n, so the checks wait until it has been seen.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (rst_n && reset_seen)
       assert (!fill_seen_valid || (busy[fill_seen_buf] && !installing[fill_seen_buf]));
+  end
 
 endmodule

@@ -262,10 +262,17 @@ module fmc_mshr #(
   assign empty = valid == '0 && !pending_waiting && !reply_valid;
 
   // CHECKS
-  always @(posedge clk)
-    if (rst_n) begin
+  // Gate-level runs start from random register values, and reset takes
+  // several edges to reach rst_n, so the checks wait until it has been seen.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (rst_n && reset_seen) begin
       assert (!entry_write || entry_room_one);
       assert (!push_pending || pending_room_one);
     end
+  end
 
 endmodule

@@ -485,10 +485,17 @@ module fmc_tag (
   // CHECKS
   // A line is in one way at most, and never both in the array and in a
   // live fill buffer.
-  always @(posedge clk)
-    if (rst_n && (holds_read || holds_write)) begin
+  // Gate-level runs start from random register values, and reset takes
+  // several edges to reach rst_n, so the checks wait until it has been seen.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (rst_n && reset_seen && (holds_read || holds_write)) begin
       assert ((way_hit & (way_hit - 4'd1)) == 4'd0);
       assert (!(array_hit && buffer_hit));
     end
+  end
 
 endmodule
