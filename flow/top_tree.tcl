@@ -111,4 +111,95 @@ dict for {root sinks} $early_sinks {
 }
 puts "clock gates moved to the register tree: [llength $moved_gates]"
 
+# LEAF SPLIT
+# The tree builder left leaves on the merge's gated branches that span up to
+# 171 um of the thin strip along the banks, and their far registers took
+# 177 ps of clock slew and missed hold on their scan inputs. A leaf wider than
+# the span below is cut at its median along its longer side until every part
+# fits, and each new part gets a copy of the leaf's buffer on the same input.
+# The split comes after the gates have moved: ahead of the moves, the repair
+# that follows the tree crashed (signal 11 in repair_design).
+set leaf_span 50.0
+
+proc sink_box {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+}
+
+proc split_sinks {iterms span} {
+  lassign [sink_box $iterms] x0 y0 x1 y1
+  if {max($x1 - $x0, $y1 - $y0) <= $span || [llength $iterms] < 2} {
+    return [list $iterms]
+  }
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+  set keyed [lmap iterm $iterms {list [lindex [$iterm getAvgXY] $axis] $iterm}]
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span] [split_sinks [lrange $sorted $half end] $span]]
+}
+
+set split_leaves 0
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  if {[[$driver_inst getMaster] isSequential] || [llength [input_pins $driver_inst]] != 1} {
+    continue
+  }
+  set sinks {}
+  set only_registers 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+      if {![[[$iterm getInst] getMaster] isSequential]} {
+        set only_registers 0
+      }
+    }
+  }
+  if {!$only_registers || [llength $sinks] < 2} {
+    continue
+  }
+  set groups [split_sinks $sinks [expr {$leaf_span * $dbu}]]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  set feed [[lindex [input_pins $driver_inst] 0] getNet]
+  foreach group $groups {
+    lassign [sink_box $group] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    if {$group eq [lindex $groups 0]} {
+      $driver_inst setLocation $x $y
+      continue
+    }
+    set part [add_clock_buffer leaf_split_$index $feed $x $y]
+    incr index
+    incr split_buffers
+    foreach iterm $group {
+      move_sink $iterm $part
+    }
+  }
+  incr split_leaves
+}
+puts "leaves split: $split_leaves, buffers added: $split_buffers"
+if {$split_leaves} {
+  estimate_parasitics -placement
+  repair_clock_nets
+  detailed_placement
+}
+
 source flow/scan_reorder.tcl
