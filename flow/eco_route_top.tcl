@@ -169,8 +169,19 @@ proc legalize {new_insts} {
   check_placement -verbose
 }
 
-# The routed database's parasitics.
-extract eco_routed.spef
+# PARASITICS OF THE ROUTED DATABASE
+# Extraction reorders the wires of the database it runs on. On R8 the
+# detailed route that followed it in one session broke 1,925 nets and went
+# from 0 to 2.8 million violations, where the same route straight on
+# route.odb kept to about a hundred, and the eco.odb written after it lost
+# M2 wires in the GDS. So a session of its own (ECO_EXTRACT=1) extracts and
+# writes only the SPEF, and this session reads it.
+if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $result_dir/eco_routed.spef
+  exit
+}
+read_extracted eco_routed.spef
 set summary [open $result_dir/reports/eco_route_top.rpt w]
 puts $summary [slack_line "routed:"]
 set sinks [leaf_sinks]
@@ -391,6 +402,8 @@ foreach net [$block getNets] {
     error "[$net getName] lost its wires"
   }
 }
+# Written before the report's extraction, which reorders the wires.
+write_db $result_dir/eco.odb
 extract eco_route_top.spef
 puts $summary [slack_line "rerouted, extracted:"]
 if {$buffers} {
@@ -407,4 +420,3 @@ close $summary
 if {$worst_after > $worst_before} {
   error "the buffers made the worst clock slew worse"
 }
-write_db $result_dir/eco.odb

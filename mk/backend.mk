@@ -39,6 +39,7 @@ bank_ECO_SWAPS := 1
 top_ECO_ROUTE_SETTINGS := $(ECO_SETTINGS) CLOCK_SLEW_TARGET=45 CLOCK_GROUP_RADIUS=20 HOLD_MARGIN=10 \
   HOLD_BUFFER_PERCENT=4 HOLD_CELL=BUFx2_ASAP7_75t_R HOLD_SETUP_GUARD=100 HOLD_ROUNDS=6 ECO_THREADS=12 ECO_CHANGES=0
 top_ECO_ROUTE_SCRIPT := flow/eco_route_top.tcl
+top_ECO_EXTRACT := 1
 FILL_CELLS := $(foreach flavor,L R SL,FILLER_ASAP7_75t_$(flavor) FILLERxp5_ASAP7_75t_$(flavor))
 FINISH_SETTINGS := FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 VIEW_CORNERS := SS TT FF
@@ -82,10 +83,12 @@ $(2)/eco.sum: $(2)/route.odb $(6) flow-force
 # In the bank, the repair's session chooses threshold swaps, a second one
 # sets them on the routed database, and a third mends far clock pins and
 # reroutes the nets that changed or kept a marker. The top runs only its
-# own routing step, on the routed database.
+# own routing step, on the routed database, after a session that extracts
+# it, since extraction reorders the wires of the database it runs on.
 $(2)/eco.odb: $(2)/eco.sum
 	$$(if $$($(1)_ECO_SWAPS),$$($(3)) $$(ECO_SETTINGS) $$(OPENROAD) -log $(2)/logs/eco.log flow/eco.tcl)
 	$$(if $$($(1)_ECO_SWAPS),$$($(3)) $$(OPENROAD) -log $(2)/logs/eco_apply.log flow/eco_apply.tcl)
+	$$(if $$($(1)_ECO_EXTRACT),$$($(3)) $$($(1)_ECO_ROUTE_SETTINGS) ECO_EXTRACT=1 $$(OPENROAD) -log $(2)/logs/eco_extract.log $$($(1)_ECO_ROUTE_SCRIPT))
 	$$($(3)) $$($(1)_ECO_ROUTE_SETTINGS) $$(OPENROAD) -log $(2)/logs/eco_route.log $$($(1)_ECO_ROUTE_SCRIPT)
 
 $(2)/final.sum: $(2)/eco.odb $(6) flow-force
