@@ -257,8 +257,15 @@ module fmc_merge (
   end
 
   // CHECKS
-  always @(posedge clk)
-    if (rst_n)
+  // Gate-level runs start from random register values, and reset takes
+  // several edges to reach rst_n, so the check waits until it has been seen.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (rst_n && reset_seen)
       assert (!pick_bank || pick[3:0] == select);
+  end
 
 endmodule
