@@ -231,3 +231,45 @@ slack (setup +0.010 ns, hold +0.006 ns), clocks, routing, drc, lvs, equiv,
 rtl, gatesim, bench, coverage, mutants and ir pass among the 28. The bank is
 signed off. runs/signoff.csv holds this run's figures (power 52.5 mW at TT
 on the bench workload, an estimate).
+
+B7: the bank again, with its checks waiting for reset
+-----------------------------------------------------
+
+The build machine was replaced, and the bank's checks now wait until reset
+has been seen (ce52dd8), which changes its netlist (33,495 cells after
+synthesis, 33,587 before). The flow ran unchanged from an empty build
+folder (``make bank-gds bank-views``, then ``make signoff-bank``):
+
+==========================  =============================================
+stage                       B7
+==========================  =============================================
+placement                   setup -2.4 ps (TNS -6.4 ps), hold +7.6 ps;
+                            33,707 cells, 5,484 flops, SLVT 6.1%
+detailed route              0 violations
+routed, extracted           SS setup -36.9 ps, hold +31.6 ps; FF setup
+                            +99.6 ps, hold +9.6 ps
+ECO                         24 threshold swaps (SS setup +11.4 ps), 2
+                            clock pins moved, 4 nets rerouted, 0 violations
+sign-off slack              setup +12.5 ps, hold +9.5 ps
+==========================  =============================================
+
+The whole sign-off run on B7 (35 minutes with 4 jobs) ends in
+
+::
+
+    SIGNOFF FAIL fmc_bank (not signed off): 27 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals
+
+electrical finds 3 pins over the 0.32 ns slew limit at SS, all on one net:
+
+::
+
+    fail slew/func/SS: 3 pins over; worst _41580_/A2 0.3235 ns (at most 0.32), _59208_/C 0.3205 ns (at most 0.32)
+
+The net is driven by ``_41577_`` (INVx1_ASAP7_75t_R), which inverts bit 27
+of data SRAM 1's read data for two gates. The ECO chooses its threshold
+swaps for setup only and never looks at slew, so nothing mended it. A swap
+of that inverter to its SLVT flavor, chosen by the ECO from the extracted
+slews, is the next step; it needs no new wires. record failed only on the
+wire length (342,492 um against B6's 358,118), which the routing check
+then wrote to runs/signoff.csv (``--only routing --record``). gatesim
+passes all 24 items, and the other checks pass as on B6.

@@ -230,6 +230,16 @@ slack here is an estimate.
      - 0
      - 
      - 176 x 111.24 outline, 57%
+   * - `bank route`_ B7
+     - checks that wait for reset (ce52dd8), from an empty build
+     - routed, GDS, views, whole sign-off run (FAIL: electrical, 3 pins 3.5 ps over the slew limit)
+     - +12.5
+     - 0
+     - +9.5 (FF)
+     - 
+     - 0
+     - 33,707
+     - 176 x 111.24 outline, 57%
    * - `top clock tree`_ R1
      - top T12 on the B5 views
      - clock tree (stopped in legalization)
@@ -309,6 +319,26 @@ slack here is an estimate.
      - 0
      - 0
      - 
+     - 744 x 196.3 die
+   * - `top clock tree`_ R8c
+     - R8's route.odb through the ECO step unchanged
+     - final, GDS, views, part of the sign-off run; extracted
+     - -104.2
+     - -13,694
+     - -66.0 (FF)
+     - 
+     - 0
+     - 
+     - 744 x 196.3 die
+   * - `top clock tree`_ R9
+     - T18: registered merge select, split leaves, on the B7 views
+     - clock tree; route not ended by landing
+     - -15.7
+     - -47
+     - +9.9 (FF)
+     - 
+     - 
+     - 27,335 + 4,943 hold buffers
      - 744 x 196.3 die
 
 .. _trial synthesis: trial_synthesis.rst

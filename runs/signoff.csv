@@ -14,4 +14,4 @@ fmc_bank,power_mw,52.4595
 fmc_bank,setup_slack_ns,0.010041
 fmc_bank,synth_cells,33587
 fmc_bank,timed_endpoints,36092
-fmc_bank,wire_length_um,358118
+fmc_bank,wire_length_um,342492

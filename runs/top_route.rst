@@ -385,3 +385,78 @@ or mux). SLVT share 5.7% of 201,940 cells over all levels.
 The clock slew at the top comes from its leaves: on the merge's gated
 branches one leaf buffer drives registers spread up to 171 um along the
 strip (clknet_leaf_14 of bank 3 slot 0, 475 to 644 um), read from cts.odb.
+
+R9: fixes from R8c, both levels built again from an empty build folder
+-----------------------------------------------------------------------
+
+The build machine was replaced, so its build folder started empty and both
+levels were built again from the committed files. Three RTL changes answer
+R8c's reports, each named with its report in its commit:
+
+* ``fmc_merge`` registers its bank select from the skids' next state
+  (c2ebb05). Among the banks the round robin picks the lowest bank that
+  requests after the last grant, or else the lowest bank that requests,
+  whatever the write completions and faults request, so the select no
+  longer waits for the grant. The grant now only gates the selected beat.
+  Latency stays at 8 cycles, and the top gains 4 flops. A first form with a
+  full register stage after the select was dropped before placement: it
+  added 270 flops to the top and put its scan chains at 778 flops against
+  the bank's 685 (1.136, limit 1.10).
+* ``sd_busy`` is registered before it crosses to apb_pclk (8053db2). The
+  status was an OR of two registers ahead of the synchroniser.
+* The bank's checks wait until reset has been seen (ce52dd8). In the top's
+  gatesim the banks are RTL and every register starts at random. The bank's
+  reset reaches its boundary copy only after the top's three synchroniser
+  stages, so the checks judged random state at the first edge (0.5 ns,
+  which the log prints as ``[1000]`` ps).
+
+  ::
+
+      %Error: fmc_bank_rr.sv:125: Assertion failed in fmc_tb.dut.u_u_bank2.u_rr
+
+  In a trial build on the placed bank's views, the 12 synthesis-netlist
+  items of the top's gatesim then passed. The bank's netlist changes with
+  the new declarations, so the bank went through its flow again.
+
+Each RTL change was run through the bench (top 16 of 16, bank 15 of 15),
+and the top's coverage and mutants pass on c2ebb05 and 8053db2. Every new
+or changed check was seen to fail on a mutated copy of the design: the merge
+assertion fired in every top test with the select made to ignore the last
+grant, and the remote-queue check in 8 bank tests with the queue made to
+take beats without room.
+
+Two flow changes answer the clock and the ECO step:
+
+* flow/top_tree.tcl splits every clock leaf wider than 50 um after the
+  gate moves (3c2071c). In trial tree runs on the placed bank's views it
+  cut 54 leaves with 89 buffers. Placed ahead of the gate moves, the split
+  made repair_design crash (signal 11, twice); after them the repair ran.
+* The top's ECO step extracts in a session of its own (534f07e).
+  Extraction rewrites the wire encoding of the database that it runs on.
+  ``write_def`` of the bank's route.odb after ``extract_parasitics`` held
+  104,990 NEW path statements, against 863,544 without it. In R8's ECO step
+  the detailed route followed an extraction in the same session and broke
+  1,925 nets. R8c's eco.odb, written after an extraction, lost 6 M2 wires in
+  the GDS. The bank's own ECO never routes or writes after an extraction.
+  The mend has not yet run on a routed top, and the step's changes stay off.
+
+The rebuilt bank (B7, recorded with the bank's route) gave the top new views, and the
+top was placed again on them (T18): worst setup -24.0 ps (TNS -98.4 ps)
+and hold +11.2 ps on placement estimates, 27,335 logic cells of which
+5,986 are flops, and 8 chains of 744 to 745 flops against the bank's 685
+(1.088). The tree (R9, ``make top-route`` at 58ee3fb) moved 15 gates onto
+the register tree, split 61 leaves with 92 buffers and took 4,943 hold
+buffers. Its report on placement estimates:
+
+::
+
+    SS setup WNS -15.7 ps TNS -46.5 ps, hold WNS 10.4 ps TNS 0.0 ps
+    FF setup WNS 77.9 ps TNS 0.0 ps, hold WNS 9.9 ps TNS 0.0 ps
+
+The merge no longer limits setup. The worst paths now run from the
+remote fabric's fill data ports into ``fill_data[*]_reg``, whose clock
+arrives at 561.8 ps, about 80 ps before the registers' mean. The hold
+buffers on those inputs then take the rest. Next, the port registers
+should be pulled to the mean arrival in flow/top_tree.tcl before the
+repair. The route of R9 had not ended by landing, so it has no
+extracted figures, no GDS and no sign-off run.

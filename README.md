@@ -10,14 +10,15 @@ translations and lines of a pool page. Memory BIST (March C-) runs on all 37
 SRAMs, and the design has full scan. It is built in ASAP7 for a 1.0 GHz core
 clock as four hardened bank partitions (`fmc_bank`) under a top (`fmc_top`).
 
-![Placed top with its four banks](runs/fmc_top_place.png)
+![Placed top with its four banks (T18)](runs/fmc_top_place.png)
 
-The design is **not signed off**. The bank is signed off: after its ECO
-(13 threshold swaps, then one clock pin moved and three nets rerouted) its
-whole sign-off run ends in SIGNOFF PASS. The top is routed with no
-detailed-route violation (R8), but misses setup by 104.2 ps and hold by
-66.0 ps on extracted wires, and its ECO step has not finished, so it has no
-GDS and no sign-off run yet.
+The design is **not signed off**. After the build machine was replaced,
+both levels were built again from an empty build folder on the current RTL.
+The bank (B7) routes with no violation and meets setup and hold, but its
+whole sign-off run fails electrical: three pins on one inverter's net are
+3.5 ps over the 0.32 ns slew limit at SS. The top has its tree (R9) and met
+setup at global route, but its route had not ended by landing, so it has
+no GDS and no sign-off run on this RTL.
 
 ## Targets and results
 
@@ -29,36 +30,36 @@ placement.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, bank | 1.0 GHz, placed worst slack at least -50 ps | 0.0 ps | runs/bank_route.rst B5, 5ca5f0d |
-| core clock, top | 1.0 GHz, placed worst slack at least -50 ps | -9.7 ps (TNS -27.5 ps) | runs/top_placement.rst T16, 21844fb |
-| setup and hold at SS and FF, every mode, routed | slack not negative | bank: setup +10.0 ps, hold +6.2 ps (sign-off, worst of SS and FF); top: **missed**, routed R8 before its ECO, extracted: setup -104.2 ps at SS, hold -66.0 ps at FF (not sign-off) | runs/bank_route.rst B6, a7e5e0e; runs/top_route.rst R8, ee8a95b |
-| read-hit throughput | one 64-byte hit every 2 cycles | 2.00 cycles per hit | bench workload, b4305ef |
-| read-hit latency | at most 11 cycles | 8 cycles | bench workload, b4305ef |
-| BIST of all 37 SRAMs | within 30,000 cycles | 2,641 cycles on RTL; the bench passes on the bank's final netlist (gatesim), the top's final netlist does not exist yet | bench bist, 263b9ad; sign-off gatesim on B6 |
-| placed cells | about 112,000 (estimate) | 162,727 (4 x 33,701 + 27,923), with `MISS_ENTRIES` at its lower bound of 8 | B5, T16 |
+| core clock, bank | 1.0 GHz, placed worst slack at least -50 ps | -2.4 ps (TNS -6.4 ps) | runs/bank_route.rst B7, 58ee3fb |
+| core clock, top | 1.0 GHz, placed worst slack at least -50 ps | -24.0 ps (TNS -98.4 ps) | runs/top_route.rst R9 (placement T18), 58ee3fb |
+| setup and hold at SS and FF, every mode, routed | slack not negative | bank: setup +12.5 ps, hold +9.5 ps (sign-off, worst of SS and FF); top: not routed on the current RTL; R9's tree on placement estimates setup -15.7 ps at SS, hold +9.9 ps at FF, and +15.1 ps setup at global route (not sign-off) | runs/bank_route.rst B7, 58ee3fb; runs/top_route.rst R9 |
+| read-hit throughput | one 64-byte hit every 2 cycles | 2.00 cycles per hit | bench workload, 67227f5 |
+| read-hit latency | at most 11 cycles | 8 cycles | bench workload, 67227f5 |
+| BIST of all 37 SRAMs | within 30,000 cycles | 2,641 cycles on RTL; the bench passes on the bank's final netlist (gatesim on B7); the top has no final netlist on the current RTL | bench bist, 67227f5; sign-off gatesim on B7 |
+| placed cells | about 112,000 (estimate) | 162,163 (4 x 33,707 + 27,335), with `MISS_ENTRIES` at its lower bound of 8 | B7, T18 |
 | partition utilization | 56% | 55.5% placed, 57% routed | scripts/check_targets.py on B5 |
 | channels between partitions | at most 10 um | 10.0 um | scripts/check_targets.py on T12; the banks stand as before on T16 |
-| SLVT share | at most 32% of cells | bank 5.4%, top 3.3% (placed, all cells) | scripts/check_targets.py on B5; flow report on T16 |
-| scan | 8 chains per instance and 8 at the top, within 10% | 40 chains of 685 to 744 flops (1.086), unchanged by the top's reorder by clock leaf; every chain shifts in the bank's final netlist and, across both levels, in R7's tree netlist | scripts/check_targets.py on T12; make scan-sim on B6; scripts/scan_sim.py on R7 |
-| static IR drop | 3% per rail: 1.0% in a bank, 2.0% at the top | bank passes sign-off's ir check; top not run | sign-off on B6 |
-| coverage | 90% of lines and branches | bank passes (sign-off coverage) | sign-off on B6 |
-| mutants | 85% of 30, 70% of 20 in control | top and bank checks pass on the current RTL; top 28 of 30 and bank 29 of 30 in the recorded draw | sign-off on B6, and on 263b9ad for the top; runs/function_checks.rst, 5ca5f0d draw |
-| sign-off | SIGNOFF PASS at every level | bank: SIGNOFF PASS, 28 checks pass; top: first run on R8c unfinished, gatesim, crossings and lvs fail | runs/bank_route.rst B6, a7e5e0e; signoff/pending |
+| SLVT share | at most 32% of cells | bank 6.1%, top 3.4% (placed, all cells) | flow reports on B7 and T18 |
+| scan | 8 chains per instance and 8 at the top, within 10% | 40 chains of 685 to 745 flops (1.088) on B7 and T18; every chain shifted in B6's final netlist and, across both levels, in R7's tree netlist (not yet run on B7 or R9) | flow scan reports on B7 and T18; make scan-sim on B6; scripts/scan_sim.py on R7 |
+| static IR drop | 3% per rail: 1.0% in a bank, 2.0% at the top | bank passes sign-off's ir check; top not run | sign-off on B7 |
+| coverage | 90% of lines and branches | top and bank pass (sign-off coverage) | sign-off on B7; top at ce52dd8 |
+| mutants | 85% of 30, 70% of 20 in control | top and bank checks pass on the current RTL; top 28 of 30 and bank 29 of 30 in the recorded draw | sign-off on B7, and at ce52dd8 for the top; runs/function_checks.rst, 5ca5f0d draw |
+| sign-off | SIGNOFF PASS at every level | bank: SIGNOFF FAIL, 27 checks pass, electrical fails (3 pins 3.5 ps over the slew limit); top: no run on the current RTL | runs/bank_route.rst B7; signoff/pending |
 
 Closed so far: the specification and review table, the Murphi models of the
 line protocol, the full RTL with 37 collared SRAMs, the bench and its mutant
 tests, constraints for the modes func, shift and bist, the flow through
 placement at both levels within the timing target, scan stitched and
-balanced across both levels, and the bank to GDS and views with its whole
-sign-off run passing.
+balanced across both levels, and the bank to GDS and views (its whole
+sign-off run passed on B6, before its checks were changed to wait for
+reset).
 
 Open, with the rows of signoff/pending saying what each check lacks: the
-top's timing closure after routing (R8c, the routed top taken to final and
-GDS with its ECO step's changes off: setup -104.2 ps at SS behind the
-merge's skid select, hold -66.0 ps at FF on scan inputs behind far leaves,
-clock slew on gated branches; see runs/top_route.rst); the top's first
-sign-off run, of which gatesim, crossings and lvs had failed by landing;
-flat timing across the levels; the collar rule on the read data. RTL freeze is not declared.
+bank's slew on one net (B7); the top's route, ECO step, final database, GDS
+and first whole sign-off run on the current RTL (R9, see
+runs/top_route.rst); flat timing across the levels; the collar rule on the
+read data of the line data SRAMs and the write-data SRAM. RTL freeze is not
+declared.
 
 ## Using the repository
 
