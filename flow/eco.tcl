@@ -80,6 +80,39 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence vt_swap
 
+# SLEW
+# The swaps above are chosen for setup alone. On B7 one RVT inverter left
+# three pins of its net 3.5 ps over the slew limit at SS, so the driver of
+# every net over the limit takes its SLVT flavor, whose footprint is the same.
+proc slew_violators {} {
+  set pins {}
+  sta::with_output_to_variable report {report_check_types -max_slew -violators}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set slew_pins [slew_violators]
+foreach pin $slew_pins {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    error "no cell drives the net of $pin"
+  }
+  set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base]} {
+    replace_cell [$inst getName] ${base}SL
+  }
+}
+set slew_left [llength [slew_violators]]
+if {$slew_left} {
+  error "$slew_left pins stay over the slew limit after the SLVT swaps"
+}
+
 set changed {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

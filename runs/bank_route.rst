@@ -267,9 +267,14 @@ electrical finds 3 pins over the 0.32 ns slew limit at SS, all on one net:
 
 The net is driven by ``_41577_`` (INVx1_ASAP7_75t_R), which inverts bit 27
 of data SRAM 1's read data for two gates. The ECO chooses its threshold
-swaps for setup only and never looks at slew, so nothing mended it. A swap
-of that inverter to its SLVT flavor, chosen by the ECO from the extracted
-slews, is the next step; it needs no new wires. record failed only on the
+swaps for setup only and never looked at slew, so nothing mended it. The
+ECO's first session now gives the driver of every net over the slew limit
+its SLVT flavor, which needs no new wires, and stops if a pin stays over.
+On B7's route.odb it chose the same 24 setup swaps plus ``_41577_`` to
+INVx1_ASAP7_75t_SL, left no pin over the limit, and kept the slacks
+(SS setup +11.4 ps, FF hold +9.6 ps, extracted). With the swap left out,
+the session stopped as it should (``3 pins stay over the slew limit``).
+The bank has not been built again with it (B8) by landing. record failed only on the
 wire length (342,492 um against B6's 358,118), which the routing check
 then wrote to runs/signoff.csv (``--only routing --record``). gatesim
 passes all 24 items, and the other checks pass as on B6.
