@@ -458,5 +458,8 @@ remote fabric's fill data ports into ``fill_data[*]_reg``, whose clock
 arrives at 561.8 ps, about 80 ps before the registers' mean. The hold
 buffers on those inputs then take the rest. Next, the port registers
 should be pulled to the mean arrival in flow/top_tree.tcl before the
-repair. The route of R9 had not ended by landing, so it has no
-extracted figures, no GDS and no sign-off run.
+repair. R9's route stage (``make top-route``) then routed globally with no
+overflow, and its setup repair ended at +15.1 ps on global-route
+estimates. Its hold repair, which started at -88.8 ps on a merge scan
+input at FF, was still running at landing, so R9 has no detailed route,
+extracted figures, GDS or sign-off run.
