@@ -17,7 +17,15 @@ set result_dir $::env(RESULT_DIR)
 # an hour and then sized a gate up (AND4x1 to AND4x2), which stopped it, and
 # the top's setup misses lie behind one select register (see
 # runs/top_route.rst), which swaps do not mend.
-read_db $result_dir/route.odb
+# The extracting session reads the routed database. With ECO_SWAPPED=1 the
+# routing session reads it with the threshold swaps of
+# flow/eco_swap_top.tcl set (flow/eco_apply.tcl), whose wires are the same.
+if {[info exists ::env(ECO_SWAPPED)] && $::env(ECO_SWAPPED) &&
+    !([info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT))} {
+  read_db $result_dir/eco_swapped.odb
+} else {
+  read_db $result_dir/route.odb
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set target $::env(CLOCK_SLEW_TARGET)

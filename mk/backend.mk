@@ -37,9 +37,15 @@ bank_ECO_SWAPS := 1
 # Its changes are off (ECO_CHANGES=0) while its detailed route breaks on
 # the routed top (see flow/eco_route_top.tcl): it extracts and reports only.
 top_ECO_ROUTE_SETTINGS := $(ECO_SETTINGS) CLOCK_SLEW_TARGET=45 CLOCK_GROUP_RADIUS=20 HOLD_MARGIN=10 \
-  HOLD_BUFFER_PERCENT=4 HOLD_CELL=BUFx2_ASAP7_75t_R HOLD_SETUP_GUARD=100 HOLD_ROUNDS=6 ECO_THREADS=12 ECO_CHANGES=0
+  HOLD_BUFFER_PERCENT=4 HOLD_CELL=BUFx2_ASAP7_75t_R HOLD_SETUP_GUARD=100 HOLD_ROUNDS=6 ECO_THREADS=12 ECO_CHANGES=0 ECO_SWAPPED=1
 top_ECO_ROUTE_SCRIPT := flow/eco_route_top.tcl
 top_ECO_EXTRACT := 1
+# Threshold swaps: the bank lets the resizer choose them (flow/eco.tcl),
+# the top chooses them along its setup paths (flow/eco_swap_top.tcl) from
+# the extracting session's SPEF; both are set by flow/eco_apply.tcl.
+bank_ECO_SWAP_SCRIPT := flow/eco.tcl
+top_ECO_SWAPS := 1
+top_ECO_SWAP_SCRIPT := flow/eco_swap_top.tcl
 FILL_CELLS := $(foreach flavor,L R SL,FILLER_ASAP7_75t_$(flavor) FILLERxp5_ASAP7_75t_$(flavor))
 FINISH_SETTINGS := FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 VIEW_CORNERS := SS TT FF
@@ -78,17 +84,18 @@ $(2)/route.odb: $(2)/route.sum
 	$$($(3)) $$($(1)_ROUTE_SETTINGS) $$(OPENROAD) -log $(2)/logs/route.log flow/route.tcl
 
 $(2)/eco.sum: $(2)/route.odb $(6) flow-force
-	$$(call stamp,$$(filter-out flow-force,$$^) $$(if $$($(1)_ECO_SWAPS),flow/eco.tcl flow/eco_apply.tcl) $$($(1)_ECO_ROUTE_SCRIPT) flow/kit.tcl $$($(4)),$$(ECO_SETTINGS) $$($(1)_ECO_ROUTE_SETTINGS))
+	$$(call stamp,$$(filter-out flow-force,$$^) $$(if $$($(1)_ECO_SWAPS),$$($(1)_ECO_SWAP_SCRIPT) flow/eco_apply.tcl) $$($(1)_ECO_ROUTE_SCRIPT) flow/kit.tcl $$($(4)),$$(ECO_SETTINGS) $$($(1)_ECO_ROUTE_SETTINGS))
 
-# In the bank, the repair's session chooses threshold swaps, a second one
-# sets them on the routed database, and a third mends far clock pins and
-# reroutes the nets that changed or kept a marker. The top runs only its
-# own routing step, on the routed database, after a session that extracts
-# it, since extraction reorders the wires of the database it runs on.
+# In the bank, the repair's session extracts and chooses threshold swaps, a
+# second one sets them on the routed database, and a third mends far clock
+# pins and reroutes the nets that changed or kept a marker. At the top a
+# session of its own extracts first, since extraction reorders the wires of
+# the database it runs on; the swap session reads its SPEF, and the routing
+# step then reads the swapped database.
 $(2)/eco.odb: $(2)/eco.sum
-	$$(if $$($(1)_ECO_SWAPS),$$($(3)) $$(ECO_SETTINGS) $$(OPENROAD) -log $(2)/logs/eco.log flow/eco.tcl)
-	$$(if $$($(1)_ECO_SWAPS),$$($(3)) $$(OPENROAD) -log $(2)/logs/eco_apply.log flow/eco_apply.tcl)
 	$$(if $$($(1)_ECO_EXTRACT),$$($(3)) $$($(1)_ECO_ROUTE_SETTINGS) ECO_EXTRACT=1 $$(OPENROAD) -log $(2)/logs/eco_extract.log $$($(1)_ECO_ROUTE_SCRIPT))
+	$$(if $$($(1)_ECO_SWAPS),$$($(3)) $$(ECO_SETTINGS) $$(OPENROAD) -log $(2)/logs/eco.log $$($(1)_ECO_SWAP_SCRIPT))
+	$$(if $$($(1)_ECO_SWAPS),$$($(3)) $$(OPENROAD) -log $(2)/logs/eco_apply.log flow/eco_apply.tcl)
 	$$($(3)) $$($(1)_ECO_ROUTE_SETTINGS) $$(OPENROAD) -log $(2)/logs/eco_route.log $$($(1)_ECO_ROUTE_SCRIPT)
 
 $(2)/final.sum: $(2)/eco.odb $(6) flow-force
