@@ -131,4 +131,7 @@ if {$sdc_mode ne "shift"} {
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
     set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+} else {
+    # In shift, scan_en holds every scan flop on its SI input: the scan flop's Liberty function takes SI while SE is 1, and every SE pin hangs from the scan-enable tree, so a synchroniser's first stage stores nothing from its D input. The paths into those D inputs come from the other clock or from a reset pin, which func and bist bound without a hold check; here they would be held to a single-phase hold check across the two trees (missed by 400 ps at FF on R9's tree). They keep their setup check, and the SI inputs stay fully timed.
+    set_false_path -hold -to [get_pins -of_objects [get_cells *first_stage*] -filter "name == D"]
 }

@@ -203,3 +203,58 @@ if {$split_leaves} {
 }
 
 source flow/scan_reorder.tcl
+
+# LOCKUP LATCH AT A CHAIN'S END
+# The stitching puts a chain's other clocks behind its main clock, so the
+# chain along the APB logic ends on an apb_pclk register. In shift both
+# clocks share the tester's edge, and that register's short tree changed
+# scan_out[0] 122 ps after it, where the port's budget holds it until the
+# core clock's mean arrival: hold missed by 233.8 ps at FF on R9's tree.
+# A lockup latch on the last register's clock, open while it is low, passes
+# the bit half a shift cycle later. The chain keeps its length.
+set main_port [dict create]
+dict for {chain members} [read_scan_order $scan_order_file] {
+  foreach member $members {
+    dict incr main_port [lindex $member 0]
+  }
+}
+set main_clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $main_port] 0]
+set end_latches 0
+dict for {chain members} [read_scan_order $scan_order_file] {
+  lassign [lindex $members end] port name
+  if {$port eq $main_clock || $port eq "lockup"} {
+    continue
+  }
+  set last [$block findInst $name]
+  set out_buffer [$block findInst scan_out_buffer_$chain]
+  if {$last eq "NULL" || $out_buffer eq "NULL"} {
+    error "chain $chain: no $name or scan_out_buffer_$chain"
+  }
+  set out_pin [lindex [input_pins $out_buffer] 0]
+  set chain_net [$out_pin getNet]
+  # The listed last register must drive the buffer, through link buffers.
+  set driver [[$chain_net getFirstOutput] getInst]
+  while {[string match BUF* [[$driver getMaster] getName]]} {
+    set driver [[[lindex [input_pins $driver] 0] getNet] getFirstOutput]
+    set driver [$driver getInst]
+  }
+  if {[$driver getName] ne $name} {
+    error "chain $chain: scan_out_buffer_$chain is driven by [$driver getName], not the listed last register $name"
+  }
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] scan_lockup_${chain}_out]
+  set latch_out [odb::dbNet_create $block scan_lockup_${chain}_out_q]
+  [$latch findITerm D] connect $chain_net
+  [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+  [$latch findITerm Q] connect $latch_out
+  $out_pin disconnect
+  $out_pin connect $latch_out
+  lassign [$out_buffer getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  puts "chain $chain ends on $name ($port): lockup latch [$latch getName] before scan_out_buffer_$chain"
+  incr end_latches
+}
+if {$end_latches} {
+  global_connect
+  detailed_placement
+}
