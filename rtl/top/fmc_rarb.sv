@@ -110,6 +110,7 @@ module fmc_rarb (
   // GATED CLOCKS
   logic              held_clock [4];
   logic              fill_clock;
+  logic              payload_clock;
 
   // INPUT REGISTERS
   // rr_ready is a flop that falls as a beat is taken, so each bank sends at
@@ -278,14 +279,21 @@ module fmc_rarb (
 
   // A write loads only into an empty register, so its payload is enabled by
   // that alone and rf_req_ready never reaches these 304 flops. They take
-  // unused values under a fetch.
-  always_ff @(posedge clk) begin
-    if (!rf_req_valid) begin
-      rf_req_wdata <= read_data;
-      rf_req_wmask <= held_wmask[pick];
-      out_tag <= held_tag[pick];
-      out_wbuf <= held_wbuf[pick];
-    end
+  // unused values under a fetch. The enable gates their clock, so that the
+  // write-data SRAM's read data reach their first flops with nothing between
+  // (a hold mux there broke the collar rule).
+  fmc_clock_gate u_payload_gate (
+    .clk        (clk),
+    .enable     (!rf_req_valid),
+    .test_enable(test_enable),
+    .gclk       (payload_clock)
+  );
+
+  always_ff @(posedge payload_clock) begin
+    rf_req_wdata <= read_data;
+    rf_req_wmask <= held_wmask[pick];
+    out_tag <= held_tag[pick];
+    out_wbuf <= held_wbuf[pick];
   end
 
   // RETIRE WRITES
