@@ -278,3 +278,48 @@ The bank has not been built again with it (B8) by landing. record failed only on
 wire length (342,492 um against B6's 358,118), which the routing check
 then wrote to runs/signoff.csv (``--only routing --record``). gatesim
 passes all 24 items, and the other checks pass as on B6.
+
+B8: the bank from its ECO, with the slew swaps
+----------------------------------------------
+
+The ECO's first session now swaps the drivers of nets over the slew limit to
+SLVT (ff2b3bf), which changes the ECO stage's inputs, so make took the bank
+again from its ECO (``make bank-gds bank-views``, 45 minutes from B7's
+route.odb):
+
+==========================  =============================================
+stage                       B8
+==========================  =============================================
+routed, extracted           SS setup -36.9 ps, hold +31.6 ps; FF setup
+                            +99.6 ps, hold +9.6 ps (B7's route)
+ECO                         25 threshold swaps, of which one for slew
+                            (SS setup +11.4 ps), 0 violations after the
+                            ECO's route
+sign-off slack              setup +12.5 ps (func, SS), hold +9.5 ps
+                            (func, FF)
+==========================  =============================================
+
+The first whole sign-off run on B8 (``make signoff-bank``, 28 minutes with
+4 jobs) failed only because the pending row for B7's slew pins had nothing
+left to cover:
+
+::
+
+    FAIL  electrical   19 of 20 items passed, 628 s
+            fail pending/*: nothing fails under the pending row fmc_bank:electrical: remove the row
+
+With the row removed, the second run (``make signoff-bank
+SIGNOFF_CORES=6``, 25 minutes) ends in
+
+::
+
+    SIGNOFF PASS fmc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, goals
+
+Its figures: setup +12.5 ps and hold +9.5 ps (func; shift hold +9.5 ps, bist
+hold +10.1 ps at FF), clock skew 42.0 ps, port skew 23.7 ps, clock slew
+22.4 ps, IR drop 0.79%, 0 DRC violations in the 44 windows drawn, wire
+length 342,492 um, utilisation 57.2%, power 52.4 mW at TT on the bench
+workload (an estimate: 37.9 mW of it is the typical-only SRAM models).
+gatesim passes 24 of 24 items, coverage 100% of lines and branches,
+mutants 96.7% (100% in control). The record check passed, so
+runs/signoff.csv keeps its figures. B8 is the signed-off bank.
