@@ -146,10 +146,52 @@ proc split_sinks {iterms span} {
   return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span] [split_sinks [lrange $sorted $half end] $span]]
 }
 
-set split_leaves 0
-set split_buffers 0
+# Register clock pins below a net through single-input buffers, with those
+# buffers, or nothing if another load hangs there.
+proc registers_below {net} {
+  set registers {}
+  set buffers {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set next [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$next getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![$master isBlock]} {
+        lappend registers $iterm
+      } elseif {[string match BUF* [$master getName]] && [llength [input_pins $inst]] == 1} {
+        lappend buffers $inst
+        lappend frontier {*}[output_nets $inst]
+      } else {
+        return {}
+      }
+    }
+  }
+  return [list $registers $buffers]
+}
+
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A leaf is the top net of a subtree that holds registers and buffers only,
+# with a register among its own loads. The tree's wire repair put buffers
+# inside some leaves; on R10 a part split off below such a buffer hung
+# behind the leaf and two more wire buffers, 147 ps after its chain
+# neighbour at FF. So the leaf's registers are gathered through those buffers
+# first, and the buffers go.
+set leaves {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
+  if {[$net getSigType] ne "CLOCK" || ![drives_registers $net]} {
     continue
   }
   set driver [$net getFirstOutput]
@@ -160,19 +202,35 @@ foreach net [$block getNets] {
   if {[[$driver_inst getMaster] isSequential] || [llength [input_pins $driver_inst]] != 1} {
     continue
   }
-  set sinks {}
-  set only_registers 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks $iterm
-      if {![[[$iterm getInst] getMaster] isSequential]} {
-        set only_registers 0
-      }
-    }
-  }
-  if {!$only_registers || [llength $sinks] < 2} {
+  if {[drives_registers [[lindex [input_pins $driver_inst] 0] getNet]]} {
     continue
   }
+  lappend leaves [$net getName]
+}
+
+set split_leaves 0
+set split_buffers 0
+set flattened 0
+foreach name $leaves {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver_inst [[$net getFirstOutput] getInst]
+  set below [registers_below $net]
+  if {![llength $below]} {
+    continue
+  }
+  lassign $below sinks buffers
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  foreach iterm $sinks {
+    if {[$iterm getNet] ne $net} {
+      move_sink $iterm $net
+    }
+  }
+  incr flattened [llength $buffers]
   set groups [split_sinks $sinks [expr {$leaf_span * $dbu}]]
   if {[llength $groups] < 2} {
     continue
@@ -195,7 +253,7 @@ foreach net [$block getNets] {
   }
   incr split_leaves
 }
-puts "leaves split: $split_leaves, buffers added: $split_buffers"
+puts "leaves split: $split_leaves, buffers added: $split_buffers, wire buffers inside leaves removed: $flattened"
 if {$split_leaves} {
   estimate_parasitics -placement
   repair_clock_nets
