@@ -147,7 +147,9 @@ foreach line [split $report \n] {
 foreach pin $slew_pins {
   set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] 0]
   if {$driver eq ""} {
-    error "no cell drives the net of $pin"
+    # R10: _23909_/A1 hangs on a net that a port drives, which no swap mends.
+    puts $summary "slew: the net of $pin has no cell driver (a port drives it), not swapped"
+    continue
   }
   set name [get_full_name [get_cells -of_objects $driver]]
   set master [[[$block findInst $name] getMaster] getName]
