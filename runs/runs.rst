@@ -340,6 +340,26 @@ slack here is an estimate.
      - 
      - 27,335 + 4,943 hold buffers
      - 744 x 196.3 die
+   * - `bank route`_ B8
+     - B7 from its ECO with the slew swaps (ff2b3bf)
+     - routed, GDS, views, whole sign-off run: SIGNOFF PASS, 29 checks
+     - +12.5
+     - 0
+     - +9.5 (FF)
+     - 
+     - 0
+     - 33,707
+     - 176 x 111.24 outline, 57%
+   * - `top clock tree`_ R10
+     - T19 (d740f7d: payload clock gate, shift-mode hold exceptions, end-of-chain lockup) on the B8 views
+     - routed (0 violations), ECO swaps, final, GDS; sign-off in parts, not ended by landing
+     - +6.1
+     - 0
+     - -25.7 (FF)
+     - 0
+     - 0
+     - 26,646 placed; 38,194 final
+     - 744 x 196.3 die, 60%
 
 .. _trial synthesis: trial_synthesis.rst
 .. _bank placement: bank_placement.rst

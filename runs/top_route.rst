@@ -463,3 +463,154 @@ overflow, and its setup repair ended at +15.1 ps on global-route
 estimates. Its hold repair, which started at -88.8 ps on a merge scan
 input at FF, was still running at landing, so R9 has no detailed route,
 extracted figures, GDS or sign-off run.
+
+R10: the top on the signed-off bank B8
+--------------------------------------
+
+Four changes went in ahead of R10, each with the report that asked for it
+in its commit:
+
+* The write payload registers of ``fmc_rarb`` hang from a clock gate of
+  their own instead of a 256-bit hold mux (d740f7d), so that the write-data
+  SRAM's read data reach their first flops with nothing between (the
+  collar rule, failed on R8c). scripts/collar_rule.py passes 16 of 16 on
+  the new synthesis netlist, and the top's bench, coverage and mutant
+  checks pass.
+* In shift mode the synchronisers' first-stage D inputs have no hold check
+  (6c16106). Timed in shift at FF on R9's tree, the crossings from
+  apb_pclk and the reset pins into them missed hold by up to 400.2 ps,
+  single-phase across two trees, although with scan_en at 1 a scan flop
+  stores nothing from D. Their setup check stays.
+* A lockup latch on the last register's clock follows a chain that ends
+  off the main clock (6c16106): chain 0 ends on an apb_pclk register, and
+  scan_out[0] missed hold in shift by 233.8 ps at FF on R9's tree.
+* The top's ECO step chooses SLVT swaps along its extracted setup paths
+  (flow/eco_swap_top.tcl, 969f385) and sets them before its routing step.
+  On the bank's B7 route.odb it took SS setup from -36.9 to +5.1 ps with
+  160 swaps and cleared the 3 slew pins.
+
+A correction to R9's note: the fill data registers' clock arrives at about
+643 ps at SS, at the registers' mean. The 561.8 ps of R9's report is the
+capture clock's early arrival with the 5% derate, against the late arrival
+of the reference register on another branch, so such a port path loses
+about 80 ps to the derate on the unshared part of the two trees. Pulling
+the port registers to the mean, as R9's note proposed, would not mend it,
+and it was not done.
+
+The top was placed again (T19, at d740f7d):
+worst setup -1.3 ps (TNS -2.0 ps) and hold +11.4 ps on placement
+estimates, 26,646 logic cells of which 5,987 are flops (689 fewer cells
+than T18, the hold mux gone), SLVT 3.6%, and 8 chains of 744 to 745 flops
+against the bank's 685 (1.088). The tree (R10, ``make top-gds top-views``
+at d740f7d on B8's views) moved 12 gates, split 49 leaves with 83 buffers
+and put the lockup latch ``scan_lockup_0_out`` after
+``u_apb.running_apb_reg``. Its report on placement estimates:
+
+::
+
+    SS setup WNS -14.2 ps TNS -130.2 ps, hold WNS 6.7 ps TNS 0.0 ps
+    FF setup WNS 78.1 ps TNS 0.0 ps, hold WNS -36.3 ps TNS -75.7 ps
+
+The hold repair stalled (RSZ-0064) on scan inputs in the merge, where a
+chain neighbour's clock comes up to 147 ps later at FF:
+
+::
+
+    u_merge.gen_bank[3].gen_slot[1].data_q[155]_reg/CLK    304.4 ps (FF)
+    u_merge.gen_bank[3].gen_slot[0].data_q[170]_reg/CLK    451.4 ps (FF), behind
+        clkbuf_leaf_6, wire21350, wire21361, leaf_split_498_buffer
+
+The later register hangs from a leaf's output through two wire buffers: the
+leaf split took a wire buffer that the tree's repair had put inside the
+leaf for a leaf driver of its own, so the part cut from it was fed one level
+too deep. The split now gathers a leaf's registers from such buffers first
+(77a3bcf, after R10). From R10's place.odb in a scratch tree stage, that
+removed 2 wire buffers and left FF hold at -14.5 ps (TNS -39.4 ps) after the
+stage's repair. Every stalled path reads exactly 7 hold buffers, and the
+repair adds no eighth: on the scratch tree, 6 more BUFx2 buffers put by
+hand (``insert_buffer -load_pins``) before ``bist_expect_reg/SI`` took its
+hold from -14.5 to +54.2 ps at FF, with 526 ps of setup slack left. The
+top's ECO step has exactly such rounds, but its changes are off.
+
+R10's route stage then routed globally, repaired setup to +13.6 ps (one
+endpoint, ``host_req_ready``, under the 15 ps margin) and hold from -185.3
+to -16.9 ps at FF (TNS -28.8 ps), stalling again, on global-route
+estimates.
+
+Detailed route (12 threads) took 2 h 19 min and ended with 0 violations
+(17,796 after the first pass, 4,298 after the second). The ECO step then
+ran its new sessions on the routed database:
+
+::
+
+    routed: SS setup -165.3 hold 13.1 FF setup 84.4 hold -25.7
+    round 0: 2499 swaps, 156 taken back for hold; now SS setup 3.8 hold 13.1 FF setup 84.4 hold -25.7
+    round 1: 6 swaps, 0 taken back for hold; now SS setup 6.1 hold 13.1 FF setup 84.4 hold -25.7
+    eco: 2411 cells take their SLVT flavor
+
+Its slew step first stopped on ``_23909_/A1``, a pin on the test_mode
+port's net, which no cell drives (mended in the swap script, after which
+such pins are listed). 77 pins were over the 0.32 ns slew limit before the
+drivers' swaps; the test_mode net (2.46 ns at three gates) and 38 others
+stay over. The worst register clock slew is 134.8 ps at SS on
+``u_merge.gen_bank[3].gen_slot[0].data_q[14]_reg``, behind the leaves
+that the split now treats whole. The step's changes (clock buffers, hold
+rounds, reroute) stayed off, so FF hold stands at -25.7 ps (TNS -134.8 ps)
+as extracted. final.odb then reads:
+
+::
+
+    SS setup WNS 6.1 ps TNS 0.0 ps, hold WNS 11.0 ps TNS 0.0 ps
+    FF setup WNS 84.4 ps TNS 0.0 ps, hold WNS -25.7 ps TNS -134.8 ps
+    Design area 86957 um^2 60% utilization.
+
+A slip in the run: after the tree change 77a3bcf was committed, a
+``make top-gds`` rebuilt the tree stage on the new script and started the
+route stage before it was stopped. route.odb, written at 03:15 from R10's
+tree, was untouched, but cts.odb and the tree reports now hold the new
+tree's stage. R10's ECO, final and GDS stages were therefore run by hand
+with make's own command lines (swap, apply and routing sessions on the SPEF
+that R10's extracting session had written at 03:16, then finish.tcl and
+gds.py). A ``make`` on the committed files builds the top from the new tree
+(R11), not R10. The top's views were not written from R10.
+
+R10 went to sign-off in three runs with ``--only`` (timing checks, drc,
+and the rest), each with its own folder, since a whole run of the top
+would not have ended by landing. As far as they came by landing:
+
+::
+
+    PASS  lock, size, structure (7 of 7), equiv (6 of 6), rtl (6 of 6), placement (4 of 4)
+    gatesim   24 of 24 items pass (the row for R8c's failure had nothing left to cover and is removed)
+    power     4 of 4 items pass (row removed)
+    lvs       7 of 7 items pass (row removed): the GDS now holds every wire of the database
+    crossings 8 of 9: the entry for apb_pclk registers into scan_out matched nothing,
+              since chain 0 ends in the lockup latch; narrowed to the latch, a run
+              of its own passed 9 of 9 (row removed)
+
+The top's bench, coverage and mutant checks passed on the same RTL
+(d740f7d) in runs of their own. The timing checks, drc, macros, grid,
+routing, ir and faults had not ended by landing, and their rows say so.
+
+Own checks on R10 with B8. scripts/flat_timing.py (both netlists, each
+instance's SPEF):
+
+::
+
+    FAIL func/SS: setup WNS -86.7 ps, TNS -1777.3 ps, 86 endpoints; hold worst 9.7 ps
+    FAIL func/FF: setup WNS 84.4 ps; hold worst -25.7 ps, TNS -133.1 ps, 18 endpoints
+    PASS shift/SS: setup WNS 756.3 ps; hold worst 2.1 ps
+    FAIL shift/FF: setup WNS 870.4 ps; hold worst -25.7 ps, TNS -1080.1 ps, 184 endpoints
+    FAIL bist/SS: setup WNS -86.7 ps, TNS -1777.3 ps, 86 endpoints; hold worst 9.7 ps
+    FAIL bist/FF: setup WNS 84.4 ps; hold worst -25.7 ps, TNS -126.9 ps, 15 endpoints
+      setup across a bank boundary: -86.7 ps, fill_data[35]_reg/QN -> u_bank0/u_fill.fill_seen_data[35]_reg/D
+
+Shift hold is within the FF hold miss of func; R8c's -505.9 ps is gone.
+The setup miss runs from the top's fill data registers into bank 0, a path
+that the bank's timing model passed at the top; it is not yet diagnosed.
+scripts/level_targets.py: 184,410 cells and 19,535 taps over all levels in
+the final databases, SLVT 6.4%, bank utilization 55.6%, channels 10 um,
+top port registers at SS 542.0 to 654.6 ps (skew 112.6 ps), each bank's
+boundary clock within 16.4 ps of the top registers facing it.
+scripts/collar_rule.py passes 16 of 16 on R10's final netlist, so its row
+for the write data is removed.

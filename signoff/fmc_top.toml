@@ -146,10 +146,10 @@ reason = "the tester drives scan_in only in shift mode; in func and bist scan_en
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb.*", "u_apb_reset_sync.*", "scan_lockup_*_out"]
+from = ["scan_lockup_*_out"]
 to = ["scan_out*"]
 modes = ["func", "bist"]
-reason = "a top chain may end on an apb_pclk register, then followed by a lockup latch on the same clock; scan_out is sampled by the tester only in shift mode and carries no function in func and bist"
+reason = "a top chain that ends on an apb_pclk register ends in a lockup latch on that clock; scan_out is sampled by the tester only in shift mode and carries no function in func and bist"
 
 # Shift mode is not searched once the flops are scan cells with scan_en held at 1, so the reset bypass of test mode needs no entry.
 [[crossing]]

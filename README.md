@@ -10,15 +10,12 @@ translations and lines of a pool page. Memory BIST (March C-) runs on all 37
 SRAMs, and the design has full scan. It is built in ASAP7 for a 1.0 GHz core
 clock as four hardened bank partitions (`fmc_bank`) under a top (`fmc_top`).
 
-![Placed top with its four banks (T18)](runs/fmc_top_place.png)
+![Routed top with its four banks as abstracts (R10, final.def)](runs/fmc_top_final.png)
 
-The design is **not signed off**. After the build machine was replaced,
-both levels were built again from an empty build folder on the current RTL.
-The bank (B7) routes with no violation and meets setup and hold, but its
-whole sign-off run fails electrical: three pins on one inverter's net are
-3.5 ps over the 0.32 ns slew limit at SS. The top has its tree (R9) and met
-setup at global route, but its route had not ended by landing, so it has
-no GDS and no sign-off run on this RTL.
+The design is **not signed off**. The bank (B8) is signed off: its whole
+sign-off run ends in SIGNOFF PASS with 29 checks passed. The top (R10) was
+built again on B8's views; its state and its sign-off run are in
+runs/top_route.rst under R10 and in signoff/pending.
 
 ## Targets and results
 
@@ -30,36 +27,39 @@ placement.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, bank | 1.0 GHz, placed worst slack at least -50 ps | -2.4 ps (TNS -6.4 ps) | runs/bank_route.rst B7, 58ee3fb |
-| core clock, top | 1.0 GHz, placed worst slack at least -50 ps | -24.0 ps (TNS -98.4 ps) | runs/top_route.rst R9 (placement T18), 58ee3fb |
-| setup and hold at SS and FF, every mode, routed | slack not negative | bank: setup +12.5 ps, hold +9.5 ps (sign-off, worst of SS and FF); top: not routed on the current RTL; R9's tree on placement estimates setup -15.7 ps at SS, hold +9.9 ps at FF, and +15.1 ps setup at global route (not sign-off) | runs/bank_route.rst B7, 58ee3fb; runs/top_route.rst R9 |
+| core clock, bank | 1.0 GHz, placed worst slack at least -50 ps | -2.4 ps (TNS -6.4 ps) | runs/bank_route.rst B7 (placement of B8), 58ee3fb |
+| core clock, top | 1.0 GHz, placed worst slack at least -50 ps | -1.3 ps (TNS -2.0 ps) | runs/top_route.rst R10 (placement T19), d740f7d |
+| setup and hold at SS and FF, every mode, routed | slack not negative | bank: setup +12.5 ps, hold +9.5 ps (sign-off, worst of SS and FF); top R10 (its own final report, extracted): SS setup +6.1 ps, FF hold -25.7 ps (TNS -134.8 ps); flat across both levels: SS setup -86.7 ps in func and bist (fill data into bank 0), FF hold -25.7 ps | runs/bank_route.rst B8; runs/top_route.rst R10, d740f7d; scripts/flat_timing.py on R10 and B8 |
 | read-hit throughput | one 64-byte hit every 2 cycles | 2.00 cycles per hit | bench workload, 67227f5 |
 | read-hit latency | at most 11 cycles | 8 cycles | bench workload, 67227f5 |
-| BIST of all 37 SRAMs | within 30,000 cycles | 2,641 cycles on RTL; the bench passes on the bank's final netlist (gatesim on B7); the top has no final netlist on the current RTL | bench bist, 67227f5; sign-off gatesim on B7 |
-| placed cells | about 112,000 (estimate) | 162,163 (4 x 33,707 + 27,335), with `MISS_ENTRIES` at its lower bound of 8 | B7, T18 |
+| BIST of all 37 SRAMs | within 30,000 cycles | 2,641 cycles on RTL; the bench passes on the bank's final netlist (gatesim on B8) and on the top's synthesis and final netlists (gatesim on R10, 24 of 24 items) | bench bist, d740f7d; sign-off gatesim on B8 and R10 |
+| placed cells | about 112,000 (estimate) | 161,474 after placement (4 x 33,707 + 26,646); 184,410 in the final databases with the tree, repair and hold buffers (scripts/level_targets.py), with `MISS_ENTRIES` at its lower bound of 8 | B8 (placement of B7), T19, R10 |
 | partition utilization | 56% | 55.5% placed, 57% routed | scripts/check_targets.py on B5 |
 | channels between partitions | at most 10 um | 10.0 um | scripts/check_targets.py on T12; the banks stand as before on T16 |
-| SLVT share | at most 32% of cells | bank 6.1%, top 3.4% (placed, all cells) | flow reports on B7 and T18 |
-| scan | 8 chains per instance and 8 at the top, within 10% | 40 chains of 685 to 745 flops (1.088) on B7 and T18; every chain shifted in B6's final netlist and, across both levels, in R7's tree netlist (not yet run on B7 or R9) | flow scan reports on B7 and T18; make scan-sim on B6; scripts/scan_sim.py on R7 |
+| SLVT share | at most 32% of cells | 6.4% of 203,945 cells over all levels, final (scripts/level_targets.py); bank 6.1%, top 3.6% placed | R10 with B8; flow reports on B7 and T19 |
+| scan | 8 chains per instance and 8 at the top, within 10% | 40 chains of 685 to 745 flops (1.088) on B8 and T19; every bank chain shifted in B8's final netlist (make scan-sim-bank: 8 chains, 5,484 flops, 1,436 shift cycles); the top's chain shift not run on R10 | flow scan reports on B8 and T19; make scan-sim-bank on B8 |
 | static IR drop | 3% per rail: 1.0% in a bank, 2.0% at the top | bank passes sign-off's ir check; top not run | sign-off on B7 |
 | coverage | 90% of lines and branches | top and bank pass (sign-off coverage) | sign-off on B7; top at ce52dd8 |
 | mutants | 85% of 30, 70% of 20 in control | top and bank checks pass on the current RTL; top 28 of 30 and bank 29 of 30 in the recorded draw | sign-off on B7, and at ce52dd8 for the top; runs/function_checks.rst, 5ca5f0d draw |
-| sign-off | SIGNOFF PASS at every level | bank: SIGNOFF FAIL, 27 checks pass, electrical fails (3 pins 3.5 ps over the slew limit); top: no run on the current RTL | runs/bank_route.rst B7; signoff/pending |
+| sign-off | SIGNOFF PASS at every level | bank: SIGNOFF PASS, 29 checks; top (R10): no whole run; in runs with --only, lock, size, structure, equiv, rtl, gatesim, placement, power, lvs and crossings pass, the rest had not ended by landing; FF hold -25.7 ps and slew misses stand | runs/bank_route.rst B8; runs/top_route.rst R10; signoff/pending |
 
 Closed so far: the specification and review table, the Murphi models of the
 line protocol, the full RTL with 37 collared SRAMs, the bench and its mutant
 tests, constraints for the modes func, shift and bist, the flow through
 placement at both levels within the timing target, scan stitched and
-balanced across both levels, and the bank to GDS and views (its whole
-sign-off run passed on B6, before its checks were changed to wait for
-reset).
+balanced across both levels, the bank to GDS and views with SIGNOFF PASS
+(B8), and the top routed with no violation to its final database and GDS
+(R10).
 
-Open, with the rows of signoff/pending saying what each check lacks: the
-bank's slew on one net (B7); the top's route, ECO step, final database, GDS
-and first whole sign-off run on the current RTL (R9, see
-runs/top_route.rst); flat timing across the levels; the collar rule on the
-read data of the line data SRAMs and the write-data SRAM. RTL freeze is not
-declared.
+Open, with the rows of signoff/pending saying what each check lacks: hold
+at FF in the top (-25.7 ps on merge scan inputs, where the tree's hold
+repair stalls at seven buffers a path and the top ECO's hold rounds are
+still off); setup across the bank boundary in flat timing (-86.7 ps); slew
+on the test_mode net and on 38 other pins at the top; the top's clock slew
+behind split leaves (mended in the tree script after R10, not yet built);
+the top's views and its sign-off checks that had not ended by landing; the
+collar rule on the read data of the line data SRAMs in the bank. RTL freeze
+is not declared.
 
 ## Using the repository
 
