@@ -614,3 +614,18 @@ top port registers at SS 542.0 to 654.6 ps (skew 112.6 ps), each bank's
 boundary clock within 16.4 ps of the top registers facing it.
 scripts/collar_rule.py passes 16 of 16 on R10's final netlist, so its row
 for the write data is removed.
+
+Later in the same runs, before landing:
+
+::
+
+    parasitics 4 of 4, corners 15 of 15, grid 8 of 8 pass (their rows removed)
+    slack      48 of 54: fail hold/func/FF: -0.025671 ns (at least 0),
+               u_merge.gen_bank[3].gen_slot[0].data_q[105]_reg/QN to ...data_q[107]_reg/SI;
+               18 of 13909 endpoints miss; hold/func/TT -0.002593 ns (3 endpoints);
+               the same in shift; setup passes everywhere
+    electrical 10 of 19: fail slew/func/SS: 44 pins over; worst _23909_/A1 2.463 ns (at most 0.32)
+
+The test_mode net is driven by the port alone: the flow holds test_mode at
+0 by case analysis, so its repair never buffered the net. It needs a buffer
+tree of its own.

@@ -41,7 +41,7 @@ placement.
 | static IR drop | 3% per rail: 1.0% in a bank, 2.0% at the top | bank passes sign-off's ir check; top not run | sign-off on B7 |
 | coverage | 90% of lines and branches | top and bank pass (sign-off coverage) | sign-off on B7; top at ce52dd8 |
 | mutants | 85% of 30, 70% of 20 in control | top and bank checks pass on the current RTL; top 28 of 30 and bank 29 of 30 in the recorded draw | sign-off on B7, and at ce52dd8 for the top; runs/function_checks.rst, 5ca5f0d draw |
-| sign-off | SIGNOFF PASS at every level | bank: SIGNOFF PASS, 29 checks; top (R10): no whole run; in runs with --only, lock, size, structure, equiv, rtl, gatesim, placement, power, lvs and crossings pass, the rest had not ended by landing; FF hold -25.7 ps and slew misses stand | runs/bank_route.rst B8; runs/top_route.rst R10; signoff/pending |
+| sign-off | SIGNOFF PASS at every level | bank: SIGNOFF PASS, 29 checks; top (R10): no whole run; in runs with --only, lock, size, structure, equiv, rtl, gatesim, placement, power, lvs, crossings, parasitics, corners and grid pass; slack fails on hold (FF -25.7 ps, TT -2.6 ps), electrical on slew (test_mode net); drc and the rest had not ended by landing | runs/bank_route.rst B8; runs/top_route.rst R10; signoff/pending |
 
 Closed so far: the specification and review table, the Murphi models of the
 line protocol, the full RTL with 37 collared SRAMs, the bench and its mutant
