@@ -629,3 +629,10 @@ Later in the same runs, before landing:
 The test_mode net is driven by the port alone: the flow holds test_mode at
 0 by case analysis, so its repair never buffered the net. It needs a buffer
 tree of its own.
+
+The layout run's ir check then read a static drop over the top's 2% share:
+
+::
+
+    fail drop/VDD: 4.2623 % (at most 2), 29.8 mV at u_bank1 (235.044, 136.027)
+    fail drop/VSS: 3.4879 % (at most 2), 24.4 mV at u_xlate.gen_way[1].u_sram.u_macro (363.64, 22.296)
