@@ -55,7 +55,7 @@ Open, with the rows of signoff/pending saying what each check lacks: hold
 at FF in the top (-25.7 ps on merge scan inputs, where the tree's hold
 repair stalls at seven buffers a path and the top ECO's hold rounds are
 still off); setup across the bank boundary in flat timing (-86.7 ps); slew
-on the test_mode net and on 38 other pins at the top; the top's clock slew
+on the test_mode net and on 38 other pins at the top; the top's static IR drop (4.26% on VDD, 3.49% on VSS, share 2%); the top's clock slew
 behind split leaves (mended in the tree script after R10, not yet built);
 the top's views and its sign-off checks that had not ended by landing; the
 collar rule on the read data of the line data SRAMs in the bank. RTL freeze
