@@ -62,7 +62,7 @@ Bank units (about 24,000 cells):
   (the reset register at the boundary is in ``fmc_bank`` itself)
 * ``fmc_tag``, the tag arrays, way compare, fill-buffer compare and victim
   choice
-* ``fmc_data``, the data arrays and beat select
+* ``fmc_data``, the data arrays, their read data register and beat select
 * ``fmc_fill``, two fill buffers of one line each
 * ``fmc_mshr``, the miss table and the pending lines
 * ``fmc_bank_rsp``, the response queue
@@ -93,16 +93,20 @@ E3    request in the bank boundary register, after the distribution bus    fmc_d
 E4    tag SRAMs capture the set (the bank's slot)                          fmc_tag
 E5    tag and fill-buffer compare, way select, data SRAMs capture          fmc_tag
       {set, way}
-E6    line read, beat selected, bank response register                     fmc_data, fmc_bank_rsp
-E7    merge input register at the top                                      fmc_merge
-E8    host response register drives the first beat                         fmc_merge
+E6    line read into the read data register                                fmc_data
+E7    beat selected, bank response register                                fmc_data, fmc_bank_rsp
+E8    merge input register at the top                                      fmc_merge
+E9    host response register drives the first beat                         fmc_merge
 ====  ===================================================================  ==========================
 
-That is 8 cycles against the limit of 11. We keep the 3 spare cycles for
-repeater registers on the distribution bus and on the 256-bit bank response
-buses, which run up to the length of the south strip. A register is added only
-where placed timing shows that the wire does not fit in the top's share of the
-cycle (see `Budgets`_), and each one adds a cycle to every read.
+That is 9 cycles against the limit of 11. The data SRAMs' read data go
+straight into a register at E6, and the fill-buffer and beat selects work in
+the next cycle, because the collar rule allows no logic between an SRAM's read
+data and its first flop. We keep the 2 spare cycles for repeater registers on
+the distribution bus and on the 256-bit bank response buses, which run up to
+the length of the south strip. A register is added only where placed timing
+shows that the wire does not fit in the top's share of the cycle (see
+`Budgets`_), and each one adds a cycle to every read.
 
 Throughput follows from three rates:
 
@@ -117,13 +121,15 @@ Throughput follows from three rates:
 The block therefore sustains one 64-byte hit every 2 cycles when reads spread
 over the banks, as a stream of consecutive lines does. A stream that stays in
 one bank depends on that bank's link and response queue alone, and the
-testbench reports its rate as well. A bank on its own has sent 64 beats in 64
-cycles with ``rsp_ready`` held high.
+testbench reports its rate as well. A bank on its own gets 2.49 cycles per hit
+in the workload run. The read data register adds a cycle to the round trip of
+its 6-beat response queue, and a seventh beat (267 flops a bank) would bring it
+back to 2.
 
 Bank pipeline
 -------------
 
-A request passes three stages after the boundary register. Each stage is named
+A request passes four stages after the boundary register. Each stage is named
 by the cycle in which its logic works.
 
 =====  ===============================================================  =========================================
@@ -133,7 +139,8 @@ B      request in the boundary register                                 request 
 Q      choice of the owner of the next tag slot                         tag SRAMs capture the set, T register
 T      tag read data, way compare, fill-buffer compare, pending-line    data SRAMs capture {set, way}, miss
        compare, victim choice                                           table, fill buffers, remote queue
-D      data read, fill-buffer mux, beat select                          response queue or output register
+D      data SRAM read data, no logic                                    read data register
+S      fill-buffer mux, beat select                                     response queue or output register
 =====  ===============================================================  =========================================
 
 The edge at the end of Q is the bank's slot, and exactly one operation owns
@@ -151,6 +158,8 @@ Table               Entries            Contents
 request queue       4 + boundary       op, line, beat, host tag, mask, write-data entry
 T register          1                  kind (read, write, marker, install, walk read, idle) and request
 D register          1                  kind (array hit, buffer hit, install), beat, tag, buffer, set, way
+read data register  1                  the 512-bit line from the data SRAMs, loaded in every cycle
+S register          1                  kind (array hit, buffer hit), beat, tag, buffer
 tag SRAM            64 sets per way    valid, 26-bit line tag, one reserved bit written 0
 fill buffer         2                  line, critical beat, beat valid [1:0], stale, installing, victim
                                        way, two beats of data
@@ -199,9 +208,13 @@ engine has not asked for a free cycle. In T it looks, in this order, for:
 4. none of these: a new pending line (with the read's beat as critical beat
    and a victim from this tag read) and a miss entry linked to it
 
-A hit puts both beats in the response queue at the end of D, the addressed
+A hit puts both beats in the response queue at the end of S, the addressed
 beat first. When the queue is empty the addressed beat goes straight into the
-output register, which is E6.
+output register, which is E7.
+
+The read data register has no enable and no reset, so the SRAM read pins drive
+its D pins through buffers alone. It holds the line of an array hit in S and
+unknown or unused data in every other cycle.
 
 Write
 ~~~~~
@@ -252,6 +265,13 @@ the old data, and every later lookup sees the new line. Q reads the stale flag
 in the cycle before the install's slot. A write that could mark the buffer
 stale owns that slot itself, so the flag is final by then.
 
+A buffer hit reads its buffer in S, two cycles after its T. For a hit with
+its slot at m-1 the install has already freed the buffer by then, and a BIST
+start in that window frees it as a stale buffer at the edge that ends D. Its
+data are still in place, because the buffer can be allocated again no earlier
+than the edge that ends S, and only a fill beat into a busy buffer writes its
+registers. The pipeline model checks this (see `Protocol models`_).
+
 A full buffer that is not stale stays until it is needed, and reads that match
 it are buffer hits. This keeps hits going under misses, as in the line-fill
 circuit of R. Mehra and J.D. Garside, "A Line Fill Circuit for a
@@ -275,9 +295,9 @@ Miss replies
 
 The reply engine has two stages. The pick stage chooses, round-robin, a miss
 entry whose next beat has landed (the addressed beat first, then the other),
-when no read is in T and the response queue has a free beat. The second stage
+when no hit is in D and the response queue has a free beat. The second stage
 reads that beat from the buffer into the response queue. A pick that was held
-back by a read in T blocks reads at Q for one cycle, so replies cannot be
+back by a hit in D blocks reads at Q for one cycle, so replies cannot be
 starved. Because of this, a miss reply never meets hit beats at the same edge.
 
 Shootdown in the bank
@@ -872,6 +892,10 @@ for the write quota (about 920 flops). The placed levels now have 5,548 scan
 flops at the top and 5,484 in a bank, 685 to 694 flops a chain over all 40
 chains, a ratio of 1.013. One load takes about 700 shift cycles.
 
+The read data register adds 526 flops to each bank (6,010 after synthesis).
+A bank chain then holds about 751 flops, against up to 745 at the top, which
+no placed run has checked yet.
+
 Test
 ----
 
@@ -1096,10 +1120,18 @@ which one miss starts an install, so that R2, R4 and C2 are reached in two
 requests. Besides the data and response checks of the message model it checks
 that hit beats and a miss reply never reach the response queue at one edge,
 that held and reserved beats never exceed 6, that no queue or table overflows,
-that fill beats, buffer hits and replies only use buffers and beats that are
-live, that an install never duplicates a valid line, that a live buffer's line
-is never valid in the array, and that work never stands still for 6 cycles
-while the environment is eager.
+that fill beats and replies only use buffers and beats that are live, that an
+install never duplicates a valid line, that a live buffer's line is never
+valid in the array, and that work never stands still for 6 cycles while the
+environment is eager.
+
+A buffer hit passes D and S as in the RTL. Its buffer must still be busy at
+the edge that ends D, where the model takes the line, and at S the buffer
+must still hold that line if it is busy. A buffer freed at the edge that ends
+D is not checked at S, because a fill beat needs a busy buffer and the buffer
+cannot be allocated and filled within one edge. Without the read data
+register the model asked for the buffer to be busy at the read itself, which
+the install and the BIST drain can both break by one edge.
 
 It leaves out reset and the init walk, the boundary register, the response
 queue payload, lines outside set 0, the March run (taken as one cycle), the
@@ -1113,31 +1145,34 @@ and the model then takes the counter's way.
 Model          States      Rules fired  Time    Result
 =============  ==========  ===========  ======  ===============
 fmc_line_msg   9,560,052   31,566,540   72 s    no error found
-fmc_bank_pipe  6,761,541   12,622,154   176 s   no error found
+fmc_bank_pipe  6,901,855   12,891,852   146 s   no error found
 =============  ==========  ===========  ======  ===============
 
 The times are for 4 threads on a loaded machine. ``make model-broken`` builds
 each model again with one rule broken and passes only when the checker reports
 the expected violation. With 4 threads the state count at which the first
 error is found varies from run to run, so the counts below are from one run.
+Where a broken rule breaks two checks, either may be found first, and either
+passes (the message model's fault in C1 also shows as a wrong read, and the
+pipeline's stale-flag fault as a wrong read).
 
 ===========  ==================================================  ===================================  ==========
 Model        Rule broken on purpose                              Check that fails                     States
 ===========  ==================================================  ===================================  ==========
-message      a write does not wait for a pending line (R2)       fetch queued behind a later write    2,537
-message      the install ignores the stale flag                  cached data is current               93,545
-message      the fabric reorders one line (C1)                   live buffer data is current          1,057
-message      a stale buffer is never freed (C3)                  deadlock                             142
-message      a buffer claimed in the BIST drain is live (L3)     deadlock                             155
-pipeline     a write takes one tag slot (R1)                     read returned old data               200,583
-pipeline     the install ignores the stale flag                  read returned old data               944,387
-pipeline     the install writes tag and data at one edge (R4)    read of the victim got the new line  262,097
-pipeline     an install may take the slot after a write's        read returned old data               931,081
+message      a write does not wait for a pending line (R2)       fetch queued behind a later write    4,268
+message      the install ignores the stale flag                  cached data is current               820,641
+message      the fabric reorders one line (C1)                   live buffer data is current          20,306
+message      a stale buffer is never freed (C3)                  deadlock                             280
+message      a buffer claimed in the BIST drain is live (L3)     deadlock                             30,245
+pipeline     a write takes one tag slot (R1)                     read returned old data               581,639
+pipeline     the install ignores the stale flag                  one copy per line                    1,371,980
+pipeline     the install writes tag and data at one edge (R4)    read of the victim got the new line  665,226
+pipeline     an install may take the slot after a write's        read returned old data               1,365,276
              lookup (C2)
-pipeline     a stale buffer is never freed (C3)                  no progress, BIST drain hangs        38,462
-pipeline     busy buffers marked stale at the BIST edge only     no progress, BIST drain hangs        2,118,170
+pipeline     a stale buffer is never freed (C3)                  no progress, BIST drain hangs        943,481
+pipeline     busy buffers marked stale at the BIST edge only     no progress, BIST drain hangs        2,221,382
              (L3)
-pipeline     the writes-ahead load misses the same-edge          no progress, ``sd_done`` never       2,238,130
+pipeline     the writes-ahead load misses the same-edge          no progress, ``sd_done`` never       2,177,043
              transfer (L4)
 ===========  ==================================================  ===================================  ==========
 

@@ -4,15 +4,17 @@ MODEL_NAMES := fmc_line_msg fmc_bank_pipe
 RUMUR_FLAGS := --deadlock-detection stuck --pack-state off --threads 4 --colour off
 MODEL_TIME_LIMIT := 300
 
-# model:fault:text the checker must report
+# model:fault:text the checker must report. With 4 threads the first violation
+# found can differ from run to run where a broken rule breaks two checks, so
+# a + separates texts of which any one will do.
 MODEL_BROKEN := \
 	fmc_line_msg:1:fetch.queued.behind.a.later.write \
 	fmc_line_msg:2:cached.data.is.current \
-	fmc_line_msg:3:live.buffer.data.is.current \
+	fmc_line_msg:3:live.buffer.data.is.current+read.returned.data.other.than \
 	fmc_line_msg:4:deadlock \
 	fmc_line_msg:5:deadlock \
 	fmc_bank_pipe:1:read.returned.data.other.than \
-	fmc_bank_pipe:2:read.returned.data.other.than \
+	fmc_bank_pipe:2:one.copy.per.line+read.returned.data.other.than \
 	fmc_bank_pipe:3:read.returned.data.other.than \
 	fmc_bank_pipe:4:read.returned.data.other.than \
 	fmc_bank_pipe:5:no.progress.while.work \
@@ -43,7 +45,7 @@ model-broken:
 	mkdir -p $(MODEL_DIR)/broken
 	@for case in $(MODEL_BROKEN); do \
 	  name=$${case%%:*}; rest=$${case#*:}; fault=$${rest%%:*}; expect=$${rest#*:}; \
-	  variant=$(MODEL_DIR)/broken/$${name}_fault$$fault; \
+	  variant=$(MODEL_DIR)/broken/$${name}_fault$$fault; expect=$$(echo "$$expect" | tr + '|'); \
 	  sed "s/^  FAULT: 0;/  FAULT: $$fault;/" model/murphi/$$name.m > $$variant.m; \
 	  grep -q "^  FAULT: $$fault;" $$variant.m || { echo "FAIL $$name fault $$fault: no FAULT constant"; exit 1; }; \
 	  rumur $(RUMUR_FLAGS) --output $$variant.c $$variant.m || exit 1; \

@@ -60,13 +60,13 @@ type
     buffer: buffer_t;
   end;
 
-  d_kind_t: enum {D_NONE, D_ARRAY, D_BUFFER};
-  d_stage_t: record
-    kind: d_kind_t;
+  hit_kind_t: enum {HIT_NONE, HIT_ARRAY, HIT_BUFFER};
+  hit_stage_t: record
+    kind: hit_kind_t;
     beat: beat_t;
     tag: tag_t;
     buffer: buffer_t;
-    data: data_t;
+    data: data_t;             -- array hits only, a buffer is read in S
   end;
 
   tag_entry_t: record
@@ -137,7 +137,8 @@ type
   bank_t: record
     queue: queue_t;
     t: t_stage_t;
-    d: d_stage_t;
+    d: hit_stage_t;               -- hit_ahead, with the read data register
+    s: hit_stage_t;               -- hit_valid
     tags: array[way_t] of tag_entry_t;
     data: array[way_t] of data_t;
     buffers: array[buffer_t] of buffer_state_t;
@@ -278,7 +279,7 @@ end;
 -- FUNCTIONS ON THE CURRENT STATE
 function quiescent(): boolean;
 begin
-  return bank.queue.count = 0 & bank.t.kind = T_NONE & bank.d.kind = D_NONE
+  return bank.queue.count = 0 & bank.t.kind = T_NONE & bank.d.kind = HIT_NONE & bank.s.kind = HIT_NONE
     & !bank.pick.valid & bank.pending.count = 0 & bank.rr.count = 0 & bank.held = 0
     & !bank.sd_active & bank.bist = BIST_OFF & !bist_level & !bank.fill_in.valid
     & flight.count = 0
@@ -396,11 +397,20 @@ end;
 
 procedure clear_d();
 begin
-  bank.d.kind := D_NONE;
+  bank.d.kind := HIT_NONE;
   undefine bank.d.beat;
   undefine bank.d.tag;
   undefine bank.d.buffer;
   undefine bank.d.data;
+end;
+
+procedure clear_s();
+begin
+  bank.s.kind := HIT_NONE;
+  undefine bank.s.beat;
+  undefine bank.s.tag;
+  undefine bank.s.buffer;
+  undefine bank.s.data;
 end;
 
 procedure rr_push(item: remote_t);
@@ -502,19 +512,37 @@ begin
     progress := true;
   endif;
 
-  -- D STAGE
-  if prior.d.kind != D_NONE then
+  -- S STAGE
+  if prior.s.kind != HIT_NONE then
     assert !prior.pick.valid "hit beats and a miss reply meet at the response queue";
-    if prior.d.kind = D_ARRAY then
-      respond(prior.d.tag, prior.d.beat, prior.d.data[prior.d.beat]);
-      respond(prior.d.tag, 1 - prior.d.beat, prior.d.data[1 - prior.d.beat]);
+    if prior.s.kind = HIT_ARRAY then
+      respond(prior.s.tag, prior.s.beat, prior.s.data[prior.s.beat]);
+      respond(prior.s.tag, 1 - prior.s.beat, prior.s.data[1 - prior.s.beat]);
     else
-      assert prior.buffers[prior.d.buffer].busy "buffer hit read a freed buffer";
-      respond(prior.d.tag, prior.d.beat, prior.buffers[prior.d.buffer].data[prior.d.beat]);
-      respond(prior.d.tag, 1 - prior.d.beat, prior.buffers[prior.d.buffer].data[1 - prior.d.beat]);
+      if prior.buffers[prior.s.buffer].busy then
+        for k: beat_t do
+          assert prior.buffers[prior.s.buffer].data[k] = prior.s.data[k] "buffer hit data changed before its select edge";
+        endfor;
+      endif;
+      respond(prior.s.tag, prior.s.beat, prior.s.data[prior.s.beat]);
+      respond(prior.s.tag, 1 - prior.s.beat, prior.s.data[1 - prior.s.beat]);
     endif;
     bank.held := bank.held + 2;
     bank.reserved := bank.reserved - 2;
+    clear_s();
+  endif;
+
+  -- D STAGE
+  -- S reads a hit's buffer one edge after this. The buffer may be freed at
+  -- this edge (install or stale), and its registers then hold, since a fill
+  -- beat writes only a busy buffer. So the line is taken here, while the
+  -- buffer is still busy, and checked at S if the buffer is busy there.
+  if prior.d.kind != HIT_NONE then
+    bank.s := prior.d;
+    if prior.d.kind = HIT_BUFFER then
+      assert prior.buffers[prior.d.buffer].busy "buffer hit lost its buffer before leaving D";
+      bank.s.data := prior.buffers[prior.d.buffer].data;
+    endif;
     clear_d();
   endif;
 
@@ -618,7 +646,7 @@ begin
   case T_READ:
     if exists w: way_t do prior.t.hit[w] end then
       -- array hit
-      bank.d.kind := D_ARRAY;
+      bank.d.kind := HIT_ARRAY;
       bank.d.beat := prior.t.beat;
       bank.d.tag := prior.t.tag;
       for w: way_t do
@@ -629,7 +657,7 @@ begin
     else
       b := live_buffer(prior.t.line);
       if b < BUFFER_COUNT & full(b) then
-        bank.d.kind := D_BUFFER;
+        bank.d.kind := HIT_BUFFER;
         bank.d.beat := prior.t.beat;
         bank.d.tag := prior.t.tag;
         bank.d.buffer := b;
@@ -841,8 +869,9 @@ begin
 
   -- REPLY ENGINE, R1
   pick_ready := exists e: entry_t do reply_ready(e) end;
-  bank.reply_wait := pick_ready & prior.t.kind = T_READ;
-  if pick_ready & prior.t.kind != T_READ & free_beats() >= 1 then
+  -- A pick waits while D holds a hit, whose beats take the queue at the next edge.
+  bank.reply_wait := pick_ready & prior.d.kind != HIT_NONE;
+  if pick_ready & prior.d.kind = HIT_NONE & free_beats() >= 1 then
     found := false;
     for e: entry_t do
       if !found & reply_ready(e) then
@@ -925,7 +954,8 @@ begin
     endif;
   case BIST_DRAIN:
     -- the March run is one cycle here and leaves every tag at 0
-    if prior.queue.count = 0 & prior.t.kind = T_NONE & prior.d.kind = D_NONE & !prior.pick.valid
+    if prior.queue.count = 0 & prior.t.kind = T_NONE & prior.d.kind = HIT_NONE & prior.s.kind = HIT_NONE
+       & !prior.pick.valid
        & prior.pending.count = 0 & prior.rr.count = 0 & !prior.sd_active
        & !(exists e: entry_t do prior.entries[e].valid end)
        & !(exists c: buffer_t do prior.buffers[c].busy end) then
@@ -1033,6 +1063,7 @@ ruleset start: 0..1 do
   begin
     clear_t();
     clear_d();
+    clear_s();
     bank.queue.count := 0;
     undefine bank.queue.item;
     for w: way_t do

@@ -79,7 +79,6 @@ module fmc_bank #(
   // Tag stage
   logic        init_active;
   logic        tag_busy;
-  logic        tag_holds_read;
   logic        tag_holds_write;
   logic        reserve_read;
   logic        release_read;
@@ -166,6 +165,7 @@ module fmc_bank #(
   // Response and remote queues
   logic         read_space;
   logic         reply_space;
+  logic         hit_ahead;
   logic         hit_valid;
   logic [9:0]   hit_tag;
   logic [255:0] hit_first;
@@ -266,7 +266,6 @@ module fmc_bank #(
     .sd_next_set           (sd_next_set),
     .init_active           (init_active),
     .busy                  (tag_busy),
-    .holds_read            (tag_holds_read),
     .holds_write           (tag_holds_write),
     .reserve_read          (reserve_read),
     .release_read          (release_read),
@@ -334,6 +333,7 @@ module fmc_bank #(
     .answer_beat       (answer_beat),
     .answer_tag        (answer_tag),
     .buffer_data       (buffer_data),
+    .hit_ahead         (hit_ahead),
     .hit_valid         (hit_valid),
     .hit_tag           (hit_tag),
     .hit_first         (hit_first),
@@ -423,7 +423,7 @@ module fmc_bank #(
     .alloc_critical   (alloc_critical),
     .alloc_victim     (alloc_victim),
     .buffer_beat_valid(buffer_beat_valid),
-    .tag_holds_read   (tag_holds_read),
+    .hit_ahead        (hit_ahead),
     .reply_space      (reply_space),
     .reserve_reply    (reserve_reply),
     .reply_valid      (reply_valid),
@@ -535,7 +535,7 @@ module fmc_bank #(
 
   // The engine starts only once every table, queue and buffer that can
   // touch an array is empty. The response queue may still hold beats.
-  assign drained = input_empty && !tag_busy && !hit_valid && miss_empty && buffer_busy == 2'b00
+  assign drained = input_empty && !tag_busy && !hit_ahead && !hit_valid && miss_empty && buffer_busy == 2'b00
                    && rr_used == '0 && !sd_active && !init_active;
 
   always_ff @(posedge clk) begin

@@ -30,8 +30,9 @@ module fmc_bank_rsp (
 );
 
   // Six beats in all, the output register included. A beat that leaves is
-  // refilled by a new hit three edges later, so six keep one beat per cycle
-  // on the link.
+  // refilled by a new hit four edges later, so hits to one bank alone fill
+  // its link in about four cycles of five. Seven beats would keep one beat
+  // per cycle, which the hit rate over all banks does not need.
   localparam int BEATS = 6;
   localparam int DEPTH = BEATS - 1;
   localparam int WIDTH = 10 + 256 + 1;
@@ -117,7 +118,7 @@ module fmc_bank_rsp (
 
   // SLOT ACCOUNTING
   // Beats are counted from reservation until they leave, so a read issues
-  // only when its two beats will find room three cycles later.
+  // only when its two beats will find room four cycles later.
   // rsp_ready and the release of a missed read (from the tag compare)
   // arrive late, so they only pick among four sums.
   assign used_kept = used + (reserve_read ? 4'd2 : 4'd0) + 4'(reserve_reply);

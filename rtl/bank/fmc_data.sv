@@ -22,6 +22,7 @@ module fmc_data (
   input  logic [1023:0]        buffer_data,       // buffer 1 above buffer 0
 
   // Hit beats to the response queue
+  output logic                 hit_ahead,         // hit beats in the next cycle
   output logic                 hit_valid,
   output logic [9:0]           hit_tag,
   output logic [255:0]         hit_first,
@@ -43,6 +44,11 @@ module fmc_data (
   logic [511:0] install_line;
   logic [511:0] array_line;
   logic [511:0] line;
+  logic [511:0] read_line;
+  logic [9:0]   read_tag;
+  logic         read_from_buffer;
+  logic         read_buffer;
+  logic         read_beat;
   logic         data_from_buffer;
   logic         data_buffer;
   logic         data_beat;
@@ -99,25 +105,49 @@ module fmc_data (
     assign array_line[128*index +: 128] = ram_rdata;
   end
 
-  // DATA STAGE REGISTER
+  // READ DATA REGISTER
+  // The array line is taken in every cycle with no enable and no reset, so
+  // nothing stands between the SRAM read pins and these flops. The beat
+  // select uses it only for an array hit.
+  always_ff @(posedge clk) begin
+    read_line <= array_line;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
-      hit_valid <= 1'b0;
+      hit_ahead <= 1'b0;
     else
-      hit_valid <= answer_valid;
+      hit_ahead <= answer_valid;
   end
 
   always_ff @(posedge clk) begin
     if (answer_valid) begin
-      hit_tag <= answer_tag;
-      data_from_buffer <= answer_from_buffer;
-      data_buffer <= answer_buffer;
-      data_beat <= answer_beat;
+      read_tag <= answer_tag;
+      read_from_buffer <= answer_from_buffer;
+      read_buffer <= answer_buffer;
+      read_beat <= answer_beat;
+    end
+  end
+
+  // SELECT STAGE REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      hit_valid <= 1'b0;
+    else
+      hit_valid <= hit_ahead;
+  end
+
+  always_ff @(posedge clk) begin
+    if (hit_ahead) begin
+      hit_tag <= read_tag;
+      data_from_buffer <= read_from_buffer;
+      data_buffer <= read_buffer;
+      data_beat <= read_beat;
     end
   end
 
   // BEAT SELECT
-  assign line = data_from_buffer ? buffer_data[512*data_buffer +: 512] : array_line;
+  assign line = data_from_buffer ? buffer_data[512*data_buffer +: 512] : read_line;
   assign hit_first = data_beat ? line[511:256] : line[255:0];
   assign hit_second = data_beat ? line[255:0] : line[511:256];
 

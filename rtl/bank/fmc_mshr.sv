@@ -37,7 +37,7 @@ module fmc_mshr #(
 
   // Replies
   input  logic [3:0]    buffer_beat_valid,
-  input  logic          tag_holds_read,
+  input  logic          hit_ahead,         // hit beats go to the response queue in the next cycle
   input  logic          reply_space,
   output logic          reserve_reply,
   output logic          reply_valid,
@@ -179,7 +179,7 @@ module fmc_mshr #(
 
   // REPLY PICK
   // Round robin from the entry after the last pick. Picks wait while the
-  // tag stage holds a read, whose hit beats would need the same queue edge.
+  // data stage holds a hit, whose beats would need the same queue edge.
   always_comb begin
     for (int index = 0; index < MISS_ENTRIES; index++)
       ready[index] = valid[index] && buffered[index]
@@ -189,7 +189,7 @@ module fmc_mshr #(
   assign ready_after = ready & after_last;
   assign grant = ready_after != '0 ? lowest(ready_after) : lowest(ready);
   assign pick_found = ready != '0;
-  assign pick = pick_found && !tag_holds_read && reply_space;
+  assign pick = pick_found && !hit_ahead && reply_space;
   assign reserve_reply = pick;
 
   // ENTRIES

@@ -44,7 +44,6 @@ module fmc_tag (
 
   output logic              init_active,
   output logic              busy,
-  output logic              holds_read,
   output logic              holds_write,
 
   // Slot bookkeeping
@@ -139,6 +138,7 @@ module fmc_tag (
   logic        read_ok;
   logic        head_ok;
   logic        write_cancel;
+  logic        holds_read;
   logic [5:0]  init_set;
 
   // Tag array ports

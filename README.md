@@ -33,7 +33,7 @@ placement.
 | core clock, top | 1.0 GHz, placed worst slack at least -50 ps | -14.4 ps (TNS -22.6 ps) on the views with input slew limits; -1.3 ps (TNS -2.0 ps) on the earlier views | runs/top_route.rst R11 (placement T20), 67ae97f; R10 (T19), d740f7d |
 | setup and hold at SS and FF, every mode, routed | slack not negative | bank: setup +12.5 ps, hold +9.5 ps (sign-off, worst of SS and FF); top R10 (its own final report, extracted): SS setup +6.1 ps, FF hold -25.7 ps (TNS -134.8 ps); flat across both levels: SS setup -86.7 ps in func and bist (fill data into bank 0), FF hold -25.7 ps | runs/bank_route.rst B8; runs/top_route.rst R10, d740f7d; scripts/flat_timing.py on R10 and B8 |
 | read-hit throughput | one 64-byte hit every 2 cycles | 2.00 cycles per hit | bench workload, 67227f5 |
-| read-hit latency | at most 11 cycles | 8 cycles | bench workload, 67227f5 |
+| read-hit latency | at most 11 cycles | 9 cycles | bench workload, on the RTL with the read data register in the bank |
 | BIST of all 37 SRAMs | within 30,000 cycles | 2,641 cycles on RTL; the bench passes on the bank's final netlist (gatesim on B8) and on the top's synthesis and final netlists (gatesim on R10, 24 of 24 items) | bench bist, d740f7d; sign-off gatesim on B8 and R10 |
 | placed cells | about 112,000 (estimate) | 161,474 after placement (4 x 33,707 + 26,646); 184,410 in the final databases with the tree, repair and hold buffers (scripts/level_targets.py), with `MISS_ENTRIES` at its lower bound of 8 | B8 (placement of B7), T19, R10 |
 | partition utilization | 56% | 55.5% placed, 57% routed | scripts/check_targets.py on B5 |
@@ -62,8 +62,9 @@ slew at the top (the test_mode net is buffered since R11's tree); the top's
 static IR drop (4.26% on VDD on R10, estimated at 1.76% for R11's grid);
 R11's detailed route, stopped at landing with 175 violations after fifteen passes; the top's
 views and its sign-off checks that have not ended; the collar rule on the
-read data of the line data SRAMs in the bank, mended on the branch
-collar-read-register but not yet on main. RTL freeze is not declared.
+read data of the line data SRAMs in the bank, mended in the RTL by a read data
+register (hit latency 9) and not yet shown on a routed bank. RTL freeze is not
+declared.
 
 ## Using the repository
 
