@@ -61,3 +61,16 @@ proc read_sdc_strict {file} {
     error "$file: $unmatched constraints match nothing"
   }
 }
+
+# The kit's extraction rules, in ohms a square and a cut. They stop at M7 and
+# V6, so M8, M9, V7 and V8 take the values of the layers below. The technology
+# LEF gives M8 and M9 far less.
+proc set_kit_sheet_resistance {} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {
+    M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.38 M7 0.401 M8 0.401 M9 0.401
+    V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
+  } {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+}

@@ -133,8 +133,12 @@ close $settings
 # IR DROP ESTIMATE
 # Static drop at the slow corner with a flat input activity of 0.2, and the
 # SRAM power that the specification gives for IR analysis. A bank is fed over
-# all of its M6 pins (FULL), the top from bumps on M9.
+# all of its M6 pins (FULL), the top from bumps on M9, with each bank at the
+# power of its last sign-off run.
 set macro_power {fakeram_256x128 0.003 fakeram7_64x28 0.0008 fakeram7_128x64 0.002 fakeram7_64x256 0.002}
+if {[info exists ::env(BANK_POWER)]} {
+  dict set macro_power fmc_bank $::env(BANK_POWER)
+}
 set_power_activity -input -activity 0.2
 report_power > $result_dir/reports/place_power.rpt
 foreach inst [$block getInsts] {
@@ -143,11 +147,8 @@ foreach inst [$block getInsts] {
     set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
   }
 }
+set_kit_sheet_resistance
 if {$::env(IR_SOURCE) eq "BUMPS"} {
-  # The platform gives M8 and M9 no resistance, so they take the values of
-  # the extraction rules, and the bumps stand 40 um apart for each rail.
-  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
   set_pdnsim_source_settings -bump_dx 40 -bump_dy 40
 }
 set_pdnsim_net_voltage -net VDD -voltage 0.63

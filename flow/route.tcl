@@ -58,16 +58,25 @@ read_sdc_strict $::env(SDC_FILE)
 
 # The margins cover the step from global-route estimates to extracted wires,
 # which left 10 pins up to 43 ps over the 320 ps slew limit.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $result_dir/reports/route_congestion_repair.rpt
-check_congestion $result_dir/reports/route_congestion_repair.rpt
+# The hold buffers and their legalization move wires again. On the top (R11)
+# one round left setup at -171.1 ps on a net into bank 0 and hold at
+# -13.4 ps, so a second round repairs on the rerouted nets. A round that finds
+# nothing to repair changes nothing.
+for {set round 1} {$round <= $::env(REPAIR_ROUNDS)} {incr round} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $result_dir/reports/route_congestion_repair.rpt
+  check_congestion $result_dir/reports/route_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  puts "repair round $round"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
 check_placement -verbose
 
-estimate_parasitics -global_routing
 foreach corner {SS FF} {
   report_checks -path_delay max -scenes $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 > $result_dir/reports/groute_setup_$corner.rpt
   report_checks -path_delay min -scenes $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 > $result_dir/reports/groute_hold_$corner.rpt
@@ -83,7 +92,7 @@ if {[check_antennas -report_file $result_dir/reports/route_antennas.rpt]} {
 
 # DETAILED ROUTE
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $result_dir/reports/route_drc.rpt -output_maze $result_dir/logs/route_maze.log -verbose 1
+detailed_route -output_drc $result_dir/reports/route_drc.rpt -drc_report_iter_step 4 -output_maze $result_dir/logs/route_maze.log -verbose 1
 set_thread_count 4
 
 set violations [drt::detailed_route_num_drvs]

@@ -260,6 +260,147 @@ if {$split_leaves} {
   detailed_placement
 }
 
+# PORT REGISTERS
+# The port budgets count from the mean clock arrival over every register, and
+# registers on port paths must come within 30 ps of it at every corner. On
+# R11's tree, timed with the kit's clock wire values, the host input registers
+# came up to 95 ps early and the remote fabric's fill and payload registers up
+# to 58 ps late at SS, and as much at FF, so the rf_fill_data inputs took
+# 1,108 hold buffers in one corner of the die. On R10 a leaf's arrival on
+# placement estimates differed from extracted wires by 26 ps (one standard
+# deviation), so the window here is half the limit. A gate whose registers are
+# mostly port registers moves as a whole: when
+# they come late its pin moves up the buffers above it to the net that comes
+# nearest, and while they come early it takes delay buffers at its pin. Port
+# registers that still come early then hang from delay buffers of their own
+# below their leaf.
+set port_window 15.0
+set port_skip {^(clk|apb_|rst_n|scan_|test_mode)}
+
+set clock_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    dict set clock_pins [$iterm getInst] $iterm
+  }
+}
+set port_inputs [lmap port [get_ports -filter "direction == input" *] {
+  expr {[regexp $port_skip [get_full_name $port]] ? [continue] : $port}}]
+set port_outputs [lmap port [get_ports -filter "direction == output" *] {
+  expr {[regexp $port_skip [get_full_name $port]] ? [continue] : $port}}]
+set port_pins {}
+foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat -trace_arcs enabled] \
+  [get_fanin -to $port_outputs -startpoints_only -flat -trace_arcs enabled]] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL" && [dict exists $clock_pins [$iterm getInst]]} {
+    dict set port_pins [dict get $clock_pins [$iterm getInst]] 1
+  }
+}
+set port_pins [dict keys $port_pins]
+set clock_pins [dict values $clock_pins]
+
+set port_gates {}
+dict for {gate registers} $gate_registers {
+  set ports [lmap iterm $registers {expr {$iterm in $port_pins ? $iterm : [continue]}}]
+  if {2 * [llength $ports] > [llength $registers]} {
+    dict set port_gates $gate $ports
+  }
+}
+
+proc port_offsets {groups} {
+  global clock_pins
+  set clock_mean [mean_arrival $clock_pins]
+  set offsets {}
+  dict for {key group} $groups {
+    dict set offsets $key [expr {[mean_arrival $group] - $clock_mean}]
+  }
+  return $offsets
+}
+
+estimate_parasitics -placement
+set gate_moves 0
+dict for {gate offset} [port_offsets $port_gates] {
+  if {$offset <= $port_window} {
+    continue
+  }
+  set best ""
+  set best_offset $offset
+  set net [$gate getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [input_pins [$driver getInst]]] != 1 || [[[$driver getInst] getMaster] isSequential]} {
+      break
+    }
+    set input [lindex [input_pins [$driver getInst]] 0]
+    set moved [expr {$offset - ([arrival $gate] - [arrival $input])}]
+    if {$moved < -$port_window} {
+      break
+    }
+    if {abs($moved) < abs($best_offset)} {
+      set best $input
+      set best_offset $moved
+    }
+    set net [$input getNet]
+  }
+  puts [format "gate %s: port registers %+.1f ps from the mean%s" [[$gate getInst] getName] $offset \
+    [expr {$best eq "" ? "" : [format ", moved up to %+.1f ps" $best_offset]}]]
+  if {$best ne ""} {
+    move_sink $gate [$best getNet]
+    incr gate_moves
+  }
+}
+
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set moves 0
+  dict for {gate offset} [port_offsets $port_gates] {
+    if {$offset < -$port_window} {
+      lassign [$gate getAvgXY] found pin_x pin_y
+      move_sink $gate [add_clock_buffer clock_delay_$index [$gate getNet] $pin_x $pin_y]
+      incr index
+      incr moves
+    }
+  }
+  incr gate_moves $moves
+  if {!$moves} {
+    break
+  }
+}
+
+set port_buffers 0
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set groups {}
+  foreach iterm $port_pins {
+    dict lappend groups [$iterm getNet] $iterm
+  }
+  set offsets [port_offsets $groups]
+  puts [format "port register leaves: %d, from %+.1f to %+.1f ps of the mean (SS)" [dict size $groups] \
+    [tcl::mathfunc::min {*}[dict values $offsets]] [tcl::mathfunc::max {*}[dict values $offsets]]]
+  set moves 0
+  dict for {net offset} $offsets {
+    if {$offset >= -$port_window} {
+      continue
+    }
+    set group [dict get $groups $net]
+    lassign [sink_box $group] x0 y0 x1 y1
+    set part [add_clock_buffer port_clock_$index $net [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    incr index
+    foreach iterm $group {
+      move_sink $iterm $part
+    }
+    incr moves
+  }
+  incr port_buffers $moves
+  if {!$moves} {
+    break
+  }
+}
+puts "port registers: [llength $port_pins], gate moves $gate_moves, delay buffers $port_buffers"
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
 source flow/scan_reorder.tcl
 
 # LOCKUP LATCH AT A CHAIN'S END

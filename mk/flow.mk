@@ -39,13 +39,15 @@ TOP_POWER_PIN_LAYER := M9
 TOP_PLACE_DENSITY := 0.45
 TOP_TOP_LAYER := M7
 TOP_IR_SOURCE := BUMPS
+# Each bank's power in the top's IR estimate, in W (B8's sign-off power run)
+TOP_BANK_POWER := 0.0524
 TOP_PORT_COLUMN := 25.0
 TOP_PORT_COLUMN_HEIGHT := 66.0
 TOP_HOST_CONTROL_WIDTH := 20.0
 TOP_HOST_CONTROL_HEIGHT := 8.0
 TOP_ENV = RESULT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) MACRO_HALO=$(TOP_MACRO_HALO) BANK_DIR=$(BANK) \
   POWER_PIN_LAYER=$(TOP_POWER_PIN_LAYER) PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_ROUTING_LAYER=$(TOP_TOP_LAYER) \
-  IR_SOURCE=$(TOP_IR_SOURCE)
+  IR_SOURCE=$(TOP_IR_SOURCE) BANK_POWER=$(TOP_BANK_POWER)
 
 rtl_files = $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(1))
 
@@ -195,7 +197,7 @@ $(TOP)/stitch.odb: $(TOP)/stitch.sum
 	$(TOP_ENV) $(OPENROAD_PY) flow/scan_stitch.py > $(TOP)/logs/stitch.log 2>&1 || { tail $(TOP)/logs/stitch.log; exit 1; }
 
 $(TOP)/place.sum: $(TOP)/stitch.odb $(BANK)/abstract/fmc_bank_SS.lib flow-force
-	$(call stamp,$(filter-out flow-force,$^) flow/place.tcl flow/kit.tcl $(TOP_SDC),layers $(TOP_TOP_LAYER) power pins $(TOP_POWER_PIN_LAYER) halo $(TOP_MACRO_HALO) feed $(TOP_IR_SOURCE))
+	$(call stamp,$(filter-out flow-force,$^) flow/place.tcl flow/kit.tcl $(TOP_SDC),layers $(TOP_TOP_LAYER) power pins $(TOP_POWER_PIN_LAYER) halo $(TOP_MACRO_HALO) feed $(TOP_IR_SOURCE) bank power $(TOP_BANK_POWER))
 
 $(TOP)/place.odb: $(TOP)/place.sum
 	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/place.log flow/place.tcl

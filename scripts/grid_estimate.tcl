@@ -18,14 +18,7 @@ if {$::env(GRID) ne "kept"} {
 }
 
 # SHEET RESISTANCES
-# The kit's extraction rules, in ohms a square and a cut. They stop at M7 and
-# V6, so M8, M9, V7 and V8 take the values of the layers below.
-foreach {layer ohms} {
-  M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.38 M7 0.401 M8 0.401 M9 0.401
-  V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
-} {
-  [$tech findLayer $layer] setResistance $ohms
-}
+set_kit_sheet_resistance
 
 # LOAD
 # Each bank at its signed-off power (B8: 52.4 mW) and each SRAM at 4.8 mW,
