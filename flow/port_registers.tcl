@@ -153,6 +153,38 @@ dict for {name inst} $registers {
 }
 puts "east port registers and gates: [dict size $registers] ($gates gates behind the inputs, $cone_gates in front of the registers) in a column of $::env(PORT_COLUMN) um"
 
+# FILL DATA REGISTERS
+# The fill data registers drive all four banks. Beside their pins on the east
+# edge they stood 560 um from bank 0's fill pins, a path that missed setup by
+# 61.5 ps on R12's global route, and their inputs took about 1,200 hold
+# buffers within 20 um of the pins (R11, R12), the densest tile of the die.
+# They go to a column FILL_COLUMN um in from the east edge, where the wire
+# from the pins covers their hold and both paths fit in the cycle.
+set fill_registers {}
+foreach bterm [$block getBTerms] {
+  if {![string match rf_fill_data* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] && [$iterm isInputSignal] && ![dict exists $registers [$inst getName]]} {
+      dict set fill_registers [$inst getName] $inst
+    }
+  }
+}
+if {[dict size $fill_registers] != 256} {
+  error "expected 256 fill data registers on rf_fill_data, found [dict size $fill_registers]"
+}
+set fill_x [expr {[$core xMax] - int($::env(FILL_COLUMN) * 1000)}]
+set fill_region [odb::dbRegion_create $block fill_data_registers]
+$fill_region setRegionType INCLUSIVE
+odb::dbBox_create $fill_region [expr {$fill_x - 10000}] [$core yMin] [expr {$fill_x + 10000}] $strip_top
+set fill_group [odb::dbGroup_create $fill_region fill_data_registers]
+dict for {name inst} $fill_registers {
+  $fill_group addInst $inst
+}
+puts "fill data registers: [dict size $fill_registers] in a column 20 um wide, $::env(FILL_COLUMN) um from the east edge"
+
 # HOST REQUEST READY
 # host_req_ready follows host_req_write and host_req_addr[7:6] within the
 # cycle and has 170 ps inside the die. On T15 its gates stood away from the
