@@ -78,7 +78,9 @@ foreach inst [$block getInsts] {
 # every net that it marks, so this session only chooses the swaps, and
 # flow/eco_apply.tcl sets them on the routed database read afresh.
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence vt_swap
+# Its last-gasp pass sized AO221x1 up to AO221x2 on B9 despite the sequence,
+# so that pass is skipped.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence vt_swap -skip_last_gasp
 
 # SLEW
 # The swaps above are chosen for setup alone. On B7 one RVT inverter left
@@ -108,9 +110,14 @@ foreach pin $slew_pins {
     replace_cell [$inst getName] ${base}SL
   }
 }
-set slew_left [llength [slew_violators]]
-if {$slew_left} {
-  error "$slew_left pins stay over the slew limit after the SLVT swaps"
+# Pins still over the limit go to the summary rather than stop the step, so
+# that the bank reaches sign-off, whose electrical check judges them. On B9
+# two pins were left after the swaps, and the stop left the bank without
+# views.
+set slew_left [slew_violators]
+if {[llength $slew_left]} {
+  sta::with_output_to_variable report {report_check_types -max_slew -violators}
+  puts $summary "slew: [llength $slew_left] pins stay over the limit after the SLVT swaps:\n$report"
 }
 
 set changed {}
