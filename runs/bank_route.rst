@@ -323,3 +323,82 @@ workload (an estimate: 37.9 mW of it is the typical-only SRAM models).
 gatesim passes 24 of 24 items, coverage 100% of lines and branches,
 mutants 96.7% (100% in control). The record check passed, so
 runs/signoff.csv keeps its figures. B8 is the signed-off bank.
+
+B9: the bank with the read data register
+----------------------------------------
+
+B9 is the first bank built from the RTL with the read data register
+(4240ffa) and with the route stage's two repair rounds (6809a69). The
+register adds 512 flops beside the data SRAMs, and the floorplan grew from
+408 to 416 core rows to keep the placed utilization at 55%.
+
+==========================  =============================================
+stage                       B9
+==========================  =============================================
+placement                   setup -0.2 ps, hold +8.2 ps, 33,810 logic
+                            cells (6,010 flops), SLVT 5.1%
+tree                        SS setup +0.2 ps, FF hold +9.9 ps
+route stage, round 1        repair to -52.0 ps (1,172 endpoints at
+                            first), 1,177 hold buffers; after it:
+                            setup -68.1 ps, hold +10.7 ps
+route stage, round 2        setup -57.8 ps, hold +15.0 ps
+detailed route              15,513, 2,691, 2,407, 111, 4, 0 violations
+                            in six passes, about one hour on 8 threads
+ECO, extracted              SS setup -67.1 ps before the swaps; 64 SLVT
+                            swaps; 2 pins 4.4 ps over the slew limit
+final                       SS setup -60.1 ps (TNS -1,698.5 ps), hold
+                            +32.0 ps (SS) and +9.6 ps (FF)
+==========================  =============================================
+
+Every setup miss starts at ``rsp_ready``, whose port budget leaves 400 ps
+inside the bank, and ends at a response output register. Its cone zigzags
+across the bank: the input buffer stands at x = 89 um, the OA22 that forms
+the output register's enable at x = 15.5 um, its fanout buffers at 46.8 um,
+the OA211 that picks the next beat at 112.1 um and the AOI21 before the
+register at 81.1 um. The OA211 alone takes 172 ps driving 11.4 fF:
+
+::
+
+    rsp_ready (in)                  9.8   994.2
+    input4708/Y  BUFx12f_SL        20.6  1014.8
+    _38366_/Y    OA22x2_SL         72.0  1086.8
+    place3377/Y  BUFx6f_SL         24.5  1111.2
+    place3367/Y  BUFx16f_SL        29.7  1141.0
+    _39741_/Y    OA211x2_SL       172.0  1312.9
+    _39742_/Y    AOI21x1_SL        37.9  1350.9
+    slack (global route, SS)                 -57.8
+
+The route stage's two rounds and the ECO's threshold swaps do not move
+cells, so they could not mend this. The top already keeps the cone of
+``host_req_ready`` in a box beside its pins (flow/port_registers.tcl); the
+same for ``rsp_ready`` in the bank is the next fix, and it needs the bank
+built again.
+
+Two steps of the ECO stopped B9 and were changed (flow/eco.tcl). Pins left
+over the slew limit after the SLVT swaps now go to the ECO's summary instead
+of stopping the step, since the sign-off's electrical check judges them.
+The resizer's last-gasp pass sized AO221x1 up to AO221x2 despite the swap
+sequence, which the footprint check rejected, so that pass is skipped.
+
+``make signoff-bank SIGNOFF_CORES=6`` on B9:
+
+::
+
+    FAIL  electrical   16 of 19 items passed
+            fail slew/func/SS: 2 pins over; worst _48603_/B 0.3244 ns (at most 0.32), _43942_/A2 0.3244 ns (at most 0.32)
+    FAIL  slack        52 of 54 items passed
+            fail setup/func/SS: -0.062099 ns (at least 0), rsp_ready to rsp_data[215]_reg/D; 102 of 12716 endpoints miss, by 1.897 ns in all
+    FAIL  record       11 of 18 items passed
+    SIGNOFF FAIL fmc_bank (not signed off): 26 passed; failed: slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals
+
+The record check compares B9's figures with B8's row in runs/signoff.csv:
+hit latency 9 (8), one bank's hit interval 2.49 cycles (2), cell area
+5,332.8 um2 (5,027.8), power 54.0 mW (52.5), setup -62.1 ps (+10.0), timed
+endpoints 39,248 (36,092) and wire length 362,860 um (342,490). The first
+four follow from the read data register, the setup figure from the miss
+above. The row stays B8's until a bank passes.
+
+The collar rule (scripts/collar_rule.py) on B9's final netlist passes 16 of
+16: the 512 live read pins of the data SRAMs reach 512 flop D pins through
+buffers alone, where B8 had 7 logic cells on the way. The routed layout is
+in fmc_bank_b9_final.png.

@@ -370,6 +370,36 @@ slack here is an estimate.
      - 175
      - 29,353 placed; 37,455 after the route stage's repair
      - 744 x 196.3 die
+   * - `bank route`_ B9
+     - the read data register (4240ffa), two repair rounds (6809a69)
+     - routed, GDS, views, whole sign-off run: SIGNOFF FAIL on slack, electrical and record, 26 passed
+     - -62.1 (sign-off)
+     - -1,897 (sign-off)
+     - +9.6 (FF)
+     - 3 edges at the first global route
+     - 0
+     - 33,810 placed
+     - 176 x 113.4 outline, 55% placed
+   * - `top clock tree`_ R12
+     - T21 (6809a69: port registers after the tree, two repair rounds) on the B8 views, scratch build
+     - global route and two repair rounds; detailed route stopped in its first pass
+     - -61.5 (global route)
+     - 
+     - -15.0 (FF, global route)
+     - 0
+     - 
+     - 29,305 placed
+     - 744 x 198.5 die
+   * - `top clock tree`_ T22/R13
+     - fill data registers 250 um in from the east edge (1f98053), B8 views, scratch build
+     - placement, tree, global route and two repair rounds; detailed route running at landing
+     - -9.0 (placed); +6.4 (global route)
+     - -11.0 (placed)
+     - +14.8 (global route)
+     - 0
+     - 
+     - 28,978 placed
+     - 744 x 198.5 die
 
 .. _trial synthesis: trial_synthesis.rst
 .. _bank placement: bank_placement.rst

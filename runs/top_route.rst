@@ -748,3 +748,90 @@ strip (the bank input buffers and the route stage's 1,797 hold buffers),
 which is the likely cause of the slower end; the markers' places were not
 read. The route was stopped at landing, so R11 has no routed database,
 extracted figures, GDS or sign-off run.
+
+R12 and T22: repair rounds, port registers and a fill data column
+-----------------------------------------------------------------
+
+R12 placed the top again (T21, 6809a69's flow on the bank abstract of B9's
+placement) and built its tree and route stage in a scratch folder on B8's
+views, since B9 had no views yet. Two changes were under test: the route
+stage repairs twice on global-route parasitics (``REPAIR_ROUNDS=2``), and
+the tree stage brings port registers toward the mean clock arrival
+(flow/top_tree.tcl, ``PORT REGISTERS``).
+
+The port register step moved 5 gates and added 17 delay buffers. Its effect,
+timed as the tree stage times it (clock wires at M5's values, placement
+estimates), against the same placement with the old tree step:
+
+::
+
+                              old tree step        R12
+    port registers, SS        -35.4 .. +31.6 ps    -15.1 .. +27.8 ps
+    port registers, FF        -31.1 .. +24.9 ps    -19.8 .. +25.7 ps
+    tree stage, SS setup      (not run)            -2.1 ps
+    tree stage, FF hold       (not run)            +9.9 ps
+
+These figures depend on the wire model more than on the tree. With the
+kit's default clock wire values the same R12 tree reads -62.4 .. +66.3 ps at
+SS. On R10's final database, leaf by leaf, the placement estimate at M5
+values differed from the extracted arrival by 8.2 ps on average with a
+standard deviation of 26.0 ps, and R10's extracted port registers spread
+from -62.5 to +50.0 ps. So the step's 15 ps window on estimates cannot by
+itself hold the sign-off's 30 ps on routed wires.
+
+The route stage's two rounds did not converge on R12:
+
+::
+
+    round 1: setup repair to +5.7 ps, 786 hold buffers; after legalization
+             and incremental global route: setup -126.9 ps, hold -8.4 ps
+    round 2: setup repair to +6.6 ps, 3 hold buffers; after it:
+             setup -61.5 ps, hold -15.0 ps
+    worst:   fill_data[19]_reg -> u_bank0/fill_data[19], 765 ps of wire and
+             buffers from the east edge to bank 0's pins
+
+The fill data registers stood beside their pins on the east edge (x from
+676 to 741 um), 560 um from bank 0's fill pins (x from 118 to 179 um). Their
+inputs also took the hold buffers that made the densest tile of the die: on
+R11's and R12's trees one 10 um tile at the east edge was 69% and 70% full
+with 1,594 and 1,649 pins, and on R12 the 20 um square around it held 1,217
+BUFx2 hold buffers, in chains of up to six behind rf_fill_data. That is the likely cause of R11's stalled detailed route,
+although no marker file of R11 was kept to show it (the route stage now
+writes one every fourth pass). R12's detailed route was stopped in its first
+pass once T22 had shown the fix.
+
+T22 puts the 256 fill data registers in a 20 um column 250 um in from the
+east edge (flow/port_registers.tcl, 1f98053). The wire from the pins then
+covers their hold, and both paths fit in the cycle:
+
+::
+
+                              T21/R12              T22
+    placed WNS (TNS)          -27.6 (-39.9) ps     -9.0 (-11.0) ps
+    logic cells placed        29,305               28,978
+    tree stage hold buffers   3,073                26
+    tree stage SS setup       -2.1 ps              -7.6 ps
+    tree stage FF hold        +9.9 ps              -0.3 ps
+    densest 10 um tile        70%, 1,649 pins      51%, 928 pins
+
+On T22's tree the port registers read -15.1 .. +66.4 ps at SS (M5 values).
+The late ones are the host response registers on ten ungated leaves
+(clknet_leaf_80_clk to clknet_leaf_89_clk, +57 to +66 ps), which the step
+does not pull earlier: it moves late gates only. Two tries to pull leaves
+made things worse and were dropped: hanging them from a new buffer on their
+feed (+140.8 ps at worst, on T21), and moving each whole port leaf's buffer
+up the tree to the net that the estimate pointed to, which loaded the upper
+nets so that the leaves read from -14.7 to +97.6 ps (on T22). This is open.
+
+T22's route stage (R13, on B8's views, scratch build) routed globally with no
+overflow (18.7% of the tracks, M7 0.8%) and converged in its two rounds:
+
+::
+
+    round 1: 995 setup endpoints at first, 73 hold buffers; after it:
+             setup -12.9 ps, hold -39.0 ps (FF, merge scan inputs)
+    round 2: setup +6.4 ps, hold +14.8 ps (global-route estimates)
+
+Its detailed route was running at landing and was stopped there. R13 uses
+B8's views, so its timing is not that of a top on B9. The next top run is
+the whole make flow on the next signed-off bank.
