@@ -893,8 +893,8 @@ flops at the top and 5,484 in a bank, 685 to 694 flops a chain over all 40
 chains, a ratio of 1.013. One load takes about 700 shift cycles.
 
 The read data register adds 526 flops to each bank (6,010 after synthesis).
-A bank chain then holds about 751 flops, against up to 745 at the top, which
-no placed run has checked yet.
+A bank chain then holds 751 or 752 flops, against 744 or 745 at the top, on
+the placed B9 and T22 (longest over shortest 1.011).
 
 Test
 ----

@@ -40,7 +40,7 @@ placement.
 | partition utilization | 56% | 55.5% placed, 57% routed | scripts/check_targets.py on B5 |
 | channels between partitions | at most 10 um | 10.0 um | scripts/check_targets.py on T12; the banks stand as before on T16 |
 | SLVT share | at most 32% of cells | 6.4% of 203,945 cells over all levels, final (scripts/level_targets.py); bank 6.1%, top 3.6% placed | R10 with B8; flow reports on B7 and T19 |
-| scan | 8 chains per instance and 8 at the top, within 10% | 40 chains of 685 to 745 flops (1.088) on B8 and T19; every bank chain shifted in B8's final netlist (make scan-sim-bank: 8 chains, 5,484 flops, 1,436 shift cycles); the top's chain shift not run on R10 | flow scan reports on B8 and T19; make scan-sim-bank on B8 |
+| scan | 8 chains per instance and 8 at the top, within 10% | 40 chains of 744 to 752 flops (1.011) on B9 and T22; 685 to 745 (1.088) on B8 and T19; every bank chain shifted in B8's final netlist (make scan-sim-bank: 8 chains, 5,484 flops, 1,436 shift cycles); the top's chain shift not run on R10 | flow scan reports on B9 and T22, B8 and T19; make scan-sim-bank on B8 |
 | static IR drop | 3% per rail: 1.0% in a bank, 2.0% at the top | bank 0.79% (sign-off on B8); top R10 4.26% VDD, 3.49% VSS (sign-off ir, fails); top grid of R11 1.76% VDD (estimate, scripts/grid_estimate.tcl on T20) | sign-off on B7 |
 | coverage | 90% of lines and branches | top and bank pass (sign-off coverage) | sign-off on B7; top at ce52dd8 |
 | mutants | 85% of 30, 70% of 20 in control | top and bank checks pass on the current RTL; top 28 of 30 and bank 29 of 30 in the recorded draw | sign-off on B7, and at ce52dd8 for the top; runs/function_checks.rst, 5ca5f0d draw |
