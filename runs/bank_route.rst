@@ -368,8 +368,11 @@ register at 81.1 um. The OA211 alone takes 172 ps driving 11.4 fF:
     _39742_/Y    AOI21x1_SL        37.9  1350.9
     slack (global route, SS)                 -57.8
 
-The route stage's two rounds and the ECO's threshold swaps do not move
-cells, so they could not mend this. The top already keeps the cone of
+The OA22 stands beside ``rsp_valid_reg`` at (14.3, 37.8) um, whose other
+input it takes, and that register, an output port register, stands 78 um
+west of its pin at x = 92 um, next to the ``rsp_ready`` pin at 89.4 um. The
+route stage's two rounds and the ECO's threshold swaps do not move cells, so
+they could not mend this. The top already keeps the cone of
 ``host_req_ready`` in a box beside its pins (flow/port_registers.tcl); the
 same for ``rsp_ready`` in the bank is the next fix, and it needs the bank
 built again.

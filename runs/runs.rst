@@ -392,7 +392,7 @@ slack here is an estimate.
      - 744 x 198.5 die
    * - `top clock tree`_ T22/R13
      - fill data registers 250 um in from the east edge (1f98053), B8 views, scratch build
-     - placement, tree, global route and two repair rounds; detailed route running at landing
+     - placement, tree, global route and two repair rounds; detailed route stopped at landing in its second pass, 16,453 violations after the first
      - -9.0 (placed); +6.4 (global route)
      - -11.0 (placed)
      - +14.8 (global route)

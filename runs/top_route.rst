@@ -832,6 +832,9 @@ overflow (18.7% of the tracks, M7 0.8%) and converged in its two rounds:
              setup -12.9 ps, hold -39.0 ps (FF, merge scan inputs)
     round 2: setup +6.4 ps, hold +14.8 ps (global-route estimates)
 
-Its detailed route was running at landing and was stopped there. R13 uses
+Its detailed route took 43 min 37 s for the first pass on 8 threads and
+left 16,453 violations (R11: 18,322), 3,762 of them eolKeepOut on M2. The
+second pass was under way at landing and the run was stopped there, so it
+shows nothing yet about the late passes where R11 stalled. R13 uses
 B8's views, so its timing is not that of a top on B9. The next top run is
 the whole make flow on the next signed-off bank.
