@@ -24,6 +24,11 @@ BANK_POWER_PIN_LAYER := M6
 BANK_PLACE_DENSITY := 0.70
 BANK_TOP_LAYER := M6
 BANK_IR_SOURCE := FULL
+# The response output registers and rsp_ready's gates stand in a box this
+# high over the response pins, from this far west of the outer pins to the
+# first macro beside them (flow/response_registers.py).
+BANK_RESPONSE_HEIGHT := 14.0
+BANK_RESPONSE_MARGIN := 6.0
 BANK_ENV = RESULT_DIR=$(BANK) SDC_FILE=$(BANK_SDC) MACRO_HALO=$(BANK_MACRO_HALO) \
   POWER_PIN_LAYER=$(BANK_POWER_PIN_LAYER) PLACE_DENSITY=$(BANK_PLACE_DENSITY) TOP_ROUTING_LAYER=$(BANK_TOP_LAYER) \
   IR_SOURCE=$(BANK_IR_SOURCE)
@@ -113,10 +118,13 @@ $(BANK)/pdn.odb: $(BANK)/pdn.sum
 	$(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/pdn.log flow/pdn_bank.tcl
 
 $(BANK)/scan.sum: $(BANK)/pdn.odb flow-force
-	$(call stamp,$< flow/scan_swap.py)
+	$(call stamp,$< flow/scan_swap.py flow/response_registers.py,response box $(BANK_RESPONSE_HEIGHT) margin $(BANK_RESPONSE_MARGIN))
 
+# The response registers get their box once they are scan flops.
 $(BANK)/scan.odb: $(BANK)/scan.sum
 	$(BANK_ENV) $(OPENROAD_PY) flow/scan_swap.py > $(BANK)/logs/scan.log 2>&1 || { tail $(BANK)/logs/scan.log; exit 1; }
+	$(BANK_ENV) RESPONSE_HEIGHT=$(BANK_RESPONSE_HEIGHT) RESPONSE_MARGIN=$(BANK_RESPONSE_MARGIN) $(OPENROAD_PY) flow/response_registers.py \
+	  > $(BANK)/logs/response_registers.log 2>&1 || { tail $(BANK)/logs/response_registers.log; exit 1; }
 
 $(BANK)/global_place.sum: $(BANK)/scan.odb flow-force
 	$(call stamp,$< flow/global_place.tcl flow/kit.tcl $(BANK_SDC),density $(BANK_PLACE_DENSITY) layers $(BANK_TOP_LAYER))
