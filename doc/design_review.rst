@@ -180,9 +180,9 @@ The runs named in the table are these:
        Every core ready is a flop of its own that takes the reset one edge
        ahead of the core, so it falls at the edge at which the logic behind
        it enters reset.
-     - test=reset_core and test=reset_apb pass, make xcheck passes. Open:
-       sign-off's crossings check has passed on the placed top but not yet
-       run on a final netlist
+     - test=reset_core and test=reset_apb pass, make xcheck passes, and
+       sign-off's crossings check passes 9 of 9 items on the top's final
+       layout of R10 (runs/top_route.rst, R10)
    * - L1
      - The R13 fix as first built did not hold. With the remote port held,
        writes filled a bank's remote queue, the write at the bank's head

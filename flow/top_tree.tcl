@@ -262,13 +262,14 @@ if {$split_leaves} {
 
 # PORT REGISTERS
 # The port budgets count from the mean clock arrival over every register, and
-# registers on port paths must come within 30 ps of it at every corner. On
+# registers on port paths must come within 50 ps of it (5% of the period) at
+# every corner. On
 # R11's tree, timed with the kit's clock wire values, the host input registers
 # came up to 95 ps early and the remote fabric's fill and payload registers up
 # to 58 ps late at SS, and as much at FF, so the rf_fill_data inputs took
 # 1,108 hold buffers in one corner of the die. On R10 a leaf's arrival on
 # placement estimates differed from extracted wires by 26 ps (one standard
-# deviation), so the window here is half the limit. A gate whose registers are
+# deviation), so the window here is 15 ps. A gate whose registers are
 # mostly port registers moves as a whole: when
 # they come late its pin moves up the buffers above it to the net that comes
 # nearest, and while they come early it takes delay buffers at its pin. Port
