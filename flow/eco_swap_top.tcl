@@ -64,6 +64,7 @@ puts $summary [slack_line "routed:"]
 set hold_start [expr {min([worst SS min], [worst FF min])}]
 
 set swapped {}
+set cells {}
 for {set round 0} {$round < 12 && [worst SS max] < $margin} {incr round} {
   # The output pins on the paths come first, in one pass: a slack query of
   # the other corner searches again and frees the paths (signal 6 in
@@ -80,14 +81,16 @@ for {set round 0} {$round < 12 && [worst SS max] < $margin} {incr round} {
   }
   set candidates {}
   foreach pin $pins {
-    set name [get_full_name [get_cells -of_objects $pin]]
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    set name [$inst getName]
     if {[dict exists $candidates $name] || [dict exists $swapped $name]} {
       continue
     }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
       continue
     }
+    dict set cells $name $cell
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base]} {
       continue
@@ -106,7 +109,7 @@ for {set round 0} {$round < 12 && [worst SS max] < $margin} {incr round} {
     if {$master eq "NULL"} {
       error "no master $new for $name"
     }
-    replace_cell $name $new
+    replace_cell [dict get $cells $name] $new
   }
   # The incremental update after the swaps read -422.7 ps at SS on the
   # bank's routed database, where a session that made the same swaps and
@@ -117,7 +120,7 @@ for {set round 0} {$round < 12 && [worst SS max] < $margin} {incr round} {
   dict for {name entry} $candidates {
     lassign $entry old new pin
     if {[get_property $pin slack_min] < $hold_floor} {
-      replace_cell $name $old
+      replace_cell [dict get $cells $name] $old
       dict unset candidates $name
       incr reverted
     }
@@ -151,10 +154,14 @@ foreach pin $slew_pins {
     puts $summary "slew: the net of $pin has no cell driver (a port drives it), not swapped"
     continue
   }
-  set name [get_full_name [get_cells -of_objects $driver]]
-  set master [[[$block findInst $name] getMaster] getName]
+  # The timer's names hold brackets bare, the database's escaped, so the
+  # instance is looked up through the timer and written by its database name.
+  # R14 stopped here on a name with brackets.
+  set cell [get_cells -of_objects $driver]
+  set name [[sta::sta_to_db_inst $cell] getName]
+  set master [[[sta::sta_to_db_inst $cell] getMaster] getName]
   if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base] && ![dict exists $swapped $name]} {
-    replace_cell $name ${base}SL
+    replace_cell $cell ${base}SL
     dict set swapped $name [list $master ${base}SL $driver]
   }
 }
