@@ -1,4 +1,5 @@
 source flow/kit.tcl
+source flow/eco_detailed_route.tcl
 set result_dir $::env(RESULT_DIR)
 
 read_db $result_dir/eco_swapped.odb
@@ -192,7 +193,9 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
-detailed_route -output_drc $result_dir/reports/eco_route_drc.rpt -output_maze $result_dir/logs/eco_route_maze.log -verbose 1
+foreach note [eco_detailed_route $result_dir rerouted] {
+  puts $note
+}
 dict for {net rule} $rules {
   $net setNonDefaultRule $rule
 }

@@ -85,7 +85,7 @@ $(2)/route.odb: $(2)/route.sum
 	$$($(3)) $$($(1)_ROUTE_SETTINGS) $$(OPENROAD) -log $(2)/logs/route.log flow/route.tcl
 
 $(2)/eco.sum: $(2)/route.odb $(6) flow-force
-	$$(call stamp,$$(filter-out flow-force,$$^) $$(if $$($(1)_ECO_SWAPS),$$($(1)_ECO_SWAP_SCRIPT) flow/eco_apply.tcl) $$($(1)_ECO_ROUTE_SCRIPT) flow/kit.tcl $$($(4)),$$(ECO_SETTINGS) $$($(1)_ECO_ROUTE_SETTINGS))
+	$$(call stamp,$$(filter-out flow-force,$$^) $$(if $$($(1)_ECO_SWAPS),$$($(1)_ECO_SWAP_SCRIPT) flow/eco_apply.tcl) $$($(1)_ECO_ROUTE_SCRIPT) flow/eco_detailed_route.tcl flow/kit.tcl $$($(4)),$$(ECO_SETTINGS) $$($(1)_ECO_ROUTE_SETTINGS))
 
 # In the bank, the repair's session extracts and chooses threshold swaps, a
 # second one sets them on the routed database, and a third mends far clock
