@@ -405,3 +405,52 @@ The collar rule (scripts/collar_rule.py) on B9's final netlist passes 16 of
 16: the 512 live read pins of the data SRAMs reach 512 flop D pins through
 buffers alone, where B8 had 7 logic cells on the way. The routed layout is
 in fmc_bank_b9_final.png.
+
+B10 and B11: the response registers in a box over their pins
+-------------------------------------------------------------
+
+A new step after the scan swap (flow/response_registers.py) puts the 268
+response output registers, the cells between them and their pins, the four
+gates right behind ``rsp_ready`` and the 609 gates that ``rsp_ready``
+reaches in front of the registers' D pins into an inclusive region along
+the bottom edge over the response pins. Buffers and inverters count as no
+level on the way and stay out, since placement replaces the buffer trees of
+synthesis.
+
+B10's box ran from 6 um west of the outer response pin to 6 um east of the
+other (x 22.4 to 98.0 um) and 12 um up, so it reached into the 8 um channel
+between the tag SRAMs (x 84 to 92 um) that carries their read data.
+``rsp_data[196]_reg`` landed in that channel at (88.5, 9.2) um and its
+output inverter above the SRAMs at (75.4, 23.8) um. After the route stage's
+second round the register drove 43.2 fF at 564 ps of slew, and the path to
+its pin read -225.6 ps; global routing was congested in the channel. The
+ECO only swaps thresholds, so B10 was stopped in detailed routing.
+
+B11 clips the box at the first macro beside it (x 22.4 to 67.4 um, 14 um
+high) and adds the output inverters to the group:
+
+==========================  =============================================
+stage                       B11
+==========================  =============================================
+placement                   setup 0.0 ps, hold +8.9 ps, 34,025 logic
+                            cells (6,010 flops), SLVT 5.0%
+tree                        SS setup +0.2 ps, FF hold +9.9 ps, 1,722 hold
+                            buffers
+route stage, round 1        959 hold buffers; after it: setup +15.2 ps,
+                            hold +13.1 ps
+route stage, round 2        setup +12.6 ps, hold +15.0 ps
+detailed route              15,360, 2,958, 2,348, 200, 35, 23, 23, 0
+                            violations in eight passes, 59 min on 8 threads
+ECO, extracted              SS setup -11.2 ps before the swaps, +10.1 ps
+                            after 63; hold +31.0 ps (SS), +9.9 ps (FF)
+==========================  =============================================
+
+On B10's tree the response registers, packed near the bottom edge, took
+their clock 44 ps before the reference register (307 against 351 ps at SS),
+which costs ``rsp_ready`` that much of its budget. On B11 the worst setup
+path after the route stage starts at ``rr_ready``, not ``rsp_ready``.
+
+The ECO's detailed route stopped with DRT-1231 on ``bist_addr[5]_reg/SE``
+beside the two clock pins that the step moves. The top's step already
+rerouted such a pin's net and ran again; that loop now serves both levels
+(flow/eco_detailed_route.tcl), and B11's ECO runs its second attempt.

@@ -401,6 +401,37 @@ slack here is an estimate.
      - 28,978 placed
      - 744 x 198.5 die
 
+   * - `bank route`_ B10
+     - response registers in a box over their pins, reaching into the tag SRAMs' channel, scratch build
+     - global route and two repair rounds; stopped in detailed routing
+     - -33.8 (placed); -225.6 (global route)
+     - -1,102 (placed)
+     - +15.0 (global route)
+     - congestion in the tag SRAMs' channel
+     - 
+     - 34,262 placed
+     - 176 x 113.4 outline
+   * - `bank route`_ B11
+     - the box clipped at the tag SRAMs, output inverters in it, scratch build
+     - routed to zero violations; ECO route under way at landing
+     - 0.0 (placed); +12.6 (global route); +10.1 (ECO, extracted)
+     - 0 (placed)
+     - +9.9 (FF, ECO, extracted)
+     - 6 edges at the first global route
+     - 0
+     - 34,025 placed
+     - 176 x 113.4 outline
+   * - `top clock tree`_ R14
+     - make flow on f88a1a5 with the fill data column, on the B9 views
+     - routed, ECO, final, GDS, views; sign-off runs with --only
+     - -0.3 (final, extracted)
+     - -0.3 (final)
+     - -14.4 (FF, final)
+     - 0
+     - 0
+     - 28,978 placed
+     - 744 x 198.5 die
+
 .. _trial synthesis: trial_synthesis.rst
 .. _bank placement: bank_placement.rst
 .. _top placement: top_placement.rst

@@ -838,3 +838,78 @@ second pass was under way at landing and the run was stopped there, so it
 shows nothing yet about the late passes where R11 stalled. R13 uses
 B8's views, so its timing is not that of a top on B9. The next top run is
 the whole make flow on the next signed-off bank.
+
+R14: the whole top flow with the fill data column, on B9's views
+-----------------------------------------------------------------
+
+R14 is ``make top-gds top-views`` on f88a1a5 in the project's build, on the
+views of B9 (the bank with the read data register, which fails setup at
+sign-off; see runs/bank_route.rst). Its placement is T22's to the cell.
+
+::
+
+    placement            setup -9.0 ps (TNS -11.0 ps), 28,978 logic cells
+    tree                 SS setup -14.6 ps (TNS -19.3 ps), FF hold -5.6 ps, 32 hold buffers
+    global route         0 overflow, 18.8% of the tracks
+    repair round 1       4 and 122 hold buffers; after it: setup -26.5 ps, hold -50.2 ps
+    repair round 2       setup +6.0 ps, hold +12.9 ps (global-route estimates)
+    detailed route       16,982, 2,844, 2,101, 68, 7, 7, 0 violations in seven
+                         passes, 1 h 53 min on 12 threads
+    ECO, extracted       SS setup -73.0 ps before the swaps, +11.4 ps after 643
+                         SLVT swaps; hold -5.5 ps (SS), -14.4 ps (FF)
+    final                SS setup -0.3 ps (rf_fill_data[141] into its register),
+                         hold -5.5 ps (SS) and -14.4 ps (FF, TNS -53.9 ps,
+                         rf_req_addr[32]_reg to rf_req_wmask[13]_reg), 60% utilization
+
+This is the first top on a bank with the read data register to reach GDS
+and views, and the first whose detailed route ended at zero violations
+since R10. Without the hold buffers that R11 and R12 put beside the fill
+pins, the late passes no longer stall.
+
+The ECO's slew step first stopped on a driver whose name holds brackets:
+the database lookup took the timer's bare name, which the database holds
+escaped, and returned nothing. The timing swaps had skipped such cells
+without a word. Both now take the database instance from the timer's cell
+(flow/eco_swap_top.tcl), and the stage ran again from the routed database.
+
+Thirty-five pins stood over the 320 ps slew limit before the drivers'
+swaps. Most of those left are the inputs of leaf buffers below the merge's
+bank 3 gates (up to 380 ps at SS), whose gated nets the swaps cannot mend.
+Port registers on R14's tree read -15.0 to +63.8 ps from the mean at SS and
+-24.9 to +51.6 ps at FF on placement estimates (the limit is 50 ps). The late
+ones are the same host response leaves as on T22. A third try moved every
+tree buffer whose registers were mostly late port registers up its branch
+(on R14's placement, scratch build). It moved ten subtrees, one of them a
+whole half of the register tree, and the port leaves then read -14.9 to
++132.5 ps, so it was dropped.
+
+R14 went to sign-off in three runs with ``--only`` (timing checks; layout
+checks; drc and lvs), each with its own folder. As far as they came by
+landing:
+
+::
+
+    PASS  placement 4 of 4, grid 7 of 7, lvs 7 of 7, parasitics 3 of 3, corners 14 of 14
+    N/A   antenna (the kit has no antenna rules)
+    fail  setup/func/SS: -0.000323 ns, rf_fill_data[141] to fill_data[141]_reg/D; 2 of 13883 endpoints miss
+    fail  hold/func/SS: -0.005455 ns, release_sent_reg/QN to u_merge.out_skid_tag[2]_reg/SI; 1 of 13910 endpoints miss
+    fail  hold/func/FF: -0.014401 ns, rf_req_addr[32]_reg/QN to rf_req_wmask[13]_reg/SI; 7 of 13910 endpoints miss
+    fail  slew/func/SS: 19 pins over; worst clkbuf_leaf_16_u_merge.gen_bank[3].gen_slot[1].u_gate.gclk/A 0.3779 ns (at most 0.32)
+
+shift and bist fail the same items with the same paths. The clocks, sdc,
+constrained, exceptions, levels, faults, drc, macros, routing, power and
+ir checks had not ended by landing.
+
+Own checks on R14 with B9. scripts/flat_timing.py fails all six mode and
+corner runs, on the top's own misses above: func and bist at SS setup
+-2.2 ps (4 endpoints) and hold -5.5 ps, FF hold -14.4 ps (7 endpoints).
+Setup across a bank boundary is at least +5.9 ps at SS
+(``u_rarb.gen_bank[0].u_gate.enable_reg`` into ``u_bank0/rr_line[15]_reg``),
+where R10 read -86.7 ps before the views' setup values took 80 ps of input
+slew; hold across a boundary is at least +1.0 ps at FF. The script lists 77
+drivers without parasitics, not yet explained. scripts/level_targets.py:
+189,870 placed cells and 19,715 taps over all levels, SLVT 5.7%, bank
+utilization 55.4%, channels 10 um; the 1,718 top port registers see 608.1
+to 692.8 ps at SS (84.7 ps of spread) and each bank's boundary clock comes
+within 22.2 ps of the top registers facing it. scripts/collar_rule.py passes
+16 of 16.

@@ -15,10 +15,12 @@ clock as four hardened bank partitions (`fmc_bank`) under a top (`fmc_top`).
 The design is **not signed off**. B8, the bank before the read data
 register, ended its whole sign-off run in SIGNOFF PASS with 29 checks. B9,
 the bank with it, fails on setup (-62.1 ps), slew and the record (26 checks
-passed; runs/bank_route.rst under B9). The top (R10) was built to GDS on
-B8's views; its state and its sign-off runs are in runs/top_route.rst under
-R10 and in signoff/pending. The later top runs (R11, R12, T22) were stopped
-before or in detailed routing (runs/top_route.rst).
+passed; runs/bank_route.rst under B9). B11 keeps the response registers in a
+box over their pins and read +10.1 ps at SS on extracted wires, but its ECO
+route and sign-off had not ended by landing (runs/bank_route.rst, B10 and
+B11). The top R14 was built to GDS and views on B9's views with the fill
+data column, and routed to zero violations; its sign-off runs with --only
+are in runs/top_route.rst under R14 and in signoff/pending.
 
 ## Targets and results
 
@@ -32,19 +34,19 @@ placement.
 |---|---|---|---|
 | core clock, bank | 1.0 GHz, placed worst slack at least -50 ps | -0.2 ps (TNS -0.2 ps) with the read data register; -2.4 ps (TNS -6.4 ps) before it | runs/bank_route.rst B9, 4240ffa; B7 (placement of B8), 58ee3fb |
 | core clock, top | 1.0 GHz, placed worst slack at least -50 ps | -9.0 ps (TNS -11.0 ps) with the fill data registers in their column; -14.4 ps (TNS -22.6 ps) on T20; -1.3 ps (TNS -2.0 ps) on the earlier views | runs/top_route.rst T22, 1f98053; R11 (placement T20), 67ae97f; R10 (T19), d740f7d |
-| setup and hold at SS and FF, every mode, routed | slack not negative | bank B9 (read data register): setup -62.1 ps at SS from rsp_ready, hold +9.6 ps (sign-off); bank B8: setup +12.5 ps, hold +9.5 ps (sign-off, worst of SS and FF); top R10 (its own final report, extracted): SS setup +6.1 ps, FF hold -25.7 ps (TNS -134.8 ps); flat across both levels: SS setup -86.7 ps in func and bist (fill data into bank 0), FF hold -25.7 ps | runs/bank_route.rst B9 and B8; runs/top_route.rst R10, d740f7d; scripts/flat_timing.py on R10 and B8 |
+| setup and hold at SS and FF, every mode, routed | slack not negative | top R14 on B9 (sign-off run with --only): setup -0.3 ps at SS (2 endpoints), hold -5.5 ps (SS), -14.4 ps (FF); flat across both levels on R14 and B9: SS setup -2.2 ps, boundary setup at least +5.9 ps; bank B11: SS setup +10.1 ps, FF hold +9.9 ps (ECO report, extracted, before its ECO route); bank B9 (read data register): setup -62.1 ps at SS from rsp_ready, hold +9.6 ps (sign-off); bank B8: setup +12.5 ps, hold +9.5 ps (sign-off, worst of SS and FF); top R10 (its own final report, extracted): SS setup +6.1 ps, FF hold -25.7 ps (TNS -134.8 ps); flat across both levels: SS setup -86.7 ps in func and bist (fill data into bank 0), FF hold -25.7 ps | runs/top_route.rst R14, f88a1a5; runs/bank_route.rst B11, a9858d0; B9 and B8; runs/top_route.rst R10, d740f7d; scripts/flat_timing.py on R14 and B9, R10 and B8 |
 | read-hit throughput | one 64-byte hit every 2 cycles | 2.00 cycles per hit (2.49 for a stream that stays in one bank) | sign-off bench figures on B9, 4240ffa |
 | read-hit latency | at most 11 cycles | 9 cycles | sign-off bench figures on B9, 4240ffa |
 | BIST of all 37 SRAMs | within 30,000 cycles | 2,641 cycles on RTL; the bench passes on the bank's final netlist (gatesim on B8) and on the top's synthesis and final netlists (gatesim on R10, 24 of 24 items) | bench bist, d740f7d; sign-off gatesim on B8 and R10 |
-| placed cells | about 112,000 (estimate) | 164,218 after placement on B9 and T22 (4 x 33,810 + 28,978); 161,474 on B8 and T19 (4 x 33,707 + 26,646); 184,410 in the final databases with the tree, repair and hold buffers (scripts/level_targets.py), with `MISS_ENTRIES` at its lower bound of 8 | B9, T22; B8 (placement of B7), T19, R10 |
+| placed cells | about 112,000 (estimate) | 164,218 after placement on B9 and T22 (4 x 33,810 + 28,978); 161,474 on B8 and T19 (4 x 33,707 + 26,646); 189,870 in the final databases of R14 and B9 with the tree, repair and hold buffers (scripts/level_targets.py; 184,410 on R10 and B8), with `MISS_ENTRIES` at its lower bound of 8 | B9, T22; B8 (placement of B7), T19, R10 |
 | partition utilization | 56% | 55.5% placed, 57% routed | scripts/check_targets.py on B5 |
 | channels between partitions | at most 10 um | 10.0 um | scripts/check_targets.py on T12; the banks stand as before on T16 |
-| SLVT share | at most 32% of cells | 6.4% of 203,945 cells over all levels, final (scripts/level_targets.py); bank 6.1%, top 3.6% placed | R10 with B8; flow reports on B7 and T19 |
+| SLVT share | at most 32% of cells | 5.7% of 209,585 cells over all levels, final (scripts/level_targets.py on R14 with B9; 6.4% on R10 with B8); bank 5.0%, top 4.3% placed | R14 with B9, R10 with B8; flow reports on B11 and T22 |
 | scan | 8 chains per instance and 8 at the top, within 10% | 40 chains of 744 to 752 flops (1.011) on B9 and T22; 685 to 745 (1.088) on B8 and T19; every bank chain shifted in B8's final netlist (make scan-sim-bank: 8 chains, 5,484 flops, 1,436 shift cycles); the top's chain shift not run on R10 | flow scan reports on B9 and T22, B8 and T19; make scan-sim-bank on B8 |
 | static IR drop | 3% per rail: 1.0% in a bank, 2.0% at the top | bank 0.79% (sign-off on B8); top R10 4.26% VDD, 3.49% VSS (sign-off ir, fails); top grid of R11 1.76% VDD (estimate, scripts/grid_estimate.tcl on T20) | sign-off on B7 |
 | coverage | 90% of lines and branches | top and bank pass (sign-off coverage) | sign-off on B7; top at ce52dd8 |
 | mutants | 85% of 30, 70% of 20 in control | top and bank checks pass on the current RTL; top 28 of 30 and bank 29 of 30 in the recorded draw | sign-off on B7, and at ce52dd8 for the top; runs/function_checks.rst, 5ca5f0d draw |
-| sign-off | SIGNOFF PASS at every level | bank B9: SIGNOFF FAIL on slack, electrical (2 pins 4.4 ps over the slew limit) and record, 26 passed; bank B8: SIGNOFF PASS, 29 checks; top (R10): no whole run; in runs with --only, lock, size, structure, equiv, rtl, gatesim, placement, power, lvs, crossings, parasitics, corners and grid pass; slack fails on hold (FF -25.7 ps, TT -2.6 ps), electrical on slew (test_mode net), ir at 4.26% on VDD and 3.49% on VSS (2% share); drc and the rest had not ended by landing | runs/bank_route.rst B9 and B8; runs/top_route.rst R10; signoff/pending |
+| sign-off | SIGNOFF PASS at every level | bank B9: SIGNOFF FAIL on slack, electrical (2 pins 4.4 ps over the slew limit) and record, 26 passed; bank B8: SIGNOFF PASS, 29 checks; top R14 (on B9's views): runs with --only, placement, grid, lvs, parasitics and corners pass; slack fails (setup -0.3 ps, hold -14.4 ps at FF) and electrical (19 slew pins at SS below the merge's bank 3 gates); the rest had not ended by landing; top R10: no whole run; in runs with --only, lock, size, structure, equiv, rtl, gatesim, placement, power, lvs, crossings, parasitics, corners and grid pass; slack fails on hold (FF -25.7 ps, TT -2.6 ps), electrical on slew (test_mode net), ir at 4.26% on VDD and 3.49% on VSS (2% share); drc and the rest had not ended by landing | runs/bank_route.rst B9 and B8; runs/top_route.rst R14 and R10; signoff/pending |
 
 Closed so far: the specification and review table, the Murphi models of the
 line protocol, the full RTL with 37 collared SRAMs, the bench and its mutant
@@ -55,19 +57,19 @@ balanced across both levels, the bank to GDS and views with SIGNOFF PASS
 (R10).
 
 Open, with the rows of signoff/pending saying what each check lacks:
-setup in the bank B9 (-62.1 ps from rsp_ready, whose cone the placer spread
-across the bank) and two of its pins 4.4 ps over the slew limit; hold at FF
-in the top (-25.7 ps on R10's merge scan inputs); setup across the bank
-boundary in flat timing (-86.7 ps on R10, which the bank's views hid and now
-bound); the port registers' clock arrival at the top (T22's late host
-response leaves); slew at the top (the test_mode net is buffered since
-R11's tree); the top's static IR drop (4.26% on VDD on R10, estimated at
-1.76% for the new grid); a routed top on the new bank, its views and its
-sign-off checks. R11's detailed route stalled at 175 violations next to a
-tile of hold buffers at the east edge; the fill data registers now stand
-250 um in from that edge (T22), which removed those buffers, and T22's route
-stage converged on B8's views. The collar rule passes 16 of 16 on B9's
-final netlist. RTL freeze is not declared.
+the bank's sign-off on B11, whose response registers now stand in a box over
+their pins (B9 missed setup by 62.1 ps from rsp_ready); hold at the top
+(-14.4 ps at FF on R14, which takes no hold buffers after detailed
+routing); slew at the top (R14: leaf buffer inputs below the merge's bank 3
+gates, up to 378 ps); the port registers' clock arrival at the top (84.7 ps
+of spread at SS on R14's extracted wires, against 50 ps each side of the
+mean); the top's static IR drop on the new grid, and its drc, macros and
+routing checks, whose runs on R14 had not ended by landing; a top on the
+bank that passes. R14 routed to zero violations in seven passes with the
+fill data registers 250 um in from the east edge, and flat timing across
+the bank boundaries now passes setup by at least 5.9 ps (R10: -86.7 ps).
+The collar rule passes 16 of 16 on B9's and R14's final netlists. RTL
+freeze is not declared.
 
 ## Using the repository
 
