@@ -913,3 +913,5 @@ utilization 55.4%, channels 10 um; the 1,718 top port registers see 608.1
 to 692.8 ps at SS (84.7 ps of spread) and each bank's boundary clock comes
 within 22.2 ps of the top registers facing it. scripts/collar_rule.py passes
 16 of 16.
+
+The routed layout of R14 is in fmc_top_r14_final.png.
