@@ -896,9 +896,21 @@ landing:
     fail  hold/func/FF: -0.014401 ns, rf_req_addr[32]_reg/QN to rf_req_wmask[13]_reg/SI; 7 of 13910 endpoints miss
     fail  slew/func/SS: 19 pins over; worst clkbuf_leaf_16_u_merge.gen_bank[3].gen_slot[1].u_gate.gclk/A 0.3779 ns (at most 0.32)
 
-shift and bist fail the same items with the same paths. The clocks, sdc,
-constrained, exceptions, levels, faults, drc, macros, routing, power and
-ir checks had not ended by landing.
+shift and bist fail the same items with the same paths. Later in the same
+runs:
+
+::
+
+    PASS  power 4 of 4; sdc, constrained, exceptions, macros and routing fail only on their stale pending rows, now removed
+    PASS  ir: drop/VDD 1.7941 % (at most 2), 12.6 mV at u_bank2; drop/VSS 1.63 %
+    PASS  port_skew/func/SS/clk: 0.045514 ns (at most 0.05), host_rsp_tag[6]_reg/CLK at 0.6928, mean 0.6473
+    fail  clocks slew/func/TT: 102.15 ps (at most 60), u_merge.gen_bank[1].gen_slot[1].data_q[209]_reg/CLK; 30 of 5958 pins over
+
+The new grid (8ab2db5) meets the top's IR share, where R10's read 4.26%.
+The port registers come within the limit on extracted wires, although the
+tree stage's estimates put the host response leaves up to 63.8 ps late.
+The drc run and the levels and faults checks had not ended or were not
+run by landing.
 
 Own checks on R14 with B9. scripts/flat_timing.py fails all six mode and
 corner runs, on the top's own misses above: func and bist at SS setup
