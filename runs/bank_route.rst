@@ -453,4 +453,12 @@ path after the route stage starts at ``rr_ready``, not ``rsp_ready``.
 The ECO's detailed route stopped with DRT-1231 on ``bist_addr[5]_reg/SE``
 beside the two clock pins that the step moves. The top's step already
 rerouted such a pin's net and ran again; that loop now serves both levels
-(flow/eco_detailed_route.tcl), and B11's ECO runs its second attempt.
+(flow/eco_detailed_route.tcl). B11's second attempt rerouted the scan
+enable net too and ran 15,367, 2,816, 2,195 and then 9, 9, 9 violations: six
+shorts and three end-of-line keep-outs, every one between one of the two
+rerouted clock leaves (``clknet_leaf_444_clk``, ``clknet_leaf_176_clk``)
+and a signal net that kept its wires (at x 59.8 and 99.7 to 107.0 um). The
+step stops on them, so B11 has no ECO database, final stage or views yet.
+Ripping up the signal nets named in the report and routing once more is the
+next change; the first pass over the whole die takes about half an hour on
+the bank's 4 threads.

@@ -413,7 +413,7 @@ slack here is an estimate.
      - 176 x 113.4 outline
    * - `bank route`_ B11
      - the box clipped at the tag SRAMs, output inverters in it, scratch build
-     - routed to zero violations; ECO route under way at landing
+     - routed to zero violations; ECO route stopped on 9 shorts beside two rerouted clock leaves
      - 0.0 (placed); +12.6 (global route); +10.1 (ECO, extracted)
      - 0 (placed)
      - +9.9 (FF, ECO, extracted)

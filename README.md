@@ -17,8 +17,8 @@ register, ended its whole sign-off run in SIGNOFF PASS with 29 checks. B9,
 the bank with it, fails on setup (-62.1 ps), slew and the record (26 checks
 passed; runs/bank_route.rst under B9). B11 keeps the response registers in a
 box over their pins and read +10.1 ps at SS on extracted wires, but its ECO
-route and sign-off had not ended by landing (runs/bank_route.rst, B10 and
-B11). The top R14 was built to GDS and views on B9's views with the fill
+route left 9 shorts beside two rerouted clock leaves and stopped, so it has
+no views or sign-off yet (runs/bank_route.rst, B10 and B11). The top R14 was built to GDS and views on B9's views with the fill
 data column, and routed to zero violations; its sign-off runs with --only
 are in runs/top_route.rst under R14 and in signoff/pending.
 
@@ -34,7 +34,7 @@ placement.
 |---|---|---|---|
 | core clock, bank | 1.0 GHz, placed worst slack at least -50 ps | -0.2 ps (TNS -0.2 ps) with the read data register; -2.4 ps (TNS -6.4 ps) before it | runs/bank_route.rst B9, 4240ffa; B7 (placement of B8), 58ee3fb |
 | core clock, top | 1.0 GHz, placed worst slack at least -50 ps | -9.0 ps (TNS -11.0 ps) with the fill data registers in their column; -14.4 ps (TNS -22.6 ps) on T20; -1.3 ps (TNS -2.0 ps) on the earlier views | runs/top_route.rst T22, 1f98053; R11 (placement T20), 67ae97f; R10 (T19), d740f7d |
-| setup and hold at SS and FF, every mode, routed | slack not negative | top R14 on B9 (sign-off run with --only): setup -0.3 ps at SS (2 endpoints), hold -5.5 ps (SS), -14.4 ps (FF); flat across both levels on R14 and B9: SS setup -2.2 ps, boundary setup at least +5.9 ps; bank B11: SS setup +10.1 ps, FF hold +9.9 ps (ECO report, extracted, before its ECO route); bank B9 (read data register): setup -62.1 ps at SS from rsp_ready, hold +9.6 ps (sign-off); bank B8: setup +12.5 ps, hold +9.5 ps (sign-off, worst of SS and FF); top R10 (its own final report, extracted): SS setup +6.1 ps, FF hold -25.7 ps (TNS -134.8 ps); flat across both levels: SS setup -86.7 ps in func and bist (fill data into bank 0), FF hold -25.7 ps | runs/top_route.rst R14, f88a1a5; runs/bank_route.rst B11, a9858d0; B9 and B8; runs/top_route.rst R10, d740f7d; scripts/flat_timing.py on R14 and B9, R10 and B8 |
+| setup and hold at SS and FF, every mode, routed | slack not negative | top R14 on B9 (sign-off run with --only): setup -0.3 ps at SS (2 endpoints), hold -5.5 ps (SS), -14.4 ps (FF); flat across both levels on R14 and B9: SS setup -2.2 ps, boundary setup at least +5.9 ps; bank B11: SS setup +10.1 ps, FF hold +9.9 ps (ECO report, extracted, before its ECO route, which stopped on 9 shorts); bank B9 (read data register): setup -62.1 ps at SS from rsp_ready, hold +9.6 ps (sign-off); bank B8: setup +12.5 ps, hold +9.5 ps (sign-off, worst of SS and FF); top R10 (its own final report, extracted): SS setup +6.1 ps, FF hold -25.7 ps (TNS -134.8 ps); flat across both levels: SS setup -86.7 ps in func and bist (fill data into bank 0), FF hold -25.7 ps | runs/top_route.rst R14, f88a1a5; runs/bank_route.rst B11, a9858d0; B9 and B8; runs/top_route.rst R10, d740f7d; scripts/flat_timing.py on R14 and B9, R10 and B8 |
 | read-hit throughput | one 64-byte hit every 2 cycles | 2.00 cycles per hit (2.49 for a stream that stays in one bank) | sign-off bench figures on B9, 4240ffa |
 | read-hit latency | at most 11 cycles | 9 cycles | sign-off bench figures on B9, 4240ffa |
 | BIST of all 37 SRAMs | within 30,000 cycles | 2,641 cycles on RTL; the bench passes on the bank's final netlist (gatesim on B8) and on the top's synthesis and final netlists (gatesim on R10, 24 of 24 items) | bench bist, d740f7d; sign-off gatesim on B8 and R10 |
