@@ -909,8 +909,9 @@ runs:
 The new grid (8ab2db5) meets the top's IR share, where R10's read 4.26%.
 The port registers come within the limit on extracted wires, although the
 tree stage's estimates put the host response leaves up to 63.8 ps late.
-The drc run and the levels and faults checks had not ended or were not
-run by landing.
+The drc run ended later (99 min on 3 jobs): the deck's 258 rules leave no
+marker, and the GDS holds every wire and cell of the database, so the row
+for drc goes. The levels and faults checks were not run.
 
 Own checks on R14 with B9. scripts/flat_timing.py fails all six mode and
 corner runs, on the top's own misses above: func and bist at SS setup

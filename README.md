@@ -46,7 +46,7 @@ placement.
 | static IR drop | 3% per rail: 1.0% in a bank, 2.0% at the top | bank 0.79% (sign-off on B8); top R14 1.79% VDD, 1.63% VSS (sign-off ir, passes; estimate, since the SRAM powers rest on typical models); R10 on the old grid 4.26% VDD | sign-off on B7; sign-off run with --only on R14, 2bc42b0 |
 | coverage | 90% of lines and branches | top and bank pass (sign-off coverage) | sign-off on B7; top at ce52dd8 |
 | mutants | 85% of 30, 70% of 20 in control | top and bank checks pass on the current RTL; top 28 of 30 and bank 29 of 30 in the recorded draw | sign-off on B7, and at ce52dd8 for the top; runs/function_checks.rst, 5ca5f0d draw |
-| sign-off | SIGNOFF PASS at every level | bank B9: SIGNOFF FAIL on slack, electrical (2 pins 4.4 ps over the slew limit) and record, 26 passed; bank B8: SIGNOFF PASS, 29 checks; top R14 (on B9's views): runs with --only, placement, grid, lvs, parasitics, corners, power, macros, routing, ir (1.79% VDD, 1.63% VSS), sdc, constrained and exceptions pass; clocks fails on clock-pin slew at TT (102 ps, merge leaves) while its port-register items pass (45.5 ps); slack fails (setup -0.3 ps, hold -14.4 ps at FF) and electrical (19 slew pins at SS below the merge's bank 3 gates); the rest had not ended by landing; top R10: no whole run; in runs with --only, lock, size, structure, equiv, rtl, gatesim, placement, power, lvs, crossings, parasitics, corners and grid pass; slack fails on hold (FF -25.7 ps, TT -2.6 ps), electrical on slew (test_mode net), ir at 4.26% on VDD and 3.49% on VSS (2% share); drc and the rest had not ended by landing | runs/bank_route.rst B9 and B8; runs/top_route.rst R14 and R10; signoff/pending |
+| sign-off | SIGNOFF PASS at every level | bank B9: SIGNOFF FAIL on slack, electrical (2 pins 4.4 ps over the slew limit) and record, 26 passed; bank B8: SIGNOFF PASS, 29 checks; top R14 (on B9's views): runs with --only, placement, grid, lvs, parasitics, corners, power, macros, routing, drc (258 rules), ir (1.79% VDD, 1.63% VSS), sdc, constrained and exceptions pass; clocks fails on clock-pin slew at TT (102 ps, merge leaves) while its port-register items pass (45.5 ps); slack fails (setup -0.3 ps, hold -14.4 ps at FF) and electrical (19 slew pins at SS below the merge's bank 3 gates); the rest had not ended by landing; top R10: no whole run; in runs with --only, lock, size, structure, equiv, rtl, gatesim, placement, power, lvs, crossings, parasitics, corners and grid pass; slack fails on hold (FF -25.7 ps, TT -2.6 ps), electrical on slew (test_mode net), ir at 4.26% on VDD and 3.49% on VSS (2% share); drc and the rest had not ended by landing | runs/bank_route.rst B9 and B8; runs/top_route.rst R14 and R10; signoff/pending |
 
 Closed so far: the specification and review table, the Murphi models of the
 line protocol, the full RTL with 37 collared SRAMs, the bench and its mutant
@@ -62,8 +62,7 @@ their pins (B9 missed setup by 62.1 ps from rsp_ready); hold at the top
 (-14.4 ps at FF on R14, which takes no hold buffers after detailed
 routing); slew at the top (R14: leaf buffer inputs below the merge's bank 3
 gates, up to 378 ps); clock-pin slew below the same gated leaves (102 ps at TT against 60);
-the top's drc, whose run on R14 had not ended by landing, and its levels
-and faults checks; a top on the bank that passes. On R14 the port registers
+the top's levels and faults checks, not yet run on a routed top; a top on the bank that passes. On R14 the port registers
 come within 45.5 ps of the mean (limit 50) and the new grid's IR drop is
 1.79% on VDD (limit 2%). R14 routed to zero violations in seven passes with the
 fill data registers 250 um in from the east edge, and flat timing across
