@@ -56,6 +56,9 @@ TOP_ENV = RESULT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) MACRO_HALO=$(TOP_MACRO_HALO) BAN
   IR_SOURCE=$(TOP_IR_SOURCE) BANK_POWER=$(TOP_BANK_POWER)
 
 rtl_files = $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(1))
+# Synthesis reads only the top's name and the file list of a design file, so
+# its stamp holds those and not the bench's entries beside them.
+synth_inputs = $(shell python3 -c "import json, sys; d = json.load(open(sys.argv[1])); print('top', d['top'], 'files', *d['files'])" $(1))
 
 # STAGE STAMPS
 # A stamp holds the checksums of a stage's inputs and the settings it reads.
@@ -100,7 +103,7 @@ bank-place: $(BANK)/place.odb $(BANK)/place.png
 bank-abstract: $(BANK)/abstract/fmc_bank.lef $(foreach corner,SS TT FF,$(BANK)/abstract/fmc_bank_$(corner).lib)
 
 $(BANK)/synth.sum: flow-force
-	$(call stamp,flow/synth.tcl flow/kit.tcl $(BANK_DESIGN) $(call rtl_files,$(BANK_DESIGN)))
+	$(call stamp,flow/synth.tcl flow/kit.tcl $(call rtl_files,$(BANK_DESIGN)),$(call synth_inputs,$(BANK_DESIGN)))
 
 $(BANK)/synth.v: $(BANK)/synth.sum | kit
 	RESULT_DIR=$(BANK) DESIGN_JSON=$(BANK_DESIGN) $(YOSYS) -l $(BANK)/logs/synth.log -c flow/synth.tcl
@@ -167,7 +170,7 @@ top-scan: $(TOP)/scan.odb
 top-place: $(TOP)/place.odb $(TOP)/place.png
 
 $(TOP)/synth.sum: flow-force
-	$(call stamp,flow/synth.tcl flow/kit.tcl $(TOP_DESIGN) $(call rtl_files,$(TOP_DESIGN)))
+	$(call stamp,flow/synth.tcl flow/kit.tcl $(call rtl_files,$(TOP_DESIGN)),$(call synth_inputs,$(TOP_DESIGN)))
 
 $(TOP)/synth.v: $(TOP)/synth.sum | kit
 	RESULT_DIR=$(TOP) DESIGN_JSON=$(TOP_DESIGN) BLACKBOXES=fmc_bank $(YOSYS) -l $(TOP)/logs/synth.log -c flow/synth.tcl
