@@ -2,9 +2,11 @@ CI_DIR := build/ci
 CI_THREADS := 4
 
 # Every bench run passes, so CI draws mutants too. CI_MUTANTS=0 leaves them out of a quick local run.
+# Since the RTL freeze (runs/function_checks.rst) CI also holds the bench to
+# its line and branch coverage, about 30 s a level.
 CI_MUTANTS ?= 1
 comma := ,
-CI_FUNCTION_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+CI_FUNCTION_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 CI_STEPS := top-function bank-function bank-place bank-early bank-targets bank-abstract top-synth top-early
 

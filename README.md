@@ -44,8 +44,8 @@ placement.
 | SLVT share | at most 32% of cells | 5.7% of 209,585 cells over all levels, final (scripts/level_targets.py on R14 with B9; 6.4% on R10 with B8); bank 5.0%, top 4.3% placed | R14 with B9, R10 with B8; flow reports on B11 and T22 |
 | scan | 8 chains per instance and 8 at the top, within 10% | 40 chains of 744 to 752 flops (1.011) on B9 and T22; 685 to 745 (1.088) on B8 and T19; every bank chain shifted in B8's final netlist (make scan-sim-bank: 8 chains, 5,484 flops, 1,436 shift cycles); the top's chain shift not run on R10 | flow scan reports on B9 and T22, B8 and T19; make scan-sim-bank on B8 |
 | static IR drop | 3% per rail: 1.0% in a bank, 2.0% at the top | bank 0.79% (sign-off on B8); top R14 1.79% VDD, 1.63% VSS (sign-off ir, passes; estimate, since the SRAM powers rest on typical models); R10 on the old grid 4.26% VDD | sign-off on B7; sign-off run with --only on R14, 2bc42b0 |
-| coverage | 90% of lines and branches | top and bank pass (sign-off coverage) | sign-off on B7; top at ce52dd8 |
-| mutants | 85% of 30, 70% of 20 in control | top and bank checks pass on the current RTL; top 28 of 30 and bank 29 of 30 in the recorded draw | sign-off on B7, and at ce52dd8 for the top; runs/function_checks.rst, 5ca5f0d draw |
+| coverage | 90% of lines and branches | bank 100% of lines and branches; top 99.8% of lines, 99.5% of branches, no exclusion (sign-off coverage on the frozen RTL) | runs/function_checks.rst, RTL freeze at 4240ffa |
+| mutants | 85% of 30, 70% of 20 in control | bank 29 of 30, control 20 of 20; top 28 of 30, control 18 of 20 (sign-off mutants on the frozen RTL) | runs/function_checks.rst, RTL freeze at 4240ffa; earlier draw 5ca5f0d |
 | sign-off | SIGNOFF PASS at every level | bank B9: SIGNOFF FAIL on slack, electrical (2 pins 4.4 ps over the slew limit) and record, 26 passed; bank B8: SIGNOFF PASS, 29 checks; top R14 (on B9's views): runs with --only, placement, grid, lvs, parasitics, corners, power, macros, routing, drc (258 rules), ir (1.79% VDD, 1.63% VSS), sdc, constrained and exceptions pass; clocks fails on clock-pin slew at TT (102 ps, merge leaves) while its port-register items pass (45.5 ps); slack fails (setup -0.3 ps, hold -14.4 ps at FF) and electrical (19 slew pins at SS below the merge's bank 3 gates); the rest had not ended by landing; top R10: no whole run; in runs with --only, lock, size, structure, equiv, rtl, gatesim, placement, power, lvs, crossings, parasitics, corners and grid pass; slack fails on hold (FF -25.7 ps, TT -2.6 ps), electrical on slew (test_mode net), ir at 4.26% on VDD and 3.49% on VSS (2% share); drc and the rest had not ended by landing | runs/bank_route.rst B9 and B8; runs/top_route.rst R14 and R10; signoff/pending |
 
 Closed so far: the specification and review table, the Murphi models of the
@@ -67,13 +67,16 @@ come within 45.5 ps of the mean (limit 50) and the new grid's IR drop is
 1.79% on VDD (limit 2%). R14 routed to zero violations in seven passes with the
 fill data registers 250 um in from the east edge, and flat timing across
 the bank boundaries now passes setup by at least 5.9 ps (R10: -86.7 ps).
-The collar rule passes 16 of 16 on B9's and R14's final netlists. RTL
-freeze is not declared.
+The collar rule passes 16 of 16 on B9's and R14's final netlists.
+
+The RTL is frozen at 4240ffa (runs/function_checks.rst, RTL freeze). Since
+then CI runs the coverage check too, and an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 ## Using the repository
 
 The test command is `make ci`. It runs, for both levels, the sign-off
-command's lock, design, bench and mutant checks and its early constraint
+command's lock, design, bench, coverage and mutant checks and its early constraint
 checks, takes the bank through placement, and holds the placed bank to the
 floorplan and scan targets.
 
