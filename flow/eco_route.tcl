@@ -193,9 +193,11 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
+set_thread_count $::env(ECO_THREADS)
 foreach note [eco_detailed_route $result_dir rerouted] {
   puts $note
 }
+set_thread_count 4
 dict for {net rule} $rules {
   $net setNonDefaultRule $rule
 }
