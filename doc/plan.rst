@@ -1006,7 +1006,10 @@ test=shootdown                     reads of the old page queued in every bank, a
                                    miss and a shootdown offered -3 to +6 cycles apart and then nothing (L4), writes
                                    held in every remote queue at the marker, 16 shootdowns in dense traffic, an idle
                                    host after a miss (C3), STATUS bit 6, 80 faulting writes (R9), a waiting line in
-                                   each place of the pending queue at a shootdown
+                                   each place of the pending queue at a shootdown, a walk of the page not yet
+                                   requested, unanswered, or answered with its list still replaying at the
+                                   shootdown's read, the marker held by that list, by another page's replay and by
+                                   a full distribution register
 test=reset_core                    core reset alone, long and short (5 to 7 cycles), with fetches and walks
                                    outstanding whose answers come after init, both resets together, the port timing of
                                    reset entry and release, commands dropped in reset and init, a shootdown cancelled,

@@ -722,6 +722,7 @@ module fmc_tb;
         walker.max_delay = int'(value[15:8]);
         walker.random_ready = value[16];
         walker.hold = int'(address[15:0]);
+        walker.ready_until = cycle + longint'(address[31:16]);
       end
 
       OP_HOST: begin

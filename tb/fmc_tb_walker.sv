@@ -40,6 +40,7 @@ module fmc_tb_walker
   int max_delay = 20;
   int hold = 0;
   bit random_ready = 0;
+  longint ready_until = 0;    // walk_req_ready held low before this cycle
 
   bit driving = 0;
   logic [3:0] driving_id;
@@ -182,7 +183,7 @@ module fmc_tb_walker
       if (!driving)
         next_result();
       walk_rsp_valid <= driving;
-      walk_req_ready <= !(random_ready && $urandom_range(3) == 0);
+      walk_req_ready <= cycle >= ready_until && !(random_ready && $urandom_range(3) == 0);
     end
   end
 

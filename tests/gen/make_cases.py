@@ -245,9 +245,10 @@ class Script:
     def release(self):
         self.record(OP_STALL, flags=1)
 
-    def walker(self, min_delay, max_delay, random_ready=False, hold=0):
+    def walker(self, min_delay, max_delay, random_ready=False, hold=0, ready_hold=0):
+        """Walk delays; hold is added to every result and ready_hold keeps walk_req_ready low from now."""
         value = min_delay | (max_delay << 8) | (int(random_ready) << 16)
-        self.record(OP_WALKER, address=hold, value=value)
+        self.record(OP_WALKER, address=hold | (ready_hold << 16), value=value)
 
     def host(self, stall_percent, cycles=0):
         """Hold back responses in stall_percent of the cycles, for that many cycles unless 0."""
@@ -963,6 +964,26 @@ def shoot_down_waiting(script, victim, waiting):
     script.quiesce()
 
 
+def read_both_beats(script, addresses):
+    for address in addresses:
+        script.read(address)
+        script.read(address ^ 0x20)
+    script.quiesce()
+
+
+def shoot_down_in_walk(script, set_index, high, gap):
+    """A line of a new page in every bank, the page shot down once they are taken, and both beats read after."""
+    page = script.mapped_page()
+    lines = [(page << PAGE_SHIFT) | offset(bank, set_index, high) for bank in range(4)]
+    for address in lines:
+        script.read(address)
+    script.idle(gap)
+    script.shootdown(page, script.pool_page())
+    script.shootdown_wait(timeout=3000)
+    script.walker(2, 20)
+    read_both_beats(script, lines)
+
+
 def case_shootdown(script):
     script.fabric(20, 60, beat_gap=4, interleave=True)
     script.walker(2, 20)
@@ -1035,18 +1056,7 @@ def case_shootdown(script):
 
     # a walk of the page is still out at the shootdown and returns the old page
     script.walker(80, 120)
-    walked = script.mapped_page()
-    walked_lines = [(walked << PAGE_SHIFT) | offset(bank, 3, 44) for bank in range(4)]
-    for address in walked_lines:
-        script.read(address)
-    script.idle(10)
-    script.shootdown(walked, script.pool_page())
-    script.shootdown_wait(timeout=3000)
-    script.walker(2, 20)
-    for address in walked_lines:
-        script.read(address)
-        script.read(address | 0x20)
-    script.quiesce()
+    shoot_down_in_walk(script, 3, 44, 10)
 
     # one miss and the shootdown offered close together, then nothing
     script.fabric(2, 6)
@@ -1194,6 +1204,68 @@ def case_shootdown(script):
     script.read((lone << PAGE_SHIFT) | offset(3, 17, 5))
     script.write((lone << PAGE_SHIFT) | offset(2, 17, 5))
     script.quiesce()
+
+    # WALKS IN FLIGHT AT THE SHOOTDOWN READ
+    script.fabric(2, 10)
+
+    # waiting for the walk port behind another page's walk
+    script.walker(2, 20, ready_hold=200)
+    blocker = script.mapped_page()
+    script.read((blocker << PAGE_SHIFT) | offset(1, 30, 3))
+    shoot_down_in_walk(script, 31, 4, 20)
+
+    # Taken by the walker before the page table changed, so the result holds
+    # the old page, and answered before and after the acknowledge. Reads taken
+    # after the acknowledge join the list that waits for the walk again.
+    for hold in (40, 400):
+        script.walker(2, 4, hold=hold)
+        shoot_down_in_walk(script, 32, 5, 20)
+
+    # MARKER HELD
+    # The host takes no responses, so bank 0 fills with hits and the
+    # distribution register stops. The shootdown read waits for an empty
+    # lookup stage, so the hits must stop the register without reaching the
+    # stage. Behind a list of six reads, 5 to 9 hits do that.
+    fillers = [(others << PAGE_SHIFT) | offset(0, 20 + index, 61) for index in range(13)]
+    warm(script, fillers)
+
+    # a list answered and held in replay, of the shot-down page, then of another
+    for own_page in (True, False):
+        script.walker(40, 40)
+        script.host(100, cycles=400)
+        replayed = script.mapped_page()
+        replayed_lines = [(replayed << PAGE_SHIFT) | offset(0, 40 + index, 62) for index in range(6)]
+        for address in replayed_lines + fillers[:7]:
+            script.read(address)
+        script.idle(80)
+        target = replayed if own_page else script.mapped_page()
+        old = script.shootdown(target, script.pool_page(), behind_host=False)
+        script.shootdown_wait(timeout=3000)
+        script.walker(2, 20)
+        read_both_beats(script, replayed_lines)
+
+        # the closed list fetched lines of the old page, and none may be left
+        if own_page:
+            script.replace(old)
+            alias = script.host_page()
+            script.map(alias, old)
+            read_both_beats(script, [(alias << PAGE_SHIFT) | (address & fmc_ref.OFFSET_MASK)
+                                     for address in replayed_lines])
+
+    # With nothing else in flight a single count of hits leaves both slots of
+    # the distribution register full and the lookup stage empty (10 at
+    # present), and the marker then waits for bank 0
+    for count in range(8, 14):
+        target = script.mapped_page()
+        target_lines = random_lines(script, target, 4)
+        warm(script, target_lines)
+        script.host(100, cycles=300)
+        for address in fillers[:count]:
+            script.read(address)
+        script.idle(60)
+        script.shootdown(target, script.pool_page(), behind_host=False)
+        script.shootdown_wait(timeout=3000)
+        read_both_beats(script, target_lines)
 
 
 def case_reset_core(script):
