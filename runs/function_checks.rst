@@ -85,6 +85,72 @@ control set) and 29 of 30 in the bank (100% of the control set), and the
 bench took 40 s. The survivors of a draw on a later RTL are listed in the
 record of its sign-off run.
 
+Shootdown during a walk
+-----------------------
+
+On the RTL of f4b882b coverage left three branches of ``fmc_xlate``
+unreached, all in the shootdown: the read cycle finding a list of the page
+whose walk result is in (line 478, which closes the list), the same cycle
+finding an entry whose walk has not been requested yet (the empty else of
+line 480), and the marker phase waiting (line 670). The run
+``test=shootdown`` now ends with a walk of the shot-down page in each state
+at the read cycle:
+
+* waiting behind another page's walk, with ``walk_req_ready`` held low by
+  the walker for 200 cycles
+* taken by the walker before the page table changed and answered 40 or 400
+  cycles later, so the stale result comes before or after the acknowledge,
+  and the reads taken after the acknowledge join the list that walks again
+* answered, with its list held in replay behind a full distribution register
+  while the host takes no responses, once for the shot-down page (the list
+  is closed) and once for another page
+* 8 to 13 hits into bank 0 with nothing else in flight, of which 10 leave
+  both slots of the distribution register full and the lookup stage empty,
+  so the marker waits for the bank
+
+After each acknowledge both beats of every line are read again and must
+carry the new page's data, because the reference model allows the old
+translation only for requests taken before the acknowledge. The closed
+list's old pool page is then given new contents and mapped from another host
+page, so a line of it left in the cache would be read back stale. We
+replaced the expected data of the reads after the 400-cycle acknowledge with
+the old page's, and the run failed at the first of them. The interface does
+not say whether a walk that had not been requested at the shootdown may be
+repeated, so the run does not count those walks.
+
+========================  ====================  ====================
+check                     f4b882b               with the new run
+========================  ====================  ====================
+top lines                 99.85% (1296/1298)    100% (1298/1298)
+top branches              99.53% (635/638)      100% (638/638)
+bank lines and branches   not run               100% and 100%
+top mutants, all          28 of 30              28 of 30
+top mutants, control      18 of 20              18 of 20
+shootdown run             23,325 cycles         29,086 cycles
+========================  ====================  ====================
+
+The figures come from ``signoff run signoff/fmc_top.toml --only
+design,bench,coverage -j 3``, the same with ``--only mutants``, and
+``signoff run signoff/fmc_bank.toml --only bench,coverage -j 3``. Every
+bench run passes at both levels.
+
+The draw is the same before and after, with survivors 0, 21, 103 and 109.
+Survivor 109 (``!entry_reissue[result_entry]`` stuck at 1 in the write of
+``entry_pool``) is the mutation listed as 108 above. The run reaches it and
+it still changes nothing at the ports. An entry enters the replay queue only
+at a result that applies without a reissue, which writes ``entry_pool`` at
+the same edge, so the stale page that the mutant writes is always replaced
+by the second walk before it could be read.
+
+The closing of a list cannot be seen at the ports either. A valid list whose
+result is in always has its entry in the replay queue, the lookup stage does
+not move while any replay runs, and the marker does not pass a replay that
+goes to the banks. With ``entry_closed`` never set, or with the
+``closed_any`` term taken out of ``marker_ready``, in a temporary copy of
+the RTL the run still passes. With ``dist_ready`` or ``!replay_to_dist``
+taken out of ``marker_go`` the new run fails on a shootdown that is never
+acknowledged, and the run of f4b882b passes.
+
 Not run: gate-level simulation, which needs the final netlists.
 
 RTL freeze
