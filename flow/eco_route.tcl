@@ -123,6 +123,10 @@ foreach move $moves {
   dict set before [lindex $move 0] [arrival [lindex $move 0]]
 }
 
+# The other nets of a moved register are routed again too. On B11 the
+# router found no access point on bist_addr[5]_reg/SE beside a moved clock
+# pin, whose net had kept its wires (DRT-1231), and the retry that rerouted
+# that net left shorts beside the two rerouted leaves.
 global_route -start_incremental
 set rerouted {}
 foreach move $moves {
@@ -131,6 +135,12 @@ foreach move $moves {
   $iterm connect $nearest
   dict set rerouted [$leaf getName] $leaf
   dict set rerouted [$nearest getName] $nearest
+  foreach pin [[$iterm getInst] getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set rerouted [$net getName] $net
+    }
+  }
 }
 
 estimate_parasitics -placement
