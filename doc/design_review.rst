@@ -6,16 +6,16 @@ statement of work and the plan (findings R1 to R13), and again later on the
 ordering and reset rules (cases C1 to C4). Every finding below held, and the
 plan was changed for it. Findings made while the design was built and run
 that changed the architecture or its budgets are reviewed the same way (L1 to
-L9). A row is open until the test or run that covers it exists and passes.
+L10). A row is open until the test or run that covers it exists and passes.
 
 The runs named in the table are these:
 
 * The 12 bench runs (``test=NAME``) all pass in ``signoff run
   signoff/fmc_top.toml --only design,bench`` on the full RTL, and the bank
   level passes its own bench items. Sign-off's coverage check passes at both
-  levels (lines 99.8%, branches 99.3% at the top), and its mutant check
-  passes at both levels (28 of 30 at the top and 29 of 30 in the bank in the
-  draw on the RTL of 5ca5f0d).
+  levels (100% of lines and branches at both on the frozen RTL of 4240ffa),
+  and its mutant check passes at both levels (28 of 30 at the top and 29 of
+  30 in the bank on the frozen RTL).
 * ``make model`` runs the two Murphi models, ``fmc_line_msg.m`` (message
   level) and ``fmc_bank_pipe.m`` (the bank pipeline cycle by cycle). Both
   pass. ``make model-broken`` breaks each rule in turn, and the checker
@@ -282,6 +282,18 @@ The runs named in the table are these:
        id and write bit.
      - the 12 bench runs pass (and fail with the payload enabled in every
        cycle), top placement T12
+
+   * - L10
+     - On B8's final netlist the line data passed 7 logic cells (the
+       fill-buffer and beat selects) between the data SRAMs' read pins and
+       their first flop, where the collar rule allows none.
+     - medium
+     - A 512-bit read data register takes the array line straight from the
+       SRAM pins, and the selects move to the next stage. Hit latency goes
+       from 8 to 9 cycles, within the 11 allowed.
+     - scripts/collar_rule.py passes 16 of 16 on the final netlists of B9
+       and R14 (runs/bank_route.rst, B9), the 12 bench runs pass with a hit
+       latency of 9, and fmc_bank_pipe.m passes with the read stage
 
 Lesser points, fixed in the plan:
 

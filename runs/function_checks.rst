@@ -158,37 +158,24 @@ RTL freeze
 
 The RTL is frozen at 4240ffa (the bank's read data register), the last
 change to ``rtl/`` and to the file lists of both levels. The runs since then
-call for no RTL change: the bank's and the top's misses in signoff/pending
-are all in the layout. From the commit that declares the freeze, ``make ci``
-runs the coverage check of both levels too, and an RTL change needs a reason
-from a report, a review or a failing test, named in its commit.
+call for no RTL change: the misses in signoff/pending are all in the layout.
+From the commit that declares the freeze, ``make ci`` runs the coverage
+check of both levels too, and an RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
 
-The function checks on the frozen RTL, ``signoff run signoff/NAME.toml
---only lock,design,bench,coverage,mutants -j 4``:
+The function checks on the frozen RTL with the shootdown run above,
+``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants
+-j 3``:
 
 ==============  ============================  ============================
 check           fmc_bank                      fmc_top
 ==============  ============================  ============================
 bench           15 of 15 items                16 of 16 items
-lines           100% (554 of 554)             99.8% (1,296 of 1,298)
-branches        100% (293 of 293)             99.5% (635 of 638)
+lines           100% (554 of 554)             100% (1,298 of 1,298)
+branches        100% (293 of 293)             100% (638 of 638)
 mutants         29 of 30, control 20 of 20    28 of 30, control 18 of 20
 ==============  ============================  ============================
 
-No coverage exclusion is used. The lines and branches that the bench does
-not reach are all in the translation's shootdown handling
-(rtl/top/fmc_xlate.sv):
-
-* lines 478 and 479, a shootdown read that finds a miss list of its page
-  whose walk result is already in, which closes the list;
-* line 480, the same list with its walk sent and not yet answered, which
-  marks the walk to be sent again;
-* line 670, the shootdown's marker state held while the marker cannot go.
-
-The top's survivors are 0, 21 and 103 (the same mutations as 0, 21 and 102
-in the table above) and 109, ``!entry_reissue[result_entry]`` stuck at 1 in
-the write of ``entry_pool`` (rtl/top/fmc_xlate.sv line 503). Mutant 109
-shows only when a walk result arrives for a list marked by line 480, which
-the bench never drives, so it is a gap of the bench and not a proof of
-redundancy. The bank's survivor is 17 of the table above.
-
+No coverage exclusion is used. The top's survivors are 0, 21, 103 and 109
+(see above), the bank's is 17. ``make model`` passes both Murphi models on
+the same commit (9,560,052 and 6,901,855 states).
