@@ -189,6 +189,25 @@ dict for {name net} $rerouted {
 }
 puts "eco route: [llength $moves] clock pins moved, [dict size $rerouted] nets to reroute: [join [dict keys $rerouted] {, }]"
 global_route -end_incremental -allow_congestion -congestion_report_file $result_dir/reports/eco_route_congestion.rpt
+if {![dict size $rerouted]} {
+  puts "eco route: nothing to reroute, the swapped database passes on unchanged"
+  write_db $result_dir/eco.odb
+  exit
+}
+
+# The detailed router assigns tracks to every net of the bank however few
+# have changed, and wires that stay in place block its pin access: B11's
+# route stopped on bist_addr[5]_reg/SE (DRT-1231), and after rerouting that
+# net it left 9 shorts beside the rerouted leaves. So every net is routed
+# again from its guides, as in the route stage, whose guides the unchanged
+# nets keep.
+dict for {name flag} $routed {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set rerouted $name $net
+}
 
 # Read back from the database, the trunk nets' wires broke their own rule of
 # double spacing in nine places on M1 and M2, mostly to the power rails,
