@@ -462,3 +462,65 @@ step stops on them, so B11 has no ECO database, final stage or views yet.
 Ripping up the signal nets named in the report and routing once more is the
 next change; the first pass over the whole die takes about half an hour on
 the bank's 4 threads.
+
+B12: B11 rebuilt, with the ECO route from guides
+-------------------------------------------------
+
+The build machine was replaced, so the bank was built again from synthesis
+on an empty build folder (``make bank-route``, then ``make bank-gds
+bank-views`` on bcb6b13). Synthesis, placement, tree and route stage
+repeated B11 to the figure: 34,025 placed logic cells, setup 0.0 ps after
+placement, +0.2 ps at SS after the tree, +12.6 ps and hold +15.0 ps after
+the route stage, and detailed routing with 15,360, 2,958, 2,348, 200, 35,
+23, 23 and 0 violations (27 minutes on 8 threads). The ECO's swaps gave
++10.1 ps on extracted wires, as on B11.
+
+The ECO route moved the same kind of far clock pins
+(``buffer_data[140]_reg`` 42.8 um and ``buffer_data[763]_reg`` 38.9 um from
+their leaf drivers, to leaves 5.1 and 4.2 um away) and stopped again on
+B11's first fault:
+
+::
+
+    [ERROR DRT-1231] Pin bist_addr\[5\]_reg/SE does not have access point
+
+``bist_addr[5]_reg`` is neither moved nor on a rerouted net, so rerouting
+the moved registers' other nets (e46644d) did not prevent it. The retry
+that rerouted its scan enable net then stalled at 56, 55 and 55 violations
+in passes six to eight and was stopped. The router's log shows why every
+such attempt costs a whole route: it assigns tracks to all 188,118 vertical
+wires of the bank, not only to the changed nets, and the wires left in
+place then block its pin access. The step now destroys the wires of every
+routed net and routes the bank again from the guides that the route stage
+left, with the changed nets' new guides (bcb6b13). That route ran 15,389,
+2,821, 2,330, 142, 30, 27, 3, 3 and 0 violations in nine passes (25 minutes
+on 8 threads), and every routed net kept its wires.
+
+==========================  ==================  ==================
+figure                      B9 (sign-off)       B12 (sign-off)
+==========================  ==================  ==================
+setup, SS                   -62.1 ps            +9.1 ps
+hold, FF                    +9.6 ps             +9.6 ps
+slew pins over the limit    2                   0
+cell area                   5,332.8 um2         5,267.3 um2
+wire length                 362,860 um          369,860 um
+power (TT, bench workload)  54.0 mW             53.9 mW
+verdict                     SIGNOFF FAIL        SIGNOFF PASS
+==========================  ==================  ==================
+
+The first whole run (``make signoff-bank SIGNOFF_CORES=4``) failed only
+on the pending rows of slack and electrical, under which nothing failed any
+more, and left record open on B8's figures. With the three bank rows
+removed from signoff/pending, ``signoff run signoff/fmc_bank.toml
+--record`` (about 25 minutes with 3 jobs) ends in
+
+::
+
+    SIGNOFF PASS fmc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, record
+
+gatesim (24 of 24), equiv, rtl, drc, lvs, crossings, ir, clocks and
+mutants pass among the 28. The record check wrote B12's 16 figures to
+runs/signoff.csv, which held B8's: hit latency 9 and one bank's hit
+interval 2.49 cycles come from the read data register. The power is an
+estimate, since the SRAM models are typical only. The routed layout is in
+fmc_bank_b12_final.png.

@@ -421,6 +421,16 @@ slack here is an estimate.
      - 0
      - 34,025 placed
      - 176 x 113.4 outline
+   * - `bank route`_ B12
+     - B11 rebuilt from an empty build folder; ECO route from the guides
+     - routed, ECO, final, GDS, views; SIGNOFF PASS
+     - 0.0 (placed); +12.6 (global route); +9.1 (sign-off)
+     - 0 (placed)
+     - +9.6 (FF, sign-off)
+     - 6 edges at the first global route
+     - 0
+     - 34,025 placed
+     - 176 x 113.4 outline
    * - `top clock tree`_ R14
      - make flow on f88a1a5 with the fill data column, on the B9 views
      - routed, ECO, final, GDS, views; sign-off runs with --only

@@ -12,15 +12,13 @@ clock as four hardened bank partitions (`fmc_bank`) under a top (`fmc_top`).
 
 ![Routed top with its four banks as abstracts (R10, final.def)](runs/fmc_top_final.png)
 
-The design is **not signed off**. B8, the bank before the read data
-register, ended its whole sign-off run in SIGNOFF PASS with 29 checks. B9,
-the bank with it, fails on setup (-62.1 ps), slew and the record (26 checks
-passed; runs/bank_route.rst under B9). B11 keeps the response registers in a
-box over their pins and read +10.1 ps at SS on extracted wires, but its ECO
-route left 9 shorts beside two rerouted clock leaves and stopped, so it has
-no views or sign-off yet (runs/bank_route.rst, B10 and B11). The top R14 was built to GDS and views on B9's views with the fill
-data column, and routed to zero violations; its sign-off runs with --only
-are in runs/top_route.rst under R14 and in signoff/pending.
+The design is **not signed off**. The bank B12 (the read data register and
+the response registers in a box over their pins) ends its whole sign-off
+run in SIGNOFF PASS with 28 checks: setup +9.1 ps at SS and hold +9.6 ps at
+FF (runs/bank_route.rst, B12). The top R14 was built to GDS and views on
+B9's views and routed to zero violations; its sign-off runs with --only
+are in runs/top_route.rst under R14 and in signoff/pending. A top on B12's
+views (R15) is under way.
 
 ## Targets and results
 
@@ -32,21 +30,21 @@ placement.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, bank | 1.0 GHz, placed worst slack at least -50 ps | -0.2 ps (TNS -0.2 ps) with the read data register; -2.4 ps (TNS -6.4 ps) before it | runs/bank_route.rst B9, 4240ffa; B7 (placement of B8), 58ee3fb |
+| core clock, bank | 1.0 GHz, placed worst slack at least -50 ps | 0.0 ps with the response box (B11, B12); -0.2 ps (TNS -0.2 ps) with the read data register alone | runs/bank_route.rst B12, bcb6b13; B9, 4240ffa |
 | core clock, top | 1.0 GHz, placed worst slack at least -50 ps | -9.0 ps (TNS -11.0 ps) with the fill data registers in their column; -14.4 ps (TNS -22.6 ps) on T20; -1.3 ps (TNS -2.0 ps) on the earlier views | runs/top_route.rst T22, 1f98053; R11 (placement T20), 67ae97f; R10 (T19), d740f7d |
-| setup and hold at SS and FF, every mode, routed | slack not negative | top R14 on B9 (sign-off run with --only): setup -0.3 ps at SS (2 endpoints), hold -5.5 ps (SS), -14.4 ps (FF); flat across both levels on R14 and B9: SS setup -2.2 ps, boundary setup at least +5.9 ps; bank B11: SS setup +10.1 ps, FF hold +9.9 ps (ECO report, extracted, before its ECO route, which stopped on 9 shorts); bank B9 (read data register): setup -62.1 ps at SS from rsp_ready, hold +9.6 ps (sign-off); bank B8: setup +12.5 ps, hold +9.5 ps (sign-off, worst of SS and FF); top R10 (its own final report, extracted): SS setup +6.1 ps, FF hold -25.7 ps (TNS -134.8 ps); flat across both levels: SS setup -86.7 ps in func and bist (fill data into bank 0), FF hold -25.7 ps | runs/top_route.rst R14, f88a1a5; runs/bank_route.rst B11, a9858d0; B9 and B8; runs/top_route.rst R10, d740f7d; scripts/flat_timing.py on R14 and B9, R10 and B8 |
-| read-hit throughput | one 64-byte hit every 2 cycles | 2.00 cycles per hit (2.49 for a stream that stays in one bank) | sign-off bench figures on B9, 4240ffa |
-| read-hit latency | at most 11 cycles | 9 cycles | sign-off bench figures on B9, 4240ffa |
-| BIST of all 37 SRAMs | within 30,000 cycles | 2,641 cycles on RTL; the bench passes on the bank's final netlist (gatesim on B8) and on the top's synthesis and final netlists (gatesim on R10, 24 of 24 items) | bench bist, d740f7d; sign-off gatesim on B8 and R10 |
+| setup and hold at SS and FF, every mode, routed | slack not negative | bank B12 (sign-off): setup +9.1 ps at SS, hold +9.6 ps at FF; top R14 on B9 (sign-off run with --only): setup -0.3 ps at SS (2 endpoints), hold -5.5 ps (SS), -14.4 ps (FF); flat across both levels on R14 and B9: SS setup -2.2 ps, boundary setup at least +5.9 ps; bank B9 (read data register, no response box): setup -62.1 ps at SS from rsp_ready (sign-off); top R10 (its own final report, extracted): SS setup +6.1 ps, FF hold -25.7 ps (TNS -134.8 ps); flat across both levels: SS setup -86.7 ps in func and bist (fill data into bank 0), FF hold -25.7 ps | runs/bank_route.rst B12, bcb6b13; runs/top_route.rst R14, f88a1a5; runs/bank_route.rst B9; runs/top_route.rst R10, d740f7d; scripts/flat_timing.py on R14 and B9, R10 and B8 |
+| read-hit throughput | one 64-byte hit every 2 cycles | 2.00 cycles per hit (2.49 for a stream that stays in one bank) | sign-off bench figures on B12, runs/signoff.csv |
+| read-hit latency | at most 11 cycles | 9 cycles | sign-off bench figures on B12, runs/signoff.csv |
+| BIST of all 37 SRAMs | within 30,000 cycles | 2,641 cycles on RTL; the bench passes on the bank's final netlist (gatesim on B12, 24 of 24 items) and on the top's synthesis and final netlists (gatesim on R10, 24 of 24 items) | bench bist, d740f7d; sign-off gatesim on B12 and R10 |
 | placed cells | about 112,000 (estimate) | 164,218 after placement on B9 and T22 (4 x 33,810 + 28,978); 161,474 on B8 and T19 (4 x 33,707 + 26,646); 189,870 in the final databases of R14 and B9 with the tree, repair and hold buffers (scripts/level_targets.py; 184,410 on R10 and B8), with `MISS_ENTRIES` at its lower bound of 8 | B9, T22; B8 (placement of B7), T19, R10 |
 | partition utilization | 56% | 55.5% placed, 57% routed | scripts/check_targets.py on B5 |
 | channels between partitions | at most 10 um | 10.0 um | scripts/check_targets.py on T12; the banks stand as before on T16 |
 | SLVT share | at most 32% of cells | 5.7% of 209,585 cells over all levels, final (scripts/level_targets.py on R14 with B9; 6.4% on R10 with B8); bank 5.0%, top 4.3% placed | R14 with B9, R10 with B8; flow reports on B11 and T22 |
 | scan | 8 chains per instance and 8 at the top, within 10% | 40 chains of 744 to 752 flops (1.011) on B9 and T22; 685 to 745 (1.088) on B8 and T19; every bank chain shifted in B8's final netlist (make scan-sim-bank: 8 chains, 5,484 flops, 1,436 shift cycles); the top's chain shift not run on R10 | flow scan reports on B9 and T22, B8 and T19; make scan-sim-bank on B8 |
-| static IR drop | 3% per rail: 1.0% in a bank, 2.0% at the top | bank 0.79% (sign-off on B8); top R14 1.79% VDD, 1.63% VSS (sign-off ir, passes; estimate, since the SRAM powers rest on typical models); R10 on the old grid 4.26% VDD | sign-off on B7; sign-off run with --only on R14, 2bc42b0 |
+| static IR drop | 3% per rail: 1.0% in a bank, 2.0% at the top | bank 0.54% VDD, 0.73% VSS (sign-off on B12); top R14 1.79% VDD, 1.63% VSS (sign-off ir, passes; estimate, since the SRAM powers rest on typical models); R10 on the old grid 4.26% VDD | sign-off on B12; sign-off run with --only on R14, 2bc42b0 |
 | coverage | 90% of lines and branches | bank 100% of lines and branches; top 99.8% of lines, 99.5% of branches, no exclusion (sign-off coverage on the frozen RTL) | runs/function_checks.rst, RTL freeze at 4240ffa |
 | mutants | 85% of 30, 70% of 20 in control | bank 29 of 30, control 20 of 20; top 28 of 30, control 18 of 20 (sign-off mutants on the frozen RTL) | runs/function_checks.rst, RTL freeze at 4240ffa; earlier draw 5ca5f0d |
-| sign-off | SIGNOFF PASS at every level | bank B9: SIGNOFF FAIL on slack, electrical (2 pins 4.4 ps over the slew limit) and record, 26 passed; bank B8: SIGNOFF PASS, 29 checks; top R14 (on B9's views): runs with --only, placement, grid, lvs, parasitics, corners, power, macros, routing, drc (258 rules), ir (1.79% VDD, 1.63% VSS), sdc, constrained and exceptions pass; clocks fails on clock-pin slew at TT (102 ps, merge leaves) while its port-register items pass (45.5 ps); slack fails (setup -0.3 ps, hold -14.4 ps at FF) and electrical (19 slew pins at SS below the merge's bank 3 gates); the rest had not ended by landing; top R10: no whole run; in runs with --only, lock, size, structure, equiv, rtl, gatesim, placement, power, lvs, crossings, parasitics, corners and grid pass; slack fails on hold (FF -25.7 ps, TT -2.6 ps), electrical on slew (test_mode net), ir at 4.26% on VDD and 3.49% on VSS (2% share); drc and the rest had not ended by landing | runs/bank_route.rst B9 and B8; runs/top_route.rst R14 and R10; signoff/pending |
+| sign-off | SIGNOFF PASS at every level | bank B12: SIGNOFF PASS, 28 checks (gatesim, equiv, rtl, drc, lvs, ir, clocks and mutants among them); bank B9: SIGNOFF FAIL on slack, electrical and record; top R14 (on B9's views): runs with --only, placement, grid, lvs, parasitics, corners, power, macros, routing, drc (258 rules), ir (1.79% VDD, 1.63% VSS), sdc, constrained and exceptions pass; clocks fails on clock-pin slew at TT (102 ps, merge leaves) while its port-register items pass (45.5 ps); slack fails (setup -0.3 ps, hold -14.4 ps at FF) and electrical (19 slew pins at SS below the merge's bank 3 gates); the rest had not ended by landing; top R10: no whole run; in runs with --only, lock, size, structure, equiv, rtl, gatesim, placement, power, lvs, crossings, parasitics, corners and grid pass; slack fails on hold (FF -25.7 ps, TT -2.6 ps), electrical on slew (test_mode net), ir at 4.26% on VDD and 3.49% on VSS (2% share); drc and the rest had not ended by landing | runs/bank_route.rst B12 and B9; runs/top_route.rst R14 and R10; signoff/pending |
 
 Closed so far: the specification and review table, the Murphi models of the
 line protocol, the full RTL with 37 collared SRAMs, the bench and its mutant
@@ -56,17 +54,17 @@ balanced across both levels, the bank to GDS and views with SIGNOFF PASS
 (B8), and the top routed with no violation to its final database and GDS
 (R10).
 
-Open, with the rows of signoff/pending saying what each check lacks:
-the bank's sign-off on B11, whose response registers now stand in a box over
-their pins (B9 missed setup by 62.1 ps from rsp_ready); hold at the top
-(-14.4 ps at FF on R14, which takes no hold buffers after detailed
-routing); slew at the top (R14: leaf buffer inputs below the merge's bank 3
-gates, up to 378 ps); clock-pin slew below the same gated leaves (102 ps at TT against 60);
-the top's levels and faults checks, not yet run on a routed top; a top on the bank that passes. On R14 the port registers
-come within 45.5 ps of the mean (limit 50) and the new grid's IR drop is
-1.79% on VDD (limit 2%). R14 routed to zero violations in seven passes with the
-fill data registers 250 um in from the east edge, and flat timing across
-the bank boundaries now passes setup by at least 5.9 ps (R10: -86.7 ps).
+Open, with the rows of signoff/pending saying what each check lacks: the
+top's sign-off on the bank that passes (B12); hold at the top (-14.4 ps at
+FF on R14, which takes no hold buffers after detailed routing); slew at the
+top (R14: leaf buffer inputs below the merge's bank 3 gates, up to 378 ps);
+clock-pin slew below the same gated leaves (102 ps at TT against 60); the
+top's levels and faults checks, not yet run on a routed top. On R14 the
+port registers come within 45.5 ps of the mean (limit 50) and the new
+grid's IR drop is 1.79% on VDD (limit 2%). R14 routed to zero violations in
+seven passes with the fill data registers 250 um in from the east edge, and
+flat timing across the bank boundaries passes setup by at least 5.9 ps
+(R10: -86.7 ps).
 The collar rule passes 16 of 16 on B9's and R14's final netlists.
 
 The RTL is frozen at 4240ffa (runs/function_checks.rst, RTL freeze). Since
