@@ -40,7 +40,7 @@ placement.
 | partition utilization | 56% | 55.5% placed, 57% routed | scripts/check_targets.py on B5 |
 | channels between partitions | at most 10 um | 10.0 um | scripts/check_targets.py on T12; the banks stand as before on T16 |
 | SLVT share | at most 32% of cells | 5.7% of 209,585 cells over all levels, final (scripts/level_targets.py on R14 with B9; 6.4% on R10 with B8); bank 5.0%, top 4.3% placed | R14 with B9, R10 with B8; flow reports on B11 and T22 |
-| scan | 8 chains per instance and 8 at the top, within 10% | 40 chains of 744 to 752 flops (1.011) on B9 and T22; 685 to 745 (1.088) on B8 and T19; every bank chain shifted in B8's final netlist (make scan-sim-bank: 8 chains, 5,484 flops, 1,436 shift cycles); the top's chain shift not run on R10 | flow scan reports on B9 and T22, B8 and T19; make scan-sim-bank on B8 |
+| scan | 8 chains per instance and 8 at the top, within 10% | 40 chains of 744 to 752 flops (1.011) on B9 and T22; 685 to 745 (1.088) on B8 and T19; every bank chain shifted in B12's final netlist (make scan-sim-bank: 8 chains, 6,010 flops, 1,568 shift cycles); the top's chain shift not run on R10 | flow scan reports on B9 and T22, B8 and T19; make scan-sim-bank on B12 |
 | static IR drop | 3% per rail: 1.0% in a bank, 2.0% at the top | bank 0.54% VDD, 0.73% VSS (sign-off on B12); top R14 1.79% VDD, 1.63% VSS (sign-off ir, passes; estimate, since the SRAM powers rest on typical models); R10 on the old grid 4.26% VDD | sign-off on B12; sign-off run with --only on R14, 2bc42b0 |
 | coverage | 90% of lines and branches | bank 100% of lines and branches; top 99.8% of lines, 99.5% of branches, no exclusion (sign-off coverage on the frozen RTL) | runs/function_checks.rst, RTL freeze at 4240ffa |
 | mutants | 85% of 30, 70% of 20 in control | bank 29 of 30, control 20 of 20; top 28 of 30, control 18 of 20 (sign-off mutants on the frozen RTL) | runs/function_checks.rst, RTL freeze at 4240ffa; earlier draw 5ca5f0d |
@@ -65,7 +65,7 @@ grid's IR drop is 1.79% on VDD (limit 2%). R14 routed to zero violations in
 seven passes with the fill data registers 250 um in from the east edge, and
 flat timing across the bank boundaries passes setup by at least 5.9 ps
 (R10: -86.7 ps).
-The collar rule passes 16 of 16 on B9's and R14's final netlists.
+The collar rule passes 16 of 16 on the final netlists of B12 and R14.
 
 The RTL is frozen at 4240ffa (runs/function_checks.rst, RTL freeze). Since
 then CI runs the coverage check too, and an RTL change needs a reason from a
