@@ -14,10 +14,7 @@ ROUTE_REPAIR := REPAIR_ROUNDS=2 SETUP_MARGIN=15 HOLD_MARGIN=15 HOLD_BUFFER_PERCE
 bank_ROUTE_SETTINGS := ROUTE_THREADS=$(ROUTE_THREADS) $(ROUTE_ADJUSTMENTS) $(ROUTE_REPAIR)
 # The top's first detailed pass took 41 minutes on 8 threads (three times
 # the wire of a bank over a die five times as long), so it takes 12.
-# R14 left the route stage at +12.9 ps of hold on global-route estimates and
-# read -14.4 ps at FF on extracted wires, on scan inputs between leaves, and
-# the top's ECO adds no hold buffers. Its repair therefore keeps 40 ps.
-top_ROUTE_SETTINGS := ROUTE_THREADS=12 $(ROUTE_ADJUSTMENTS) $(subst HOLD_MARGIN=15,HOLD_MARGIN=40,$(ROUTE_REPAIR))
+top_ROUTE_SETTINGS := ROUTE_THREADS=12 $(ROUTE_ADJUSTMENTS) $(ROUTE_REPAIR)
 ECO_SETTINGS := $(ROUTE_ADJUSTMENTS) ECO_SETUP_MARGIN=10 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 # On the routed bank every register clock pin but one lies within 27.7 um
 # of its leaf driver, and that one is 45 um away. Moving the seven pins
