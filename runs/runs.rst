@@ -441,6 +441,16 @@ slack here is an estimate.
      - 0
      - 28,978 placed
      - 744 x 198.5 die
+   * - `top clock tree`_ R15
+     - make flow on 2bb15e7 from an empty build folder, on the B12 views
+     - routed, ECO, final, GDS, views; no sign-off run yet
+     - -29.0 (placed); +5.4 (global route); -20.7 (final, extracted)
+     - -48.8 (final)
+     - -25.8 (FF, final)
+     - 0
+     - 0
+     - 28,989 placed
+     - 744 x 198.5 die
 
 .. _trial synthesis: trial_synthesis.rst
 .. _bank placement: bank_placement.rst

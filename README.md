@@ -17,8 +17,10 @@ the response registers in a box over their pins) ends its whole sign-off
 run in SIGNOFF PASS with 28 checks: setup +9.1 ps at SS and hold +9.6 ps at
 FF (runs/bank_route.rst, B12). The top R14 was built to GDS and views on
 B9's views and routed to zero violations; its sign-off runs with --only
-are in runs/top_route.rst under R14 and in signoff/pending. A top on B12's
-views (R15) is under way.
+are in runs/top_route.rst under R14 and in signoff/pending. R15, the top
+on B12's views from an empty build folder, reached its final database,
+GDS and views with SS setup -20.7 ps and FF hold -25.8 ps in the flow's own
+report, and has had no sign-off run yet (runs/top_route.rst, R15).
 
 ## Targets and results
 
@@ -55,7 +57,9 @@ balanced across both levels, the bank to GDS and views with SIGNOFF PASS
 (R10).
 
 Open, with the rows of signoff/pending saying what each check lacks: the
-top's sign-off on the bank that passes (B12); hold at the top (-14.4 ps at
+top's sign-off on the bank that passes (R15 on B12, SS setup -20.7 ps at
+the fill data inputs and FF hold -25.8 ps before sign-off, and port-register
+leaves up to +117.8 ps late on the tree's estimates); hold at the top (-14.4 ps at
 FF on R14, which takes no hold buffers after detailed routing); slew at the
 top (R14: leaf buffer inputs below the merge's bank 3 gates, up to 378 ps);
 clock-pin slew below the same gated leaves (102 ps at TT against 60); the
