@@ -224,4 +224,105 @@ dict for {name inst} $control {
 }
 puts "host_req_ready cone: [dict size $control] cells in a box of $::env(HOST_CONTROL_WIDTH) x $::env(HOST_CONTROL_HEIGHT) um"
 
+# INPUT PORT BUFFERS
+# Timing-driven global placement buffers a port's long net at the far end and
+# leaves the port to drive the wire to it. On R15 the rf_fill_data inputs
+# crossed up to 157 um to a buffer beside the fill column, through the
+# input's driving cell alone: 324 ps of slew at the port, 158.7 ps on that
+# wire and 240 ps of slew at the register, where setup missed by 20.7 ps at
+# SS. 142 input ports had a load beyond 40 um. Each data input of the remote
+# fabric, the shootdown and the walker therefore gets a buffer on the row
+# beside its pin, fixed there, which then drives the long wire. buffer_ports
+# leaves a port alone that already drives a single buffer. The resizer may
+# size a buffer up in place, so each stands where the largest buffer would
+# also fit (on a first try one grew over the tap beside it, DPL-0033).
+set port_buffer_pattern {^(rf_|sd_|walk_)}
+set port_buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+set die [$block getDieArea]
+set occupied {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+    set box [$inst getBBox]
+    lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc overlaps {box x0 y0 x1 y1} {
+  lassign $box bx0 by0 bx1 by1
+  return [expr {$bx0 < $x1 && $x0 < $bx1 && $by0 < $y1 && $y0 < $by1}]
+}
+set rows [$block getRows]
+set port_buffers 0
+set far 0
+foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+  if {[$bterm getIoType] ne "INPUT" || ![regexp $port_buffer_pattern [$bterm getName]]} {
+    continue
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set west [expr {$pin_x < ([$die xMin] + [$die xMax]) / 2}]
+  # Rows that reach the core's edge on the pin's side, since macros cut
+  # others short, nearest the pin first; on each row the first free site
+  # from the edge inward.
+  set edge_rows [lmap row $rows {
+    set box [$row getBBox]
+    expr {($west ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]) < 1000 ? $row : [continue]}
+  }]
+  set by_distance [lsort -integer -index 0 [lmap row $edge_rows {
+    set box [$row getBBox]
+    list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}] $row
+  }]]
+  set width [[[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] getWidth]
+  set height [$port_buffer_master getHeight]
+  set placed 0
+  foreach pair [lrange $by_distance 0 7] {
+    set row [lindex $pair 1]
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set y [$box yMin]
+    for {set step 0} {$step < 200 && !$placed} {incr step} {
+      set x [expr {$west ? [$box xMin] + $step * $site : [$box xMax] - $width - $step * $site}]
+      set free 1
+      foreach other $occupied {
+        if {[overlaps $other $x $y [expr {$x + $width}] [expr {$y + $height}]]} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      set net [$bterm getNet]
+      set inst [odb::dbInst_create $block $port_buffer_master input_port_buffer_$port_buffers]
+      set out [odb::dbNet_create $block input_port_net_$port_buffers]
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $out
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $net
+        } elseif {[$iterm isOutputSignal]} {
+          $iterm connect $out
+        }
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend occupied [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+      incr port_buffers
+      set placed 1
+      set far [expr {max($far, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    if {$placed} {
+      break
+    }
+  }
+  if {!$placed} {
+    error "no free site for the buffer of [$bterm getName] within eight rows and 200 sites of its pin"
+  }
+}
+puts [format "input port buffers: %d (%s), fixed beside their pins, at most %.1f um away" $port_buffers \
+  $::env(PORT_BUFFER) [expr {$far / 1000.0}]]
+
 write_db $result_dir/scan.odb

@@ -308,14 +308,52 @@ dict for {gate registers} $gate_registers {
   }
 }
 
+# The window holds at every corner. On R15 the registers that delay buffers
+# had brought up to the mean at SS came 58.5 ps after it at FF once
+# extracted (32.7 ps at SS), where long wires weigh more against the
+# buffers, and their scan inputs missed hold at FF. So a group's offset
+# here is the midpoint of its SS and FF offsets, and both are printed. In a
+# session with both corners loaded the early arrival is FF's.
+proc arrival_fast {iterm} {
+  global timer_pins
+  if {![info exists timer_pins($iterm)]} {
+    set timer_pins($iterm) [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  return [get_property $timer_pins($iterm) arrival_min_rise]
+}
+
+proc mean_arrival_fast {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [arrival_fast $iterm]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
 proc port_offsets {groups} {
-  global clock_pins
-  set clock_mean [mean_arrival $clock_pins]
+  global clock_pins corner_offsets
+  set slow_mean [mean_arrival $clock_pins]
+  set fast_mean [mean_arrival_fast $clock_pins]
   set offsets {}
+  set corner_offsets {SS {} FF {}}
   dict for {key group} $groups {
-    dict set offsets $key [expr {[mean_arrival $group] - $clock_mean}]
+    set slow [expr {[mean_arrival $group] - $slow_mean}]
+    set fast [expr {[mean_arrival_fast $group] - $fast_mean}]
+    dict set offsets $key [expr {($slow + $fast) / 2.0}]
+    dict lappend corner_offsets SS $slow
+    dict lappend corner_offsets FF $fast
   }
   return $offsets
+}
+
+proc corner_ranges {} {
+  global corner_offsets
+  set text {}
+  foreach corner {SS FF} {
+    set values [dict get $corner_offsets $corner]
+    lappend text [format "%s %+.1f to %+.1f" $corner [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  return [join $text ", "]
 }
 
 estimate_parasitics -placement
@@ -333,7 +371,7 @@ dict for {gate offset} [port_offsets $port_gates] {
       break
     }
     set input [lindex [input_pins [$driver getInst]] 0]
-    set moved [expr {$offset - ([arrival $gate] - [arrival $input])}]
+    set moved [expr {$offset - ([arrival $gate] - [arrival $input] + [arrival_fast $gate] - [arrival_fast $input]) / 2.0}]
     if {$moved < -$port_window} {
       break
     }
@@ -376,8 +414,9 @@ for {set round 0} {$round < 8} {incr round} {
     dict lappend groups [$iterm getNet] $iterm
   }
   set offsets [port_offsets $groups]
-  puts [format "port register leaves: %d, from %+.1f to %+.1f ps of the mean (SS)" [dict size $groups] \
-    [tcl::mathfunc::min {*}[dict values $offsets]] [tcl::mathfunc::max {*}[dict values $offsets]]]
+  puts [format "port register leaves: %d, from %+.1f to %+.1f ps of the mean (midpoint of the corners; %s)" \
+    [dict size $groups] [tcl::mathfunc::min {*}[dict values $offsets]] [tcl::mathfunc::max {*}[dict values $offsets]] \
+    [corner_ranges]]
   set moves 0
   dict for {net offset} $offsets {
     if {$offset >= -$port_window} {

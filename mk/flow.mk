@@ -49,6 +49,9 @@ TOP_BANK_POWER := 0.0524
 TOP_PORT_COLUMN := 25.0
 TOP_PORT_COLUMN_HEIGHT := 66.0
 TOP_FILL_COLUMN := 250.0
+# The buffer beside each remote fabric, shootdown and walker input pin
+# (flow/port_registers.tcl)
+TOP_PORT_BUFFER := BUFx6f_ASAP7_75t_R
 TOP_HOST_CONTROL_WIDTH := 20.0
 TOP_HOST_CONTROL_HEIGHT := 8.0
 TOP_ENV = RESULT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) MACRO_HALO=$(TOP_MACRO_HALO) BANK_DIR=$(BANK) \
@@ -188,12 +191,12 @@ $(TOP)/pdn.odb: $(TOP)/pdn.sum
 	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/pdn.log flow/pdn_top.tcl
 
 $(TOP)/scan.sum: $(TOP)/pdn.odb flow-force
-	$(call stamp,$< flow/scan_swap.py flow/port_registers.tcl,column $(TOP_PORT_COLUMN) x $(TOP_PORT_COLUMN_HEIGHT) host control $(TOP_HOST_CONTROL_WIDTH) x $(TOP_HOST_CONTROL_HEIGHT) fill column $(TOP_FILL_COLUMN))
+	$(call stamp,$< flow/scan_swap.py flow/port_registers.tcl,column $(TOP_PORT_COLUMN) x $(TOP_PORT_COLUMN_HEIGHT) host control $(TOP_HOST_CONTROL_WIDTH) x $(TOP_HOST_CONTROL_HEIGHT) fill column $(TOP_FILL_COLUMN) port buffer $(TOP_PORT_BUFFER))
 
 # The east port registers get their region once they are scan flops.
 $(TOP)/scan.odb: $(TOP)/scan.sum
 	$(TOP_ENV) $(OPENROAD_PY) flow/scan_swap.py > $(TOP)/logs/scan.log 2>&1 || { tail $(TOP)/logs/scan.log; exit 1; }
-	$(TOP_ENV) PORT_COLUMN=$(TOP_PORT_COLUMN) PORT_COLUMN_HEIGHT=$(TOP_PORT_COLUMN_HEIGHT) FILL_COLUMN=$(TOP_FILL_COLUMN) \
+	$(TOP_ENV) PORT_COLUMN=$(TOP_PORT_COLUMN) PORT_COLUMN_HEIGHT=$(TOP_PORT_COLUMN_HEIGHT) FILL_COLUMN=$(TOP_FILL_COLUMN) PORT_BUFFER=$(TOP_PORT_BUFFER) \
 	  HOST_CONTROL_WIDTH=$(TOP_HOST_CONTROL_WIDTH) HOST_CONTROL_HEIGHT=$(TOP_HOST_CONTROL_HEIGHT) $(OPENROAD) -log $(TOP)/logs/port_registers.log flow/port_registers.tcl
 
 $(TOP)/global_place.sum: $(TOP)/scan.odb $(BANK)/abstract/fmc_bank_SS.lib flow-force
