@@ -106,8 +106,13 @@ host request and response          south            400 ps
 walk and shootdown                 west             450 ps
 remote request and fill            east             550 ps
 APB (10 ns)                        west             4.5 ns
-clock, reset and test              west             40% of the clock period
+clock                              south            40% of the clock period
+reset and test                     west             40% of the clock period
 =================================  ===============  =========================================
+
+The clock pin stands in the middle of the host pins, near the root of the
+tree. On the west edge it needed five wire buffers (175 ps at SS) ahead of
+the root.
 
 Every input is taken as driven by a ``BUFx2_ASAP7_75t_R`` and every output as
 loaded with 4 fF. The combinational path from ``host_req_write`` and

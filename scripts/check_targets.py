@@ -22,7 +22,8 @@ CHAIN_SPREAD = 1.10
 SLVT_PCT = 32.0
 TOP_LAYER = {"fmc_bank": "M6", "fmc_top": "M7"}
 SUPPLY_LAYER = {"fmc_bank": "M6", "fmc_top": "M9"}
-WEST_PORTS = ("walk_", "sd_", "apb_", "scan_", "test_mode", "clk", "rst_n")
+SOUTH_PORTS = ("host_", "clk")
+WEST_PORTS = ("walk_", "sd_", "apb_", "scan_", "test_mode", "rst_n")
 BANK_INTERFACES = {
     "request": ("req_",),
     "response": ("rsp_",),
@@ -376,7 +377,7 @@ def check_top_pins(design, strip_top):
     wrong = []
     for name, pin in pins.items():
         side = edge_of(design, pin["shapes"][0])
-        wanted = "south" if name.startswith("host_") else "east" if name.startswith("rf_") else "west" if name.startswith(WEST_PORTS) else None
+        wanted = "south" if name.startswith(SOUTH_PORTS) else "east" if name.startswith("rf_") else "west" if name.startswith(WEST_PORTS) else None
         if wanted is None or side != wanted:
             wrong.append(f"{name} ({side})")
     report("pins/sides", not wrong and bool(pins), f"{len(pins)} signal pins, misplaced: {wrong[:5] or 'none'}")

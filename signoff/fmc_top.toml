@@ -168,4 +168,4 @@ name = "write_buffer_moved"
 build = "python3 tests/faults/move_write_buffer.py build/fmc_top/place.def"
 command = "python3 scripts/check_targets.py --level fmc_top"
 says = "FAIL strip/write_buffer_middle"
-needs = ["build/fmc_top/place.def", "build/fmc_top/settings.json"]
+needs = ["build/fmc_top/place.def", "build/fmc_top/settings.json", "build/fmc_bank/place.def"]
