@@ -443,7 +443,7 @@ slack here is an estimate.
      - 744 x 198.5 die
    * - `top clock tree`_ R15
      - make flow on 2bb15e7 from an empty build folder, on the B12 views
-     - routed, ECO, final, GDS, views; no sign-off run yet
+     - routed, ECO, final, GDS, views; sign-off FAIL (25 passed; slack, clocks, electrical open)
      - -29.0 (placed); +5.4 (global route); -20.7 (final, extracted)
      - -48.8 (final)
      - -25.8 (FF, final)

@@ -19,8 +19,9 @@ FF (runs/bank_route.rst, B12). The top R14 was built to GDS and views on
 B9's views and routed to zero violations; its sign-off runs with --only
 are in runs/top_route.rst under R14 and in signoff/pending. R15, the top
 on B12's views from an empty build folder, reached its final database,
-GDS and views with SS setup -20.7 ps and FF hold -25.8 ps in the flow's own
-report, and has had no sign-off run yet (runs/top_route.rst, R15).
+GDS and views. Its whole sign-off run ends in SIGNOFF FAIL with 25 checks
+passed and slack (SS setup -20.2 ps, FF hold -25.8 ps), clocks and
+electrical open (runs/top_route.rst, R15).
 
 ## Targets and results
 
@@ -34,7 +35,7 @@ placement.
 |---|---|---|---|
 | core clock, bank | 1.0 GHz, placed worst slack at least -50 ps | 0.0 ps with the response box (B11, B12); -0.2 ps (TNS -0.2 ps) with the read data register alone | runs/bank_route.rst B12, bcb6b13; B9, 4240ffa |
 | core clock, top | 1.0 GHz, placed worst slack at least -50 ps | -9.0 ps (TNS -11.0 ps) with the fill data registers in their column; -14.4 ps (TNS -22.6 ps) on T20; -1.3 ps (TNS -2.0 ps) on the earlier views | runs/top_route.rst T22, 1f98053; R11 (placement T20), 67ae97f; R10 (T19), d740f7d |
-| setup and hold at SS and FF, every mode, routed | slack not negative | bank B12 (sign-off): setup +9.1 ps at SS, hold +9.6 ps at FF; top R14 on B9 (sign-off run with --only): setup -0.3 ps at SS (2 endpoints), hold -5.5 ps (SS), -14.4 ps (FF); flat across both levels on R14 and B9: SS setup -2.2 ps, boundary setup at least +5.9 ps; bank B9 (read data register, no response box): setup -62.1 ps at SS from rsp_ready (sign-off); top R10 (its own final report, extracted): SS setup +6.1 ps, FF hold -25.7 ps (TNS -134.8 ps); flat across both levels: SS setup -86.7 ps in func and bist (fill data into bank 0), FF hold -25.7 ps | runs/bank_route.rst B12, bcb6b13; runs/top_route.rst R14, f88a1a5; runs/bank_route.rst B9; runs/top_route.rst R10, d740f7d; scripts/flat_timing.py on R14 and B9, R10 and B8 |
+| setup and hold at SS and FF, every mode, routed | slack not negative | bank B12 (sign-off): setup +9.1 ps at SS, hold +9.6 ps at FF; top R15 on B12 (whole sign-off run): setup -20.2 ps at SS (5 endpoints, fill data inputs), hold -7.3 ps (SS), -3.4 ps (TT), -25.8 ps (FF, 19 endpoints); flat across both levels on R15 and B12: SS setup -20.2 ps, FF hold -25.8 ps (func), -31.7 ps (shift, scan_in into bank 0); top R14 on B9 (sign-off run with --only): setup -0.3 ps at SS (2 endpoints), hold -5.5 ps (SS), -14.4 ps (FF); flat across both levels on R14 and B9: SS setup -2.2 ps, boundary setup at least +5.9 ps; bank B9 (read data register, no response box): setup -62.1 ps at SS from rsp_ready (sign-off); top R10 (its own final report, extracted): SS setup +6.1 ps, FF hold -25.7 ps (TNS -134.8 ps); flat across both levels: SS setup -86.7 ps in func and bist (fill data into bank 0), FF hold -25.7 ps | runs/bank_route.rst B12, bcb6b13; runs/top_route.rst R15, 2bb15e7; scripts/flat_timing.py on R15 and B12; runs/top_route.rst R14, f88a1a5; runs/bank_route.rst B9; runs/top_route.rst R10, d740f7d; scripts/flat_timing.py on R14 and B9, R10 and B8 |
 | read-hit throughput | one 64-byte hit every 2 cycles | 2.00 cycles per hit (2.49 for a stream that stays in one bank) | sign-off bench figures on B12, runs/signoff.csv |
 | read-hit latency | at most 11 cycles | 9 cycles | sign-off bench figures on B12, runs/signoff.csv |
 | BIST of all 37 SRAMs | within 30,000 cycles | 2,641 cycles on RTL; the bench passes on the bank's final netlist (gatesim on B12, 24 of 24 items) and on the top's synthesis and final netlists (gatesim on R10, 24 of 24 items) | bench bist, d740f7d; sign-off gatesim on B12 and R10 |
@@ -46,7 +47,7 @@ placement.
 | static IR drop | 3% per rail: 1.0% in a bank, 2.0% at the top | bank 0.54% VDD, 0.73% VSS (sign-off on B12); top R14 1.79% VDD, 1.63% VSS (sign-off ir, passes; estimate, since the SRAM powers rest on typical models); R10 on the old grid 4.26% VDD | sign-off on B12; sign-off run with --only on R14, 2bc42b0 |
 | coverage | 90% of lines and branches | bank 100% of lines and branches; top 99.8% of lines, 99.5% of branches, no exclusion (sign-off coverage on the frozen RTL) | runs/function_checks.rst, RTL freeze at 4240ffa |
 | mutants | 85% of 30, 70% of 20 in control | bank 29 of 30, control 20 of 20; top 28 of 30, control 18 of 20 (sign-off mutants on the frozen RTL) | runs/function_checks.rst, RTL freeze at 4240ffa; earlier draw 5ca5f0d |
-| sign-off | SIGNOFF PASS at every level | bank B12: SIGNOFF PASS, 28 checks (gatesim, equiv, rtl, drc, lvs, ir, clocks and mutants among them); bank B9: SIGNOFF FAIL on slack, electrical and record; top R14 (on B9's views): runs with --only, placement, grid, lvs, parasitics, corners, power, macros, routing, drc (258 rules), ir (1.79% VDD, 1.63% VSS), sdc, constrained and exceptions pass; clocks fails on clock-pin slew at TT (102 ps, merge leaves) while its port-register items pass (45.5 ps); slack fails (setup -0.3 ps, hold -14.4 ps at FF) and electrical (19 slew pins at SS below the merge's bank 3 gates); the rest had not ended by landing; top R10: no whole run; in runs with --only, lock, size, structure, equiv, rtl, gatesim, placement, power, lvs, crossings, parasitics, corners and grid pass; slack fails on hold (FF -25.7 ps, TT -2.6 ps), electrical on slew (test_mode net), ir at 4.26% on VDD and 3.49% on VSS (2% share); drc and the rest had not ended by landing | runs/bank_route.rst B12 and B9; runs/top_route.rst R14 and R10; signoff/pending |
+| sign-off | SIGNOFF PASS at every level | bank B12: SIGNOFF PASS, 28 checks (gatesim, equiv, rtl, drc, lvs, ir, clocks and mutants among them); bank B9: SIGNOFF FAIL on slack, electrical and record; top R15 (on B12's views, whole run): SIGNOFF FAIL, 25 passed (drc, lvs, equiv, gatesim, rtl, mutants, crossings, ir, sdc, constrained among them), slack, clocks and electrical open, faults open on the own target check, levels failed on a pending row left with nothing under it, no --record; top R14 (on B9's views): runs with --only, placement, grid, lvs, parasitics, corners, power, macros, routing, drc (258 rules), ir (1.79% VDD, 1.63% VSS), sdc, constrained and exceptions pass; clocks fails on clock-pin slew at TT (102 ps, merge leaves) while its port-register items pass (45.5 ps); slack fails (setup -0.3 ps, hold -14.4 ps at FF) and electrical (19 slew pins at SS below the merge's bank 3 gates); the rest had not ended by landing; top R10: no whole run; in runs with --only, lock, size, structure, equiv, rtl, gatesim, placement, power, lvs, crossings, parasitics, corners and grid pass; slack fails on hold (FF -25.7 ps, TT -2.6 ps), electrical on slew (test_mode net), ir at 4.26% on VDD and 3.49% on VSS (2% share); drc and the rest had not ended by landing | runs/bank_route.rst B12 and B9; runs/top_route.rst R15, R14 and R10; signoff/pending |
 
 Closed so far: the specification and review table, the Murphi models of the
 line protocol, the full RTL with 37 collared SRAMs, the bench and its mutant
@@ -57,13 +58,13 @@ balanced across both levels, the bank to GDS and views with SIGNOFF PASS
 (R10).
 
 Open, with the rows of signoff/pending saying what each check lacks: the
-top's sign-off on the bank that passes (R15 on B12, SS setup -20.7 ps at
-the fill data inputs and FF hold -25.8 ps before sign-off, and port-register
-leaves up to +117.8 ps late on the tree's estimates); hold at the top (-14.4 ps at
-FF on R14, which takes no hold buffers after detailed routing); slew at the
-top (R14: leaf buffer inputs below the merge's bank 3 gates, up to 378 ps);
-clock-pin slew below the same gated leaves (102 ps at TT against 60); the
-top's levels and faults checks, not yet run on a routed top. On R14 the
+top's slack on the bank that passes (R15 on B12: SS setup -20.2 ps at the
+fill data inputs, FF hold -25.8 ps on scan inputs, since nothing repairs
+hold after extraction); slew at the top (R15: 360.7 ps on a fill data port
+net); clock-pin slew below the merge's gated leaves (R15: 118.5 ps at TT
+against 60); port-register skew at FF (R15: 53.6 ps against 50); the top's
+faults check, which R15's run left open on the own target check (mended in
+c0100dd, not yet run again). R15's levels check passes. On R14 the
 port registers come within 45.5 ps of the mean (limit 50) and the new
 grid's IR drop is 1.79% on VDD (limit 2%). R14 routed to zero violations in
 seven passes with the fill data registers 250 um in from the east edge, and
