@@ -203,9 +203,9 @@ puts $summary [format "worst register clock slew %.1f ps at %s (slowest corner, 
 # route.odb kept to about a hundred. With the extraction in a session of its
 # own, a trial on R10 (20 clock buffers, 112 hold buffers) stopped at
 # DRT-1231 and, once the two nets were rerouted too, left 17,276 violations
-# after the first pass, as many as a whole route. Until that is mended, the
-# routed database passes on unchanged and its misses stand as they were
-# extracted.
+# after the first pass, as many as a whole route. The step now routes every
+# net again from its guides (below); ECO_CHANGES=0 still passes the routed
+# database on unchanged, with its misses as they were extracted.
 if {!$::env(ECO_CHANGES)} {
   puts $summary "no changes made (ECO_CHANGES=0): the routed database passes on unchanged"
   close $summary
@@ -390,6 +390,21 @@ dict for {name net} $rerouted {
 }
 puts $summary "[dict size $rerouted] nets to reroute"
 global_route -end_incremental -allow_congestion
+
+# The detailed router assigns tracks to every net of the die however few
+# have changed: on R15's routed database a trial of this step stopped in its
+# first attempt on DRT-1231 (u_merge.gen_bank[1].gen_slot[1].data_q[199]_reg/SE,
+# a pin beside no change), and its second attempt held 10,809 violations
+# at 80% of the first pass, as a whole route does. So, as in the bank's ECO
+# step, every net is routed again from the guides that the route stage left
+# and the incremental global route renewed.
+dict for {name flag} $routed {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set rerouted $name $net
+}
 
 # As in the bank's ECO step, the non-default rule is taken off every net
 # that is not rerouted, and set back after the run.

@@ -37,11 +37,13 @@ bank_ECO_SWAPS := 1
 # swaps (see flow/eco_route_top.tcl).
 # Endpoints that the hold repair leaves short take up to six more of its
 # buffers, unless under 100 ps of setup slack would be left for them.
-# Its changes are off (ECO_CHANGES=0) while its detailed route costs as
-# much as a whole route of the top (see flow/eco_route_top.tcl): it
-# extracts and reports only.
+# Its detailed route costs as much as a whole route of the top, since
+# every net is routed again from its guides (see flow/eco_route_top.tcl).
+# The changes are on all the same: R15, which passed its routed database on
+# unchanged, went from +11.3 ps of FF hold on global-route estimates to
+# -25.8 ps at sign-off, and only a repair on extracted wires sees that.
 top_ECO_ROUTE_SETTINGS := $(ECO_SETTINGS) CLOCK_SLEW_TARGET=45 CLOCK_GROUP_RADIUS=20 HOLD_MARGIN=10 \
-  HOLD_BUFFER_PERCENT=4 HOLD_CELL=BUFx2_ASAP7_75t_R HOLD_SETUP_GUARD=100 HOLD_ROUNDS=6 ECO_THREADS=12 ECO_CHANGES=0 ECO_SWAPPED=1
+  HOLD_BUFFER_PERCENT=4 HOLD_CELL=BUFx2_ASAP7_75t_R HOLD_SETUP_GUARD=100 HOLD_ROUNDS=6 ECO_THREADS=12 ECO_CHANGES=1 ECO_SWAPPED=1
 top_ECO_ROUTE_SCRIPT := flow/eco_route_top.tcl
 top_ECO_EXTRACT := 1
 # Threshold swaps: the bank lets the resizer choose them (flow/eco.tcl),
