@@ -451,6 +451,26 @@ slack here is an estimate.
      - 0
      - 28,989 placed
      - 744 x 198.5 die
+   * - `top clock tree`_ R16a
+     - fd5b526 (port buffers, port leaves at both corners), on the B12 views; routed database passed on unchanged
+     - routed, ECO, final, GDS, views; whole sign-off run
+     - -6.6 (placed); 0.0 (tree); +2.4 (global route); -30.9 (sign-off)
+     - -9.2 (placed)
+     - -20.5 (FF, sign-off)
+     - 0
+     - 0
+     - 29,077 placed
+     - 744 x 198.5 die
+   * - `top clock tree`_ R16b
+     - 13fd597, R16a's routed database with the ECO's changes
+     - ECO routed, final, GDS, views; sign-off with --only slack, clocks, electrical
+     - -23.4 (sign-off)
+     - -27.9 (final)
+     - -19.5 (FF, sign-off)
+     - 0
+     - 0
+     - 29,077 placed
+     - 744 x 198.5 die
 
 .. _trial synthesis: trial_synthesis.rst
 .. _bank placement: bank_placement.rst

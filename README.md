@@ -21,7 +21,11 @@ are in runs/top_route.rst under R14 and in signoff/pending. R15, the top
 on B12's views from an empty build folder, reached its final database,
 GDS and views. Its whole sign-off run ends in SIGNOFF FAIL with 25 checks
 passed and slack (SS setup -20.2 ps, FF hold -25.8 ps), clocks and
-electrical open (runs/top_route.rst, R15).
+electrical open (runs/top_route.rst, R15). R16b, the top as the flow now
+builds it (buffers at the input pins, port leaves at both corners, hold
+repair after extraction), reads SS setup -23.4 ps, FF hold -19.5 ps and
+port skew 1.1 ps over the window in a sign-off run with --only; its
+clock-pin slew passes (runs/top_route.rst, R16).
 
 ## Targets and results
 
@@ -35,7 +39,7 @@ placement.
 |---|---|---|---|
 | core clock, bank | 1.0 GHz, placed worst slack at least -50 ps | 0.0 ps with the response box (B11, B12); -0.2 ps (TNS -0.2 ps) with the read data register alone | runs/bank_route.rst B12, bcb6b13; B9, 4240ffa |
 | core clock, top | 1.0 GHz, placed worst slack at least -50 ps | -9.0 ps (TNS -11.0 ps) with the fill data registers in their column; -14.4 ps (TNS -22.6 ps) on T20; -1.3 ps (TNS -2.0 ps) on the earlier views | runs/top_route.rst T22, 1f98053; R11 (placement T20), 67ae97f; R10 (T19), d740f7d |
-| setup and hold at SS and FF, every mode, routed | slack not negative | bank B12 (sign-off): setup +9.1 ps at SS, hold +9.6 ps at FF; top R15 on B12 (whole sign-off run): setup -20.2 ps at SS (5 endpoints, fill data inputs), hold -7.3 ps (SS), -3.4 ps (TT), -25.8 ps (FF, 19 endpoints); flat across both levels on R15 and B12: SS setup -20.2 ps, FF hold -25.8 ps (func), -31.7 ps (shift, scan_in into bank 0); top R14 on B9 (sign-off run with --only): setup -0.3 ps at SS (2 endpoints), hold -5.5 ps (SS), -14.4 ps (FF); flat across both levels on R14 and B9: SS setup -2.2 ps, boundary setup at least +5.9 ps; bank B9 (read data register, no response box): setup -62.1 ps at SS from rsp_ready (sign-off); top R10 (its own final report, extracted): SS setup +6.1 ps, FF hold -25.7 ps (TNS -134.8 ps); flat across both levels: SS setup -86.7 ps in func and bist (fill data into bank 0), FF hold -25.7 ps | runs/bank_route.rst B12, bcb6b13; runs/top_route.rst R15, 2bb15e7; scripts/flat_timing.py on R15 and B12; runs/top_route.rst R14, f88a1a5; runs/bank_route.rst B9; runs/top_route.rst R10, d740f7d; scripts/flat_timing.py on R14 and B9, R10 and B8 |
+| setup and hold at SS and FF, every mode, routed | slack not negative | bank B12 (sign-off): setup +9.1 ps at SS, hold +9.6 ps at FF; top R16b on B12 (sign-off run with --only): setup -23.4 ps at SS (2 endpoints, fill id into bank 0), hold -0.2 ps (TT), -19.5 ps (FF, 7 endpoints, fill inputs); flat across both levels on R16b and B12: SS setup -34.5 ps (160 endpoints into bank 0's fill registers), FF hold -18.8 ps, shift FF hold -30.0 ps; top R15 on B12 (whole sign-off run): setup -20.2 ps at SS (5 endpoints, fill data inputs), hold -7.3 ps (SS), -3.4 ps (TT), -25.8 ps (FF, 19 endpoints); flat across both levels on R15 and B12: SS setup -20.2 ps, FF hold -25.8 ps (func), -31.7 ps (shift, scan_in into bank 0); top R14 on B9 (sign-off run with --only): setup -0.3 ps at SS (2 endpoints), hold -5.5 ps (SS), -14.4 ps (FF); flat across both levels on R14 and B9: SS setup -2.2 ps, boundary setup at least +5.9 ps; bank B9 (read data register, no response box): setup -62.1 ps at SS from rsp_ready (sign-off); top R10 (its own final report, extracted): SS setup +6.1 ps, FF hold -25.7 ps (TNS -134.8 ps); flat across both levels: SS setup -86.7 ps in func and bist (fill data into bank 0), FF hold -25.7 ps | runs/bank_route.rst B12, bcb6b13; runs/top_route.rst R16, 13fd597; runs/top_route.rst R15, 2bb15e7; scripts/flat_timing.py on R16b, R15 and B12; runs/top_route.rst R14, f88a1a5; runs/bank_route.rst B9; runs/top_route.rst R10, d740f7d; scripts/flat_timing.py on R14 and B9, R10 and B8 |
 | read-hit throughput | one 64-byte hit every 2 cycles | 2.00 cycles per hit (2.49 for a stream that stays in one bank) | sign-off bench figures on B12, runs/signoff.csv |
 | read-hit latency | at most 11 cycles | 9 cycles | sign-off bench figures on B12, runs/signoff.csv |
 | BIST of all 37 SRAMs | within 30,000 cycles | 2,641 cycles on RTL; the bench passes on the bank's final netlist (gatesim on B12, 24 of 24 items) and on the top's synthesis and final netlists (gatesim on R10, 24 of 24 items) | bench bist, d740f7d; sign-off gatesim on B12 and R10 |
@@ -58,13 +62,13 @@ balanced across both levels, the bank to GDS and views with SIGNOFF PASS
 (R10).
 
 Open, with the rows of signoff/pending saying what each check lacks: the
-top's slack on the bank that passes (R15 on B12: SS setup -20.2 ps at the
-fill data inputs, FF hold -25.8 ps on scan inputs, since nothing repairs
-hold after extraction); slew at the top (R15: 360.7 ps on a fill data port
-net); clock-pin slew below the merge's gated leaves (R15: 118.5 ps at TT
-against 60); port-register skew at FF (R15: 53.6 ps against 50); the top's
-faults check, which R15's run left open on the own target check (mended in
-c0100dd, not yet run again). R15's levels check passes. On R14 the
+top's slack on the bank that passes (R16b on B12: SS setup -23.4 ps from
+the fill id register to bank 0, FF hold -19.5 ps on the fill inputs, which
+the hold repair after extraction left short); slew at the top (R16b: 15
+data pins at SS, up to 373.2 ps); port-register skew (R16b: 51.1 ps at SS
+against 50, walker page registers); the top's faults check (see the R16a
+run in runs/top_route.rst). Clock-pin slew passes on R16b, and R15's levels
+check passes. On R14 the
 port registers come within 45.5 ps of the mean (limit 50) and the new
 grid's IR drop is 1.79% on VDD (limit 2%). R14 routed to zero violations in
 seven passes with the fill data registers 250 um in from the east edge, and
