@@ -453,7 +453,7 @@ slack here is an estimate.
      - 744 x 198.5 die
    * - `top clock tree`_ R16a
      - fd5b526 (port buffers, port leaves at both corners), on the B12 views; routed database passed on unchanged
-     - routed, ECO, final, GDS, views; whole sign-off run
+     - routed, ECO, final, GDS, views; whole sign-off run: OPEN, 27 passed (slack, clocks, electrical open)
      - -6.6 (placed); 0.0 (tree); +2.4 (global route); -30.9 (sign-off)
      - -9.2 (placed)
      - -20.5 (FF, sign-off)

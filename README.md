@@ -51,7 +51,7 @@ placement.
 | static IR drop | 3% per rail: 1.0% in a bank, 2.0% at the top | bank 0.54% VDD, 0.73% VSS (sign-off on B12); top R14 1.79% VDD, 1.63% VSS (sign-off ir, passes; estimate, since the SRAM powers rest on typical models); R10 on the old grid 4.26% VDD | sign-off on B12; sign-off run with --only on R14, 2bc42b0 |
 | coverage | 90% of lines and branches | bank 100% of lines and branches; top 99.8% of lines, 99.5% of branches, no exclusion (sign-off coverage on the frozen RTL) | runs/function_checks.rst, RTL freeze at 4240ffa |
 | mutants | 85% of 30, 70% of 20 in control | bank 29 of 30, control 20 of 20; top 28 of 30, control 18 of 20 (sign-off mutants on the frozen RTL) | runs/function_checks.rst, RTL freeze at 4240ffa; earlier draw 5ca5f0d |
-| sign-off | SIGNOFF PASS at every level | bank B12: SIGNOFF PASS, 28 checks (gatesim, equiv, rtl, drc, lvs, ir, clocks and mutants among them); bank B9: SIGNOFF FAIL on slack, electrical and record; top R15 (on B12's views, whole run): SIGNOFF FAIL, 25 passed (drc, lvs, equiv, gatesim, rtl, mutants, crossings, ir, sdc, constrained among them), slack, clocks and electrical open, faults open on the own target check, levels failed on a pending row left with nothing under it, no --record; top R14 (on B9's views): runs with --only, placement, grid, lvs, parasitics, corners, power, macros, routing, drc (258 rules), ir (1.79% VDD, 1.63% VSS), sdc, constrained and exceptions pass; clocks fails on clock-pin slew at TT (102 ps, merge leaves) while its port-register items pass (45.5 ps); slack fails (setup -0.3 ps, hold -14.4 ps at FF) and electrical (19 slew pins at SS below the merge's bank 3 gates); the rest had not ended by landing; top R10: no whole run; in runs with --only, lock, size, structure, equiv, rtl, gatesim, placement, power, lvs, crossings, parasitics, corners and grid pass; slack fails on hold (FF -25.7 ps, TT -2.6 ps), electrical on slew (test_mode net), ir at 4.26% on VDD and 3.49% on VSS (2% share); drc and the rest had not ended by landing | runs/bank_route.rst B12 and B9; runs/top_route.rst R15, R14 and R10; signoff/pending |
+| sign-off | SIGNOFF PASS at every level | bank B12: SIGNOFF PASS, 28 checks (gatesim, equiv, rtl, drc, lvs, ir, clocks and mutants among them); bank B9: SIGNOFF FAIL on slack, electrical and record; top R16a (on B12's views, whole run with --record, the top's rows in runs/signoff.csv): SIGNOFF OPEN, 27 passed (faults and levels among them), slack (setup -30.9 ps, FF hold -20.5 ps), clocks (port skew 50.9 ps, clock-pin slew 64.3 ps at TT) and electrical (11 slew pins) open; top R16b (--only slack, clocks, electrical): setup -23.4 ps, FF hold -19.5 ps, port skew 51.1 ps, clock-pin slew passes, 15 slew pins; top R15 (on B12's views, whole run): SIGNOFF FAIL, 25 passed (drc, lvs, equiv, gatesim, rtl, mutants, crossings, ir, sdc, constrained among them), slack, clocks and electrical open, faults open on the own target check, levels failed on a pending row left with nothing under it, no --record; top R14 (on B9's views): runs with --only, placement, grid, lvs, parasitics, corners, power, macros, routing, drc (258 rules), ir (1.79% VDD, 1.63% VSS), sdc, constrained and exceptions pass; clocks fails on clock-pin slew at TT (102 ps, merge leaves) while its port-register items pass (45.5 ps); slack fails (setup -0.3 ps, hold -14.4 ps at FF) and electrical (19 slew pins at SS below the merge's bank 3 gates); the rest had not ended by landing; top R10: no whole run; in runs with --only, lock, size, structure, equiv, rtl, gatesim, placement, power, lvs, crossings, parasitics, corners and grid pass; slack fails on hold (FF -25.7 ps, TT -2.6 ps), electrical on slew (test_mode net), ir at 4.26% on VDD and 3.49% on VSS (2% share); drc and the rest had not ended by landing | runs/bank_route.rst B12 and B9; runs/top_route.rst R16, R15, R14 and R10; runs/signoff.csv; signoff/pending |
 
 Closed so far: the specification and review table, the Murphi models of the
 line protocol, the full RTL with 37 collared SRAMs, the bench and its mutant
@@ -66,9 +66,8 @@ top's slack on the bank that passes (R16b on B12: SS setup -23.4 ps from
 the fill id register to bank 0, FF hold -19.5 ps on the fill inputs, which
 the hold repair after extraction left short); slew at the top (R16b: 15
 data pins at SS, up to 373.2 ps); port-register skew (R16b: 51.1 ps at SS
-against 50, walker page registers); the top's faults check (see the R16a
-run in runs/top_route.rst). Clock-pin slew passes on R16b, and R15's levels
-check passes. On R14 the
+against 50, walker page registers). R16a's whole run passes the faults
+and levels checks, and clock-pin slew passes on R16b. On R14 the
 port registers come within 45.5 ps of the mean (limit 50) and the new
 grid's IR drop is 1.79% on VDD (limit 2%). R14 routed to zero violations in
 seven passes with the fill data registers 250 um in from the east edge, and
