@@ -213,6 +213,11 @@ if {!$::env(ECO_CHANGES)} {
   exit
 }
 
+# The port registers come within the window first (flow/eco_window.tcl),
+# since the clock buffers below and the hold repair follow their clocks.
+source flow/eco_window.tcl
+set sinks [leaf_sinks]
+
 # GROUPS
 # Over-target registers of one leaf net are grouped greedily: each joins the
 # first group whose first register lies within the radius.
@@ -248,7 +253,6 @@ dict for {net iterms} $sinks {
 # Each buffer is the leaf driver's own cell, placed at its registers' mean
 # position.
 global_route -start_incremental
-set rerouted {}
 set new_insts {}
 foreach group $groups {
   lassign $group net iterms
@@ -310,6 +314,17 @@ foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+# SLEW
+# R16b's sign-off read 15 data pins over the 320 ps slew limit at SS (worst
+# _19154_/C1 at 373.2 ps), on nets that neither the route stage's repair on
+# global-route estimates nor this step had reached. The repair here sees the
+# extracted wires, and aims below the limit by the margin (in percent), since
+# every net is routed again below. It runs ahead of the hold repair, as it
+# makes paths faster.
+set slew_before [sta::max_slew_violation_count]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+puts $summary [format "slew repair on extracted wires: %d pins over the limit before, %d after (margin %s%%)" \
+  $slew_before [sta::max_slew_violation_count] $::env(ECO_SLEW_MARGIN)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 # The repair can leave endpoints short (RSZ-0064): at R8's route stage it
@@ -445,6 +460,8 @@ if {$buffers} {
   puts $summary [format "the buffered registers' clock arrivals moved by %.1f to %.1f ps (slowest corner, extracted)" \
     [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts]]
 }
+report_check_types -max_slew -max_capacitance -violators > $result_dir/reports/eco_route_electrical.rpt
+puts $summary "[sta::max_slew_violation_count] pins over the slew limit (rerouted, extracted; reports/eco_route_electrical.rpt)"
 lassign [worst_slew [leaf_sinks]] worst_after where_after
 puts $summary [format "%d clock buffers, worst register clock slew %.1f ps at %s, was %.1f ps (slowest corner, extracted)" \
   $buffers $worst_after $where_after $worst_before]

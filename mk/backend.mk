@@ -42,9 +42,16 @@ bank_ECO_SWAPS := 1
 # The changes are on all the same: R15, which passed its routed database on
 # unchanged, went from +11.3 ps of FF hold on global-route estimates to
 # -25.8 ps at sign-off, and only a repair on extracted wires sees that.
+# Ahead of the clock buffers, the port registers are brought within 30 ps
+# of the mean clock arrival at SS and FF on the extracted wires (see
+# flow/eco_window.tcl), 20 ps inside sign-off's window, for the clock
+# buffers, the hold repair and the reroute that follow to move them. Data
+# nets are repaired to 10% under the slew limit there too.
 top_ECO_ROUTE_SETTINGS := $(ECO_SETTINGS) CLOCK_SLEW_TARGET=45 CLOCK_GROUP_RADIUS=20 HOLD_MARGIN=10 \
-  HOLD_BUFFER_PERCENT=4 HOLD_CELL=BUFx2_ASAP7_75t_R HOLD_SETUP_GUARD=100 HOLD_ROUNDS=6 ECO_THREADS=12 ECO_CHANGES=1 ECO_SWAPPED=1
+  HOLD_BUFFER_PERCENT=4 HOLD_CELL=BUFx2_ASAP7_75t_R HOLD_SETUP_GUARD=100 HOLD_ROUNDS=6 ECO_THREADS=12 ECO_CHANGES=1 ECO_SWAPPED=1 \
+  PORT_WINDOW=30 ECO_SLEW_MARGIN=10
 top_ECO_ROUTE_SCRIPT := flow/eco_route_top.tcl
+top_ECO_ROUTE_FILES := flow/eco_window.tcl
 top_ECO_EXTRACT := 1
 # Threshold swaps: the bank lets the resizer choose them (flow/eco.tcl),
 # the top chooses them along its setup paths (flow/eco_swap_top.tcl) from
@@ -90,7 +97,7 @@ $(2)/route.odb: $(2)/route.sum
 	$$($(3)) $$($(1)_ROUTE_SETTINGS) $$(OPENROAD) -log $(2)/logs/route.log flow/route.tcl
 
 $(2)/eco.sum: $(2)/route.odb $(6) flow-force
-	$$(call stamp,$$(filter-out flow-force,$$^) $$(if $$($(1)_ECO_SWAPS),$$($(1)_ECO_SWAP_SCRIPT) flow/eco_apply.tcl) $$($(1)_ECO_ROUTE_SCRIPT) flow/eco_detailed_route.tcl flow/kit.tcl $$($(4)),$$(ECO_SETTINGS) $$($(1)_ECO_ROUTE_SETTINGS))
+	$$(call stamp,$$(filter-out flow-force,$$^) $$(if $$($(1)_ECO_SWAPS),$$($(1)_ECO_SWAP_SCRIPT) flow/eco_apply.tcl) $$($(1)_ECO_ROUTE_SCRIPT) $$($(1)_ECO_ROUTE_FILES) flow/eco_detailed_route.tcl flow/kit.tcl $$($(4)),$$(ECO_SETTINGS) $$($(1)_ECO_ROUTE_SETTINGS))
 
 # In the bank, the repair's session extracts and chooses threshold swaps, a
 # second one sets them on the routed database, and a third mends far clock
