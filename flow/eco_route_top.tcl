@@ -320,11 +320,20 @@ global_route -start_incremental
 # global-route estimates nor this step had reached. The repair here sees the
 # extracted wires, and aims below the limit by the margin (in percent), since
 # every net is routed again below. It runs ahead of the hold repair, as it
-# makes paths faster.
+# makes paths faster. On global-route estimates it stopped on R16b with
+# RSZ-0074 (a net whose incremental route reached one of its two pins), so
+# the nets that it changes are estimated from placement, and routed
+# globally before the hold repair.
+estimate_parasitics -placement
+read_extracted eco_routed.spef
 set slew_before [sta::max_slew_violation_count]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 puts $summary [format "slew repair on extracted wires: %d pins over the limit before, %d after (margin %s%%)" \
   $slew_before [sta::max_slew_violation_count] $::env(ECO_SLEW_MARGIN)]
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+read_extracted eco_routed.spef
+global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 # The repair can leave endpoints short (RSZ-0064): at R8's route stage it
