@@ -21,11 +21,14 @@ are in runs/top_route.rst under R14 and in signoff/pending. R15, the top
 on B12's views from an empty build folder, reached its final database,
 GDS and views. Its whole sign-off run ends in SIGNOFF FAIL with 25 checks
 passed and slack (SS setup -20.2 ps, FF hold -25.8 ps), clocks and
-electrical open (runs/top_route.rst, R15). R16b, the top as the flow now
-builds it (buffers at the input pins, port leaves at both corners, hold
-repair after extraction), reads SS setup -23.4 ps, FF hold -19.5 ps and
-port skew 1.1 ps over the window in a sign-off run with --only; its
-clock-pin slew passes (runs/top_route.rst, R16).
+electrical open (runs/top_route.rst, R15). R16c, the top as the flow now
+builds it (buffers at the input pins, port leaves at both corners, and an
+ECO that brings port registers within 30 ps of the mean clock arrival and
+repairs slew and hold on extracted wires), reads SS setup -15.9 ps, hold
+-7.4 ps (SS), -2.9 ps (TT) and -14.8 ps (FF), and 2 slew pins at SS in a
+sign-off run with --only, whose clocks check passes (runs/top_route.rst,
+R16c; R16b: setup -23.4 ps, FF hold -19.5 ps, port skew 51.1 ps, 15 slew
+pins).
 
 ## Targets and results
 
@@ -39,7 +42,7 @@ placement.
 |---|---|---|---|
 | core clock, bank | 1.0 GHz, placed worst slack at least -50 ps | 0.0 ps with the response box (B11, B12); -0.2 ps (TNS -0.2 ps) with the read data register alone | runs/bank_route.rst B12, bcb6b13; B9, 4240ffa |
 | core clock, top | 1.0 GHz, placed worst slack at least -50 ps | -9.0 ps (TNS -11.0 ps) with the fill data registers in their column; -14.4 ps (TNS -22.6 ps) on T20; -1.3 ps (TNS -2.0 ps) on the earlier views | runs/top_route.rst T22, 1f98053; R11 (placement T20), 67ae97f; R10 (T19), d740f7d |
-| setup and hold at SS and FF, every mode, routed | slack not negative | bank B12 (sign-off): setup +9.1 ps at SS, hold +9.6 ps at FF; top R16b on B12 (sign-off run with --only): setup -23.4 ps at SS (2 endpoints, fill id into bank 0), hold -0.2 ps (TT), -19.5 ps (FF, 7 endpoints, fill inputs); flat across both levels on R16b and B12: SS setup -34.5 ps (160 endpoints into bank 0's fill registers), FF hold -18.8 ps, shift FF hold -30.0 ps; top R15 on B12 (whole sign-off run): setup -20.2 ps at SS (5 endpoints, fill data inputs), hold -7.3 ps (SS), -3.4 ps (TT), -25.8 ps (FF, 19 endpoints); flat across both levels on R15 and B12: SS setup -20.2 ps, FF hold -25.8 ps (func), -31.7 ps (shift, scan_in into bank 0); top R14 on B9 (sign-off run with --only): setup -0.3 ps at SS (2 endpoints), hold -5.5 ps (SS), -14.4 ps (FF); flat across both levels on R14 and B9: SS setup -2.2 ps, boundary setup at least +5.9 ps; bank B9 (read data register, no response box): setup -62.1 ps at SS from rsp_ready (sign-off); top R10 (its own final report, extracted): SS setup +6.1 ps, FF hold -25.7 ps (TNS -134.8 ps); flat across both levels: SS setup -86.7 ps in func and bist (fill data into bank 0), FF hold -25.7 ps | runs/bank_route.rst B12, bcb6b13; runs/top_route.rst R16, 13fd597; runs/top_route.rst R15, 2bb15e7; scripts/flat_timing.py on R16b, R15 and B12; runs/top_route.rst R14, f88a1a5; runs/bank_route.rst B9; runs/top_route.rst R10, d740f7d; scripts/flat_timing.py on R14 and B9, R10 and B8 |
+| setup and hold at SS and FF, every mode, routed | slack not negative | bank B12 (sign-off): setup +9.1 ps at SS, hold +9.6 ps at FF; top R16c on B12 (sign-off run with --only): setup -15.9 ps at SS (2 endpoints, fill take register into bank 0), hold -7.4 ps (SS, 7 endpoints, shootdown page inputs), -2.9 ps (TT), -14.8 ps (FF, 3 endpoints, a merge scan path); top R16b on B12 (sign-off run with --only): setup -23.4 ps at SS (2 endpoints, fill id into bank 0), hold -0.2 ps (TT), -19.5 ps (FF, 7 endpoints, fill inputs); flat across both levels on R16b and B12: SS setup -34.5 ps (160 endpoints into bank 0's fill registers), FF hold -18.8 ps, shift FF hold -30.0 ps; top R15 on B12 (whole sign-off run): setup -20.2 ps at SS (5 endpoints, fill data inputs), hold -7.3 ps (SS), -3.4 ps (TT), -25.8 ps (FF, 19 endpoints); flat across both levels on R15 and B12: SS setup -20.2 ps, FF hold -25.8 ps (func), -31.7 ps (shift, scan_in into bank 0); top R14 on B9 (sign-off run with --only): setup -0.3 ps at SS (2 endpoints), hold -5.5 ps (SS), -14.4 ps (FF); flat across both levels on R14 and B9: SS setup -2.2 ps, boundary setup at least +5.9 ps; bank B9 (read data register, no response box): setup -62.1 ps at SS from rsp_ready (sign-off); top R10 (its own final report, extracted): SS setup +6.1 ps, FF hold -25.7 ps (TNS -134.8 ps); flat across both levels: SS setup -86.7 ps in func and bist (fill data into bank 0), FF hold -25.7 ps | runs/bank_route.rst B12, bcb6b13; runs/top_route.rst R16c, 62e7039; runs/top_route.rst R16, 13fd597; runs/top_route.rst R15, 2bb15e7; scripts/flat_timing.py on R16b, R15 and B12; runs/top_route.rst R14, f88a1a5; runs/bank_route.rst B9; runs/top_route.rst R10, d740f7d; scripts/flat_timing.py on R14 and B9, R10 and B8 |
 | read-hit throughput | one 64-byte hit every 2 cycles | 2.00 cycles per hit (2.49 for a stream that stays in one bank) | sign-off bench figures on B12, runs/signoff.csv |
 | read-hit latency | at most 11 cycles | 9 cycles | sign-off bench figures on B12, runs/signoff.csv |
 | BIST of all 37 SRAMs | within 30,000 cycles | 2,641 cycles on RTL; the bench passes on the bank's final netlist (gatesim on B12, 24 of 24 items) and on the top's synthesis and final netlists (gatesim on R10, 24 of 24 items) | bench bist, d740f7d; sign-off gatesim on B12 and R10 |
@@ -51,7 +54,7 @@ placement.
 | static IR drop | 3% per rail: 1.0% in a bank, 2.0% at the top | bank 0.54% VDD, 0.73% VSS (sign-off on B12); top R14 1.79% VDD, 1.63% VSS (sign-off ir, passes; estimate, since the SRAM powers rest on typical models); R10 on the old grid 4.26% VDD | sign-off on B12; sign-off run with --only on R14, 2bc42b0 |
 | coverage | 90% of lines and branches | bank 100% of lines and branches; top 99.8% of lines, 99.5% of branches, no exclusion (sign-off coverage on the frozen RTL) | runs/function_checks.rst, RTL freeze at 4240ffa |
 | mutants | 85% of 30, 70% of 20 in control | bank 29 of 30, control 20 of 20; top 28 of 30, control 18 of 20 (sign-off mutants on the frozen RTL) | runs/function_checks.rst, RTL freeze at 4240ffa; earlier draw 5ca5f0d |
-| sign-off | SIGNOFF PASS at every level | bank B12: SIGNOFF PASS, 28 checks (gatesim, equiv, rtl, drc, lvs, ir, clocks and mutants among them); bank B9: SIGNOFF FAIL on slack, electrical and record; top R16a (on B12's views, whole run with --record, the top's rows in runs/signoff.csv): SIGNOFF OPEN, 27 passed (faults and levels among them), slack (setup -30.9 ps, FF hold -20.5 ps), clocks (port skew 50.9 ps, clock-pin slew 64.3 ps at TT) and electrical (11 slew pins) open; top R16b (--only slack, clocks, electrical): setup -23.4 ps, FF hold -19.5 ps, port skew 51.1 ps, clock-pin slew passes, 15 slew pins; top R15 (on B12's views, whole run): SIGNOFF FAIL, 25 passed (drc, lvs, equiv, gatesim, rtl, mutants, crossings, ir, sdc, constrained among them), slack, clocks and electrical open, faults open on the own target check, levels failed on a pending row left with nothing under it, no --record; top R14 (on B9's views): runs with --only, placement, grid, lvs, parasitics, corners, power, macros, routing, drc (258 rules), ir (1.79% VDD, 1.63% VSS), sdc, constrained and exceptions pass; clocks fails on clock-pin slew at TT (102 ps, merge leaves) while its port-register items pass (45.5 ps); slack fails (setup -0.3 ps, hold -14.4 ps at FF) and electrical (19 slew pins at SS below the merge's bank 3 gates); the rest had not ended by landing; top R10: no whole run; in runs with --only, lock, size, structure, equiv, rtl, gatesim, placement, power, lvs, crossings, parasitics, corners and grid pass; slack fails on hold (FF -25.7 ps, TT -2.6 ps), electrical on slew (test_mode net), ir at 4.26% on VDD and 3.49% on VSS (2% share); drc and the rest had not ended by landing | runs/bank_route.rst B12 and B9; runs/top_route.rst R16, R15, R14 and R10; runs/signoff.csv; signoff/pending |
+| sign-off | SIGNOFF PASS at every level | bank B12: SIGNOFF PASS, 28 checks (gatesim, equiv, rtl, drc, lvs, ir, clocks and mutants among them); bank B9: SIGNOFF FAIL on slack, electrical and record; top R16a (on B12's views, whole run with --record, the top's rows in runs/signoff.csv): SIGNOFF OPEN, 27 passed (faults and levels among them), slack (setup -30.9 ps, FF hold -20.5 ps), clocks (port skew 50.9 ps, clock-pin slew 64.3 ps at TT) and electrical (11 slew pins) open; top R16c (--only slack, clocks, electrical): setup -15.9 ps, hold -7.4 ps (SS), -14.8 ps (FF), clocks passes (port skew 44.8 ps at most, at TT; clock-pin slew 40.0 ps at TT), 2 slew pins at SS; top R16b (--only slack, clocks, electrical): setup -23.4 ps, FF hold -19.5 ps, port skew 51.1 ps, clock-pin slew passes, 15 slew pins; top R15 (on B12's views, whole run): SIGNOFF FAIL, 25 passed (drc, lvs, equiv, gatesim, rtl, mutants, crossings, ir, sdc, constrained among them), slack, clocks and electrical open, faults open on the own target check, levels failed on a pending row left with nothing under it, no --record; top R14 (on B9's views): runs with --only, placement, grid, lvs, parasitics, corners, power, macros, routing, drc (258 rules), ir (1.79% VDD, 1.63% VSS), sdc, constrained and exceptions pass; clocks fails on clock-pin slew at TT (102 ps, merge leaves) while its port-register items pass (45.5 ps); slack fails (setup -0.3 ps, hold -14.4 ps at FF) and electrical (19 slew pins at SS below the merge's bank 3 gates); the rest had not ended by landing; top R10: no whole run; in runs with --only, lock, size, structure, equiv, rtl, gatesim, placement, power, lvs, crossings, parasitics, corners and grid pass; slack fails on hold (FF -25.7 ps, TT -2.6 ps), electrical on slew (test_mode net), ir at 4.26% on VDD and 3.49% on VSS (2% share); drc and the rest had not ended by landing | runs/bank_route.rst B12 and B9; runs/top_route.rst R16c, R16, R15, R14 and R10; runs/signoff.csv; signoff/pending |
 
 Closed so far: the specification and review table, the Murphi models of the
 line protocol, the full RTL with 37 collared SRAMs, the bench and its mutant
@@ -62,11 +65,13 @@ balanced across both levels, the bank to GDS and views with SIGNOFF PASS
 (R10).
 
 Open, with the rows of signoff/pending saying what each check lacks: the
-top's slack on the bank that passes (R16b on B12: SS setup -23.4 ps from
-the fill id register to bank 0, FF hold -19.5 ps on the fill inputs, which
-the hold repair after extraction left short); slew at the top (R16b: 15
-data pins at SS, up to 373.2 ps); port-register skew (R16b: 51.1 ps at SS
-against 50, walker page registers). R16a's whole run passes the faults
+top's slack on the bank that passes (R16c on B12: SS setup -15.9 ps from
+the fill take register to bank 0, hold -7.4 ps at SS on the shootdown page
+inputs and -14.8 ps at FF on a merge scan path, which the hold repair
+before the reroute saw within its margin); slew at the top (R16c: 2 data
+pins at SS, up to 344.9 ps). The clocks check passes on R16c: port skew
+44.8 ps at most against 50, on the host response registers, and clock-pin
+slew 40.0 ps at TT. R16a's whole run passes the faults
 and levels checks, and clock-pin slew passes on R16b. On R14 the
 port registers come within 45.5 ps of the mean (limit 50) and the new
 grid's IR drop is 1.79% on VDD (limit 2%). R14 routed to zero violations in
