@@ -1,7 +1,9 @@
 source flow/kit.tcl
 set result_dir $::env(RESULT_DIR)
 
-read_db $result_dir/eco.odb
+# The top's last timing ECO (flow/eco_fix_top.tcl) writes fix.odb; the bank
+# finishes its ECO step's database.
+read_db $result_dir/[expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "eco.odb"}]
 
 # CORNERS
 suppress_message STA 1212

@@ -51,6 +51,13 @@ top_ECO_ROUTE_SETTINGS := $(ECO_SETTINGS) CLOCK_SLEW_TARGET=45 CLOCK_GROUP_RADIU
   HOLD_BUFFER_PERCENT=4 HOLD_CELL=BUFx2_ASAP7_75t_R HOLD_SETUP_GUARD=100 HOLD_ROUNDS=6 ECO_THREADS=12 ECO_CHANGES=1 ECO_SWAPPED=1 \
   PORT_WINDOW=30 ECO_SLEW_MARGIN=10
 top_ECO_ROUTE_SCRIPT := flow/eco_route_top.tcl
+# The top's last timing ECO (flow/eco_fix_top.tcl) on the rerouted
+# database. Flat timing of R16c read setup 11 ps worse than the top alone on
+# the fill paths into bank 0 (-27.0 against -15.9 ps at SS), which end on
+# the bank's fill registers, so the setup repair aims 15 ps over zero.
+top_FIX_SETTINGS := FIX_HOLD_MARGIN=8 FIX_SETUP_MARGIN=15 FIX_CHAIN_DISTANCE=5 SLEW_LIMIT=320 FIX_SLEW_BUFFER=BUFx6f_ASAP7_75t_L
+bank_FINAL_INPUT := eco.odb
+top_FINAL_INPUT := fix.odb
 top_ECO_ROUTE_FILES := flow/eco_window.tcl
 top_ECO_EXTRACT := 1
 # Threshold swaps: the bank lets the resizer choose them (flow/eco.tcl),
@@ -111,12 +118,21 @@ $(2)/eco.odb: $(2)/eco.sum
 	$$(if $$($(1)_ECO_SWAPS),$$($(3)) $$(OPENROAD) -log $(2)/logs/eco_apply.log flow/eco_apply.tcl)
 	$$($(3)) $$($(1)_ECO_ROUTE_SETTINGS) $$(OPENROAD) -log $(2)/logs/eco_route.log $$($(1)_ECO_ROUTE_SCRIPT)
 
-$(2)/final.sum: $(2)/eco.odb $(6) flow-force
+# The top's last timing ECO reads the rerouted database and the SPEF that
+# the ECO step extracted from it, and the final stage then reads its
+# database; the bank's final stage reads the ECO step's.
+$(2)/fix.sum: $(2)/eco.odb $(6) flow-force
+	$$(call stamp,$$(filter-out flow-force,$$^) flow/eco_fix_top.tcl flow/eco_detailed_route.tcl flow/kit.tcl $$($(4)),$$(ECO_SETTINGS) $$($(1)_ECO_ROUTE_SETTINGS) $$($(1)_FIX_SETTINGS))
+
+$(2)/fix.odb: $(2)/fix.sum
+	$$($(3)) $$($(1)_ECO_ROUTE_SETTINGS) $$($(1)_FIX_SETTINGS) $$(OPENROAD) -log $(2)/logs/eco_fix.log flow/eco_fix_top.tcl
+
+$(2)/final.sum: $(2)/$$($(1)_FINAL_INPUT) $(6) flow-force
 	$$(call stamp,$$(filter-out flow-force,$$^) flow/finish.tcl flow/kit.tcl $$($(4)),$$(FINISH_SETTINGS))
 
 $(2)/final.def $(2)/final.v $(2)/final.spef: $(2)/final.odb
 $(2)/final.odb: $(2)/final.sum
-	$$($(3)) $$(FINISH_SETTINGS) $$(OPENROAD) -log $(2)/logs/final.log flow/finish.tcl
+	$$($(3)) FINAL_INPUT=$$($(1)_FINAL_INPUT) $$(FINISH_SETTINGS) $$(OPENROAD) -log $(2)/logs/final.log flow/finish.tcl
 
 $(2)/gds.sum: $(2)/final.def $(7) flow-force
 	$$(call stamp,$$(filter-out flow-force,$$^) flow/gds.py)
