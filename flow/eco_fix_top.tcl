@@ -19,7 +19,7 @@ set result_dir $::env(RESULT_DIR)
 #   the slew limit.
 # This step reads the rerouted database with the SPEF that the ECO step
 # extracted from it, mends those endpoints with as few cells as it can, and
-# routes again only the nets whose pins changed.
+# routes every net again from its guides.
 read_db $result_dir/eco.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -431,6 +431,31 @@ dict for {name net} $rerouted {
 }
 global_route -end_incremental -allow_congestion
 
+# On R17's first trial a detailed route of the changed nets alone, with the
+# other nets' wires kept, went from 2,339 violations to 3 in four passes
+# and then stopped in post-processing with DRT-0206 (checkConnectivity
+# error), naming no net; R8's ECO had stopped the same way. So, as in the
+# ECO step, every net is routed again from its guides, which are the ECO
+# step's except for the nets changed here. The non-default rule is taken
+# off every net that is not rerouted, and set back after the run.
+dict for {name flag} $routed {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set rerouted $name $net
+}
+set rules {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $rerouted [$net getName]]} {
+    dict set rules $net [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
+}
+
 # The route's logs and marker report go to a folder of their own, beside
 # those of the ECO step.
 file mkdir $result_dir/fix/logs $result_dir/fix/reports
@@ -439,6 +464,9 @@ foreach note [eco_detailed_route $result_dir/fix rerouted] {
   puts $summary $note
 }
 set_thread_count 4
+dict for {net rule} $rules {
+  $net setNonDefaultRule $rule
+}
 
 # CHECKS
 set violations [drt::detailed_route_num_drvs]
