@@ -28,7 +28,12 @@ repairs slew and hold on extracted wires), reads SS setup -15.9 ps, hold
 -7.4 ps (SS), -2.9 ps (TT) and -14.8 ps (FF), and 2 slew pins at SS in a
 sign-off run with --only, whose clocks check passes (runs/top_route.rst,
 R16c; R16b: setup -23.4 ps, FF hold -19.5 ps, port skew 51.1 ps, 15 slew
-pins).
+pins). R17 adds the top's last timing ECO on the rerouted database
+(flow/eco_fix_top.tcl: chained buffers out of setup paths, buffers on long
+nets near the slew limit, hold buffers as sign-off counts ports, every net
+routed again). Its sign-off run with --only passes slack (SS setup
++10.8 ps, hold +6.3 ps) and clocks, and leaves one slew pin at SS
+(runs/top_route.rst, R17).
 
 ## Targets and results
 
@@ -42,7 +47,7 @@ placement.
 |---|---|---|---|
 | core clock, bank | 1.0 GHz, placed worst slack at least -50 ps | 0.0 ps with the response box (B11, B12); -0.2 ps (TNS -0.2 ps) with the read data register alone | runs/bank_route.rst B12, bcb6b13; B9, 4240ffa |
 | core clock, top | 1.0 GHz, placed worst slack at least -50 ps | -9.0 ps (TNS -11.0 ps) with the fill data registers in their column; -14.4 ps (TNS -22.6 ps) on T20; -1.3 ps (TNS -2.0 ps) on the earlier views | runs/top_route.rst T22, 1f98053; R11 (placement T20), 67ae97f; R10 (T19), d740f7d |
-| setup and hold at SS and FF, every mode, routed | slack not negative | bank B12 (sign-off): setup +9.1 ps at SS, hold +9.6 ps at FF; top R16c on B12 (sign-off run with --only): setup -15.9 ps at SS (2 endpoints, fill take register into bank 0), hold -7.4 ps (SS, 7 endpoints, shootdown page inputs), -2.9 ps (TT), -14.8 ps (FF, 3 endpoints, a merge scan path); top R16b on B12 (sign-off run with --only): setup -23.4 ps at SS (2 endpoints, fill id into bank 0), hold -0.2 ps (TT), -19.5 ps (FF, 7 endpoints, fill inputs); flat across both levels on R16b and B12: SS setup -34.5 ps (160 endpoints into bank 0's fill registers), FF hold -18.8 ps, shift FF hold -30.0 ps; top R15 on B12 (whole sign-off run): setup -20.2 ps at SS (5 endpoints, fill data inputs), hold -7.3 ps (SS), -3.4 ps (TT), -25.8 ps (FF, 19 endpoints); flat across both levels on R15 and B12: SS setup -20.2 ps, FF hold -25.8 ps (func), -31.7 ps (shift, scan_in into bank 0); top R14 on B9 (sign-off run with --only): setup -0.3 ps at SS (2 endpoints), hold -5.5 ps (SS), -14.4 ps (FF); flat across both levels on R14 and B9: SS setup -2.2 ps, boundary setup at least +5.9 ps; bank B9 (read data register, no response box): setup -62.1 ps at SS from rsp_ready (sign-off); top R10 (its own final report, extracted): SS setup +6.1 ps, FF hold -25.7 ps (TNS -134.8 ps); flat across both levels: SS setup -86.7 ps in func and bist (fill data into bank 0), FF hold -25.7 ps | runs/bank_route.rst B12, bcb6b13; runs/top_route.rst R16c, 62e7039; runs/top_route.rst R16, 13fd597; runs/top_route.rst R15, 2bb15e7; scripts/flat_timing.py on R16b, R15 and B12; runs/top_route.rst R14, f88a1a5; runs/bank_route.rst B9; runs/top_route.rst R10, d740f7d; scripts/flat_timing.py on R14 and B9, R10 and B8 |
+| setup and hold at SS and FF, every mode, routed | slack not negative | bank B12 (sign-off): setup +9.1 ps at SS, hold +9.6 ps at FF; top R17 on B12 (sign-off run with --only): setup +10.8 ps at SS, hold +6.3 ps, every item of the slack check passes; top R16c on B12 (sign-off run with --only): setup -15.9 ps at SS (2 endpoints, fill take register into bank 0), hold -7.4 ps (SS, 7 endpoints, shootdown page inputs), -2.9 ps (TT), -14.8 ps (FF, 3 endpoints, a merge scan path); top R16b on B12 (sign-off run with --only): setup -23.4 ps at SS (2 endpoints, fill id into bank 0), hold -0.2 ps (TT), -19.5 ps (FF, 7 endpoints, fill inputs); flat across both levels on R16b and B12: SS setup -34.5 ps (160 endpoints into bank 0's fill registers), FF hold -18.8 ps, shift FF hold -30.0 ps; top R15 on B12 (whole sign-off run): setup -20.2 ps at SS (5 endpoints, fill data inputs), hold -7.3 ps (SS), -3.4 ps (TT), -25.8 ps (FF, 19 endpoints); flat across both levels on R15 and B12: SS setup -20.2 ps, FF hold -25.8 ps (func), -31.7 ps (shift, scan_in into bank 0); top R14 on B9 (sign-off run with --only): setup -0.3 ps at SS (2 endpoints), hold -5.5 ps (SS), -14.4 ps (FF); flat across both levels on R14 and B9: SS setup -2.2 ps, boundary setup at least +5.9 ps; bank B9 (read data register, no response box): setup -62.1 ps at SS from rsp_ready (sign-off); top R10 (its own final report, extracted): SS setup +6.1 ps, FF hold -25.7 ps (TNS -134.8 ps); flat across both levels: SS setup -86.7 ps in func and bist (fill data into bank 0), FF hold -25.7 ps | runs/top_route.rst R17, b00f699; runs/bank_route.rst B12, bcb6b13; runs/top_route.rst R16c, 62e7039; runs/top_route.rst R16, 13fd597; runs/top_route.rst R15, 2bb15e7; scripts/flat_timing.py on R16b, R15 and B12; runs/top_route.rst R14, f88a1a5; runs/bank_route.rst B9; runs/top_route.rst R10, d740f7d; scripts/flat_timing.py on R14 and B9, R10 and B8 |
 | read-hit throughput | one 64-byte hit every 2 cycles | 2.00 cycles per hit (2.49 for a stream that stays in one bank) | sign-off bench figures on B12, runs/signoff.csv |
 | read-hit latency | at most 11 cycles | 9 cycles | sign-off bench figures on B12, runs/signoff.csv |
 | BIST of all 37 SRAMs | within 30,000 cycles | 2,641 cycles on RTL; the bench passes on the bank's final netlist (gatesim on B12, 24 of 24 items) and on the top's synthesis and final netlists (gatesim on R10, 24 of 24 items) | bench bist, d740f7d; sign-off gatesim on B12 and R10 |
@@ -54,7 +59,7 @@ placement.
 | static IR drop | 3% per rail: 1.0% in a bank, 2.0% at the top | bank 0.54% VDD, 0.73% VSS (sign-off on B12); top R14 1.79% VDD, 1.63% VSS (sign-off ir, passes; estimate, since the SRAM powers rest on typical models); R10 on the old grid 4.26% VDD | sign-off on B12; sign-off run with --only on R14, 2bc42b0 |
 | coverage | 90% of lines and branches | bank 100% of lines and branches; top 99.8% of lines, 99.5% of branches, no exclusion (sign-off coverage on the frozen RTL) | runs/function_checks.rst, RTL freeze at 4240ffa |
 | mutants | 85% of 30, 70% of 20 in control | bank 29 of 30, control 20 of 20; top 28 of 30, control 18 of 20 (sign-off mutants on the frozen RTL) | runs/function_checks.rst, RTL freeze at 4240ffa; earlier draw 5ca5f0d |
-| sign-off | SIGNOFF PASS at every level | bank B12: SIGNOFF PASS, 28 checks (gatesim, equiv, rtl, drc, lvs, ir, clocks and mutants among them); bank B9: SIGNOFF FAIL on slack, electrical and record; top R16a (on B12's views, whole run with --record, the top's rows in runs/signoff.csv): SIGNOFF OPEN, 27 passed (faults and levels among them), slack (setup -30.9 ps, FF hold -20.5 ps), clocks (port skew 50.9 ps, clock-pin slew 64.3 ps at TT) and electrical (11 slew pins) open; top R16c (--only slack, clocks, electrical): setup -15.9 ps, hold -7.4 ps (SS), -14.8 ps (FF), clocks passes (port skew 44.8 ps at most, at TT; clock-pin slew 40.0 ps at TT), 2 slew pins at SS; top R16b (--only slack, clocks, electrical): setup -23.4 ps, FF hold -19.5 ps, port skew 51.1 ps, clock-pin slew passes, 15 slew pins; top R15 (on B12's views, whole run): SIGNOFF FAIL, 25 passed (drc, lvs, equiv, gatesim, rtl, mutants, crossings, ir, sdc, constrained among them), slack, clocks and electrical open, faults open on the own target check, levels failed on a pending row left with nothing under it, no --record; top R14 (on B9's views): runs with --only, placement, grid, lvs, parasitics, corners, power, macros, routing, drc (258 rules), ir (1.79% VDD, 1.63% VSS), sdc, constrained and exceptions pass; clocks fails on clock-pin slew at TT (102 ps, merge leaves) while its port-register items pass (45.5 ps); slack fails (setup -0.3 ps, hold -14.4 ps at FF) and electrical (19 slew pins at SS below the merge's bank 3 gates); the rest had not ended by landing; top R10: no whole run; in runs with --only, lock, size, structure, equiv, rtl, gatesim, placement, power, lvs, crossings, parasitics, corners and grid pass; slack fails on hold (FF -25.7 ps, TT -2.6 ps), electrical on slew (test_mode net), ir at 4.26% on VDD and 3.49% on VSS (2% share); drc and the rest had not ended by landing | runs/bank_route.rst B12 and B9; runs/top_route.rst R16c, R16, R15, R14 and R10; runs/signoff.csv; signoff/pending |
+| sign-off | SIGNOFF PASS at every level | bank B12: SIGNOFF PASS, 28 checks (gatesim, equiv, rtl, drc, lvs, ir, clocks and mutants among them); bank B9: SIGNOFF FAIL on slack, electrical and record; top R17 (--only slack, clocks, electrical): slack and clocks pass, electrical open on 1 slew pin at SS (place17972/A 334.5 ps); top R16a (on B12's views, whole run with --record, the top's rows in runs/signoff.csv): SIGNOFF OPEN, 27 passed (faults and levels among them), slack (setup -30.9 ps, FF hold -20.5 ps), clocks (port skew 50.9 ps, clock-pin slew 64.3 ps at TT) and electrical (11 slew pins) open; top R16c (--only slack, clocks, electrical): setup -15.9 ps, hold -7.4 ps (SS), -14.8 ps (FF), clocks passes (port skew 44.8 ps at most, at TT; clock-pin slew 40.0 ps at TT), 2 slew pins at SS; top R16b (--only slack, clocks, electrical): setup -23.4 ps, FF hold -19.5 ps, port skew 51.1 ps, clock-pin slew passes, 15 slew pins; top R15 (on B12's views, whole run): SIGNOFF FAIL, 25 passed (drc, lvs, equiv, gatesim, rtl, mutants, crossings, ir, sdc, constrained among them), slack, clocks and electrical open, faults open on the own target check, levels failed on a pending row left with nothing under it, no --record; top R14 (on B9's views): runs with --only, placement, grid, lvs, parasitics, corners, power, macros, routing, drc (258 rules), ir (1.79% VDD, 1.63% VSS), sdc, constrained and exceptions pass; clocks fails on clock-pin slew at TT (102 ps, merge leaves) while its port-register items pass (45.5 ps); slack fails (setup -0.3 ps, hold -14.4 ps at FF) and electrical (19 slew pins at SS below the merge's bank 3 gates); the rest had not ended by landing; top R10: no whole run; in runs with --only, lock, size, structure, equiv, rtl, gatesim, placement, power, lvs, crossings, parasitics, corners and grid pass; slack fails on hold (FF -25.7 ps, TT -2.6 ps), electrical on slew (test_mode net), ir at 4.26% on VDD and 3.49% on VSS (2% share); drc and the rest had not ended by landing | runs/bank_route.rst B12 and B9; runs/top_route.rst R17, R16c, R16, R15, R14 and R10; runs/signoff.csv; signoff/pending |
 
 Closed so far: the specification and review table, the Murphi models of the
 line protocol, the full RTL with 37 collared SRAMs, the bench and its mutant
@@ -64,12 +69,14 @@ balanced across both levels, the bank to GDS and views with SIGNOFF PASS
 (B8), and the top routed with no violation to its final database and GDS
 (R10).
 
-Open, with the rows of signoff/pending saying what each check lacks: the
-top's slack on the bank that passes (R16c on B12: SS setup -15.9 ps from
-the fill take register to bank 0, hold -7.4 ps at SS on the shootdown page
-inputs and -14.8 ps at FF on a merge scan path, which the hold repair
-before the reroute saw within its margin); slew at the top (R16c: 2 data
-pins at SS, up to 344.9 ps). The clocks check passes on R16c: port skew
+Open, with the rows of signoff/pending saying what each check lacks: slew
+at the top (R17: one data pin at SS, place17972/A at 334.5 ps against 320,
+where the top's last timing ECO took out a buffer) and a whole sign-off run
+on R17. On R17, made by the top's last timing ECO on R16c's rerouted
+database (flow/eco_fix_top.tcl), every item of the slack check passes
+(setup +10.8 ps at SS, hold +6.3 ps) and the clocks check passes; flat
+timing passes 5 of 6 sessions and misses hold by 5.8 ps in shift at SS on
+five shootdown page inputs. The clocks check passes on R16c: port skew
 44.8 ps at most against 50, on the host response registers, and clock-pin
 slew 40.0 ps at TT. R16a's whole run passes the faults
 and levels checks, and clock-pin slew passes on R16b. On R14 the
@@ -95,7 +102,7 @@ floorplan and scan targets.
 |---|---|
 | `make ci` | the CI checks above, about 20 minutes on 15 cores |
 | `make bank-place`, `make top-place` | synthesis, floorplan, power grid, scan, placement |
-| `make bank-cts`, `bank-route`, `bank-eco`, `bank-final`, `bank-gds`, `bank-views` | clock tree, routing, threshold-swap ECO on the routed database, fill and extraction, GDS, hand-off views (also `top-*`) |
+| `make bank-cts`, `bank-route`, `bank-eco`, `bank-final`, `bank-gds`, `bank-views` | clock tree, routing, threshold-swap ECO on the routed database, fill and extraction, GDS, hand-off views (also `top-*`; the top's final stage reads the last timing ECO's database, build/fmc_top/fix.odb) |
 | `make signoff` | both levels to GDS and views, the sign-off command at each level, then the own checks |
 | `make signoff-bank`, `make signoff-top` | one level to GDS and its sign-off run (the top's reads the bank's run) |
 | `make own-checks` | flat timing across both levels, the collar rule, the level targets, `xcheck` and the scan shift of both levels |
