@@ -227,6 +227,10 @@ read_extracted
 # wire between them and add about 38 ps at SS. On each path that misses the
 # margin at SS, a buffer whose output net feeds only the next buffer of the
 # path, within FIX_CHAIN_DISTANCE, is taken out. Hold buffers stay.
+# On R17 the driver above place17973 then drove its wire too, and
+# place17972/A rose to 334.5 ps against the 320 ps limit from 284.3 ps at
+# the removed buffer's input. A buffer whose input slew on the extracted
+# wires exceeds FIX_CHAIN_SLEW therefore stays.
 proc single_input {inst} {
   set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   if {[llength $inputs] != 1} {
@@ -243,7 +247,7 @@ proc pin_location {pin} {
   return [location $iterm]
 }
 
-proc chain_buffers {limit distance} {
+proc chain_buffers {limit distance slew_limit} {
   set found {}
   foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$limit + 30}]] {
     if {[signoff_slack $path SS max] >= $limit} {
@@ -268,6 +272,10 @@ proc chain_buffers {limit distance} {
       if {[llength $loads] != 1} {
         continue
       }
+      set cell_input [get_pins -of_objects $cell -filter "direction == input"]
+      if {[get_property $cell_input slew_max] > $slew_limit} {
+        continue
+      }
       lassign [pin_location $out] x1 y1
       lassign [pin_location $in] x2 y2
       if {abs($x1 - $x2) + abs($y1 - $y2) <= $distance} {
@@ -278,7 +286,7 @@ proc chain_buffers {limit distance} {
   return $found
 }
 
-set chain [chain_buffers $::env(FIX_SETUP_MARGIN) $::env(FIX_CHAIN_DISTANCE)]
+set chain [chain_buffers $::env(FIX_SETUP_MARGIN) $::env(FIX_CHAIN_DISTANCE) $::env(FIX_CHAIN_SLEW)]
 set chain_nets {}
 # The buffers come out by hand, as the window step's chain buffers do: the
 # resizer's remove_buffers stopped in the incremental global router

@@ -55,7 +55,10 @@ top_ECO_ROUTE_SCRIPT := flow/eco_route_top.tcl
 # database. Flat timing of R16c read setup 11 ps worse than the top alone on
 # the fill paths into bank 0 (-27.0 against -15.9 ps at SS), which end on
 # the bank's fill registers, so the setup repair aims 15 ps over zero.
-top_FIX_SETTINGS := FIX_HOLD_MARGIN=8 FIX_SETUP_MARGIN=15 FIX_CHAIN_DISTANCE=5 SLEW_LIMIT=320 FIX_SLEW_BUFFER=BUFx6f_ASAP7_75t_L
+# A chained buffer stays when its input slew is over half the limit, since
+# its driver takes on the wire below it (see flow/eco_fix_top.tcl).
+top_FIX_SETTINGS := FIX_HOLD_MARGIN=8 FIX_SETUP_MARGIN=15 FIX_CHAIN_DISTANCE=5 FIX_CHAIN_SLEW=160 SLEW_LIMIT=320 \
+  FIX_SLEW_BUFFER=BUFx6f_ASAP7_75t_L
 bank_FINAL_INPUT := eco.odb
 top_FINAL_INPUT := fix.odb
 top_ECO_ROUTE_FILES := flow/eco_window.tcl
