@@ -280,7 +280,7 @@ module fmc_xlate (
   assign op_init = !init_done;
   assign op_sd_read = !op_init && sd_phase == SD_READ;
   assign op_sd_write = !op_init && sd_phase == SD_WRITE;
-  assign op_result = !op_init && !op_sd_read && !op_sd_write && result_valid;
+  assign op_result = !op_init && !op_sd_read && !op_sd_write && !sd_start && result_valid;
   assign op_refresh = !op_init && !op_sd_read && !op_sd_write && !result_valid && refresh_needed;
 
   assign result_applies = entry_valid[result_entry] && !entry_replay[result_entry] && entry_sent[result_entry];
@@ -469,18 +469,21 @@ module fmc_xlate (
         end
       end
 
-      // A walk already sent for the page is dropped and walked again. A list
-      // whose result is in keeps its old translation and is closed, so the
-      // marker can wait for it.
+      // A walk of the page sent before the shootdown is dropped and walked
+      // again. It is marked in the cycle of the start, in which no result is
+      // written, so a result taken at the transfer or later is never used.
+      if (sd_start) begin
+        for (int entry = 0; entry < ENTRIES; entry++)
+          if (entry_valid[entry] && !entry_replay[entry] && entry_sent[entry] && entry_page[entry] == sd_host_page)
+            entry_reissue[entry] <= 1'b1;
+      end
+
+      // A list whose result is in keeps its translation and is closed, so
+      // the marker can wait for it.
       if (op_sd_read) begin
-        for (int entry = 0; entry < ENTRIES; entry++) begin
-          if (entry_valid[entry] && entry_page[entry] == sd_host_page) begin
-            if (entry_replay[entry])
-              entry_closed[entry] <= 1'b1;
-            else if (entry_sent[entry])
-              entry_reissue[entry] <= 1'b1;
-          end
-        end
+        for (int entry = 0; entry < ENTRIES; entry++)
+          if (entry_valid[entry] && entry_replay[entry] && entry_page[entry] == sd_host_page)
+            entry_closed[entry] <= 1'b1;
       end
     end
   end
