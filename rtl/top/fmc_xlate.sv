@@ -166,6 +166,11 @@ module fmc_xlate (
   logic [18:0]          result_page;
   logic                 result_fault;
   logic                 result_applies;
+  logic                 result_fill;
+  logic                 result_looked;  // the set of the fill was read in the cycle before
+  logic                 result_done;
+  logic [3:0]           way_empty;
+  logic [3:0]           fill_way;
 
   // SHOOTDOWN
   sd_phase_t            sd_phase;
@@ -283,8 +288,13 @@ module fmc_xlate (
   assign op_result = !op_init && !op_sd_read && !op_sd_write && !sd_start && result_valid;
   assign op_refresh = !op_init && !op_sd_read && !op_sd_write && !result_valid && refresh_needed;
 
+  // A fill reads its set first and writes in the next cycle, into an empty
+  // way if the set has one. The valid bits come straight from the SRAM, so
+  // only a priority pick lies between the read data and the enables.
   assign result_applies = entry_valid[result_entry] && !entry_replay[result_entry] && entry_sent[result_entry];
-  assign result_writes = op_result && result_applies && !entry_reissue[result_entry] && !result_fault;
+  assign result_fill = result_applies && !entry_reissue[result_entry] && !result_fault;
+  assign result_done = op_result && (!result_fill || result_looked);
+  assign result_writes = result_done && result_fill;
 
   assign lookup_ready = init_done && (sd_phase == SD_IDLE || sd_phase == SD_MARKER) && !result_valid && !refresh_needed && (!stage_valid || stage_moves);
 
@@ -313,8 +323,8 @@ module fmc_xlate (
       tlb_addr = sd_host_page[6:0];
     end
     else if (op_result) begin
-      tlb_ce = result_writes ? 4'b0001 << victim : 4'b0000;
-      tlb_we = 1'b1;
+      tlb_ce = result_writes ? fill_way : result_fill ? 4'b1111 : 4'b0000;
+      tlb_we = result_looked;
       tlb_addr = entry_page[result_entry][6:0];
       tlb_wdata = {26'd0, result_page, entry_page[result_entry][24:7], 1'b1};
     end
@@ -328,11 +338,32 @@ module fmc_xlate (
 
   assign tlb_written = tlb_we && tlb_ce != 4'b0000;
 
+  // FILL WAY
+  always_comb begin
+    for (int way = 0; way < 4; way++)
+      way_empty[way] = !tlb_rdata[way][0];
+    if (way_empty[0])
+      fill_way = 4'b0001;
+    else if (way_empty[1])
+      fill_way = 4'b0010;
+    else if (way_empty[2])
+      fill_way = 4'b0100;
+    else if (way_empty[3])
+      fill_way = 4'b1000;
+    else
+      fill_way = 4'b0001 << victim;
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       victim <= 2'd0;
-    else if (result_writes)
-      victim <= victim + 2'd1;
+      result_looked <= 1'b0;
+    end
+    else begin
+      result_looked <= op_result && result_fill && !result_looked;
+      if (result_writes && way_empty == 4'b0000)
+        victim <= victim + 2'd1;
+    end
   end
 
   // LOOKUP STAGE
@@ -458,7 +489,7 @@ module fmc_xlate (
         entry_sent[walk_pick] <= 1'b1;
 
       // walk result
-      if (op_result && result_applies) begin
+      if (result_done && result_applies) begin
         if (entry_reissue[result_entry]) begin
           entry_sent[result_entry] <= 1'b0;
           entry_reissue[result_entry] <= 1'b0;
@@ -503,7 +534,7 @@ module fmc_xlate (
     if (replay_pop && !replay_last)
       entry_head[replay_entry] <= slot_next[replay_slot];
 
-    if (op_result && result_applies && !entry_reissue[result_entry])
+    if (result_done && result_applies && !entry_reissue[result_entry])
       entry_pool[result_entry] <= result_page;
   end
 
@@ -541,7 +572,7 @@ module fmc_xlate (
   end
 
   // REPLAY QUEUE
-  assign replay_push = op_result && result_applies && !entry_reissue[result_entry];
+  assign replay_push = result_done && result_applies && !entry_reissue[result_entry];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -635,10 +666,10 @@ module fmc_xlate (
       result_valid <= 1'b0;
     end
     else begin
-      rsp_ready_q <= rst_ahead_n && init_done && !(result_valid && !op_result) && !rsp_accept;
+      rsp_ready_q <= rst_ahead_n && init_done && !(result_valid && !result_done) && !rsp_accept;
       if (rsp_accept && walk_rsp_id[3] == generation)
         result_valid <= 1'b1;
-      else if (op_result)
+      else if (result_done)
         result_valid <= 1'b0;
     end
   end
