@@ -112,6 +112,7 @@ module fmc_xlate (
   logic [ENTRIES-1:0]   entry_sent;     // walk request issued
   logic [ENTRIES-1:0]   entry_reissue;  // drop the next result and walk again
   logic [ENTRIES-1:0]   entry_closed;   // shot down while replaying
+  logic [ENTRIES-1:0]   entry_youngest; // list allocated last
   logic [24:0]          entry_page [ENTRIES];
   logic [18:0]          entry_pool [ENTRIES];
   logic [SLOT_BITS-1:0] entry_head [ENTRIES];
@@ -121,6 +122,10 @@ module fmc_xlate (
   logic [2:0]           match_index;
   logic [2:0]           free_entry;
   logic                 entry_free_any;
+  logic                 table_empty;
+  logic [ENTRIES-1:0]   lookup_match;
+  logic [ENTRIES-1:0]   stage_lists;    // lists that matched the request on its way in
+  logic                 order_hold;
 
   // REQUEST STORE
   logic [SLOTS-1:0]     slot_valid;
@@ -246,18 +251,32 @@ module fmc_xlate (
 
   assign match_index = first_of_eight(entry_match);
 
+  // ORDER HOLD
+  // A request must not join a list that has a younger list behind it, since
+  // it would pass that list's requests, which can reach the same pool line.
+  // The incoming page is compared one cycle early, so the hold is a few
+  // gates on registers. While the stage is full no other list is made.
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++)
+      lookup_match[entry] = entry_valid[entry] && !entry_closed[entry] && entry_page[entry] == lookup_addr[45:21];
+  end
+
+  assign order_hold = (stage_lists & entry_valid & ~entry_youngest) != '0;
+
   assign match_any = |entry_match;
 
   assign free_entry = first_of_eight(~entry_valid);
 
   assign entry_free_any = entry_valid != '1;
 
+  assign table_empty = entry_valid == '0;
+
   assign free_slot = first_of_eight(~slot_valid);
 
   assign slot_free_any = slot_valid != '1;
 
   // REPLAY HEAD
-  assign replay_active = replay_count != 4'd0;
+  assign replay_active = replay_count != 4'd0 && entry_replay[replay_entry];
   assign replay_slot = entry_head[replay_entry];
   assign replay_last = replay_slot == entry_tail[replay_entry];
   assign replay_to_dist = replay_active && !entry_fault[replay_entry];
@@ -273,13 +292,15 @@ module fmc_xlate (
 
   // LOOKUP STAGE DECISION
   // The stage stalls on any full table even for a hit, so the decision does
-  // not wait for the SRAM compare. Replayed lists go ahead of it.
+  // not wait for the SRAM compare. Replayed lists go ahead of it. A hit goes
+  // straight out only while no list waits. Otherwise it takes a list of its
+  // own with the translation already in, so it leaves in acceptance order.
   assign can_move = stage_valid && !replay_active && !marker_ready && dist_ready && slot_free_any && entry_free_any;
   assign refresh_needed = stage_valid && stage_stale && !stage_hit_held;
-  assign stage_moves = can_move && !refresh_needed;
+  assign stage_moves = can_move && !refresh_needed && !order_hold;
   assign stage_append = stage_moves && match_any;
-  assign stage_to_dist = stage_moves && !match_any && stage_hit;
-  assign stage_allocate = stage_moves && !match_any && !stage_hit;
+  assign stage_to_dist = stage_moves && !match_any && stage_hit && table_empty;
+  assign stage_allocate = stage_moves && !match_any && !(stage_hit && table_empty);
 
   // SRAM PORT OWNER
   assign op_init = !init_done;
@@ -399,6 +420,7 @@ module fmc_xlate (
   );
 
   always_ff @(posedge stage_clock) begin
+    stage_lists <= lookup_match;
     stage_write <= lookup_write;
     stage_addr <= lookup_addr;
     stage_tag <= lookup_tag;
@@ -461,17 +483,19 @@ module fmc_xlate (
       entry_sent <= '0;
       entry_reissue <= '0;
       entry_closed <= '0;
+      entry_youngest <= '0;
       slot_valid <= '0;
     end
     else begin
-      // new list
+      // new list, ready at once for a hit
       if (stage_allocate) begin
         entry_valid[free_entry] <= 1'b1;
-        entry_replay[free_entry] <= 1'b0;
+        entry_replay[free_entry] <= stage_hit;
         entry_fault[free_entry] <= 1'b0;
         entry_sent[free_entry] <= 1'b0;
         entry_reissue[free_entry] <= 1'b0;
         entry_closed[free_entry] <= 1'b0;
+        entry_youngest <= ENTRIES'(1) << free_entry;
       end
 
       if (stage_append || stage_allocate)
@@ -534,6 +558,9 @@ module fmc_xlate (
     if (replay_pop && !replay_last)
       entry_head[replay_entry] <= slot_next[replay_slot];
 
+    if (stage_allocate)
+      entry_pool[free_entry] <= stage_page;
+
     if (result_done && result_applies && !entry_reissue[result_entry])
       entry_pool[result_entry] <= result_page;
   end
@@ -572,7 +599,9 @@ module fmc_xlate (
   end
 
   // REPLAY QUEUE
-  assign replay_push = result_done && result_applies && !entry_reissue[result_entry];
+  // Lists are queued as they are made and replay in that order, each once
+  // its result is in.
+  assign replay_push = stage_allocate;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -591,7 +620,7 @@ module fmc_xlate (
 
   always_ff @(posedge clk) begin
     if (replay_push)
-      replay_queue[replay_tail] <= result_entry;
+      replay_queue[replay_tail] <= free_entry;
   end
 
   // The head entry is held in a register of its own, so that the replayed
@@ -600,8 +629,8 @@ module fmc_xlate (
   // entry pushed in the same cycle is taken directly when it becomes the head.
   assign replay_advance = replay_pop && replay_last;
   assign replay_head_next = replay_head + 3'd1;
-  assign replay_entry_same = replay_push && replay_tail == replay_head ? result_entry : replay_queue[replay_head];
-  assign replay_entry_next = replay_push && replay_tail == replay_head_next ? result_entry : replay_queue[replay_head_next];
+  assign replay_entry_same = replay_push && replay_tail == replay_head ? free_entry : replay_queue[replay_head];
+  assign replay_entry_next = replay_push && replay_tail == replay_head_next ? free_entry : replay_queue[replay_head_next];
 
   always_ff @(posedge clk) begin
     replay_entry <= replay_advance ? replay_entry_next : replay_entry_same;
