@@ -217,8 +217,9 @@ walk id.
   it with a single beat: ``host_rsp_error`` and ``host_rsp_last`` set, data 0.
   A faulting write is not sent to the fabric. A fault is not cached, so the
   next request to the page walks again.
-* Requests to one host page leave translation in the order in which they were
-  accepted, whether they hit or waited for a walk.
+* Requests leave translation in the order in which they were accepted,
+  whether they hit or waited for a walk, also when their host pages differ.
+  A hit therefore waits while an earlier request waits for its walk.
 * A walk id is not issued again until the result of its previous use has been
   taken.
 
@@ -262,9 +263,9 @@ transfer until the acknowledge has been taken. It is also low during init and
 while BIST runs.
 
 After taking a shootdown the block removes the translation of the host page,
-discards any walk of that page requested before the removal and walks the
-page again when it is next needed, and removes every cached line of P. It
-then raises ``sd_ack_valid`` and holds it until ``sd_ack_ready``. When
+discards any walk of that page requested before the shootdown was taken and
+walks the page again when it is next needed, and removes every cached line of
+P. It then raises ``sd_ack_valid`` and holds it until ``sd_ack_ready``. When
 ``sd_ack_valid`` rises:
 
 * every write accepted before the shootdown was taken, and every later write
@@ -302,7 +303,8 @@ read R, then write W to the same line                  R returns the line withou
 two writes to the same bytes                           the later one accepted stays in remote memory
 two reads of one line                                  both return the same data if no write lies between, in either order
 requests to different lines                            completion order free, remote order free
-requests to one host page waiting for one walk         one walk, whose result they all take, and acceptance order kept
+requests to one host page waiting for one walk         one walk, whose result they all take
+request waiting for a walk, then any later request     the later one leaves translation after it, even on a hit
 walk results of different walks                        order free
 fill beats of different fetches                        order and interleaving free
 responses of different requests                        order and interleaving of beats free

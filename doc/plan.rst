@@ -429,11 +429,11 @@ Table                      Size            Notes
 =========================  ==============  ===========================================================
 host input queue           2 requests      input register and one skid, plus one write beat register
 translation cache          4 x 128         word: valid (bit 0), tag host [45:28], pool page, rest 0
-translation victim         1 counter       round-robin over the ways, advanced at each write
+translation victim         1 counter       lowest empty way, else round-robin, advanced on use
 translation miss table     8 entries       the entry number is the walk id
 request store              8 slots         shared by all lists of the miss table
-replay queue               8 entries       lists in the order their walk results came
-walk request and result    1 each          at most one walk request and one result every 2 cycles
+replay queue               8 entries       lists in allocation order, the head waits for its result
+walk request and result    1 each          a request every 2 cycles, a result every 2, a fill every 3
 write-data buffer          64 entries      busy map, lowest free entry chosen a cycle ahead
 write quota                16 a bank       four counts of writes taken and not yet retired
 distribution register      1               a marker waits until all four banks have taken it
@@ -452,21 +452,36 @@ SRAM.
 
 The lookup stage starts one lookup per cycle. It compares the page with the
 translation miss table as it stands, so the compare already includes an entry
-allocated by the request just ahead, and a page never has two lists. A request
-whose page matches an open entry joins that entry's list even when the
-translation cache hits, so requests to one page leave in the order they were
-taken. The lookup stage stalls, and the host queue then fills, while a list is
-being replayed, while a marker waits for the distribution register, while the
-distribution register is full, or when no request-store slot or miss-table
-entry is free. It stalls on a full table even for a hit.
+allocated by the request just ahead, and a page never has two lists. Requests
+leave translation in the order they were taken, whatever their host page,
+because two host pages may map to one pool page. We keep that order as
+follows:
 
-A walk result owns the translation SRAM port for one cycle, also for a fault or
-a dropped result. A good result is written into one way and its list is
-replayed ahead of new lookups, one request per cycle, one list at a time. A
-fault answers the list with error beats, at most one every 2 cycles, and is not
-cached. A result for an entry that is not waiting for one is ignored. A request
-that missed on a translation read which a later write made stale is looked up
-again rather than allocating, so a page never holds two ways.
+* A hit goes straight to distribution only while the miss table is empty.
+  Otherwise it gets a list of its own, with its translation already in.
+* A request whose page matches an open entry joins that entry's list even when
+  the translation cache hits, but only if no list was made after that entry.
+  Otherwise it waits in the lookup stage until the entry has been replayed.
+  The match against older lists is registered as the request enters the
+  stage, so the hold is a few gates on flops.
+* Lists are replayed in the order they were made. A list whose walk result is
+  not in holds the lists behind it, while the lookup stage goes on.
+
+The lookup stage stalls, and the host queue then fills, while a list is being
+replayed, while a marker waits for the distribution register, while the
+distribution register is full, or when no request-store slot or miss-table
+entry is free. It stalls on a full table even for a hit. While every
+translation hits, the table stays empty and hits go straight through.
+
+A good walk result owns the translation SRAM port for two cycles. It reads the
+set of its page, then writes the lowest empty way, or the way of the victim
+counter when all four are valid, so a set holds four pages. A fault or a
+dropped result owns the port for one cycle. Lists are replayed ahead of new
+lookups, one request per cycle, one list at a time. A fault answers the list
+with error beats, at most one every 2 cycles, and is not cached. A result for
+an entry that is not waiting for one is ignored. A request that missed on a
+translation read which a later write made stale is looked up again rather
+than allocating, so a page never holds two ways.
 
 Distribution and merge
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -516,11 +531,13 @@ is on, and stays low from the transfer until one cycle after the acknowledge is
 taken. After the transfer:
 
 1. New lookups stop and the lookup stage drains.
-2. Two translation port cycles read the set of the host page in all four ways
-   and write 0 into every way whose valid tag matches. In the read cycle an
-   entry of the host page whose walk has left is marked to drop its next result
-   and walk again, reusing its walk id only after the old result is back. An
-   entry whose result is already in is closed, so no new request joins it.
+2. In the cycle of the start, an entry of the host page whose walk has left is
+   marked to drop its next result and walk again, reusing its walk id only
+   after the old result is back. No walk result is written in that cycle, so a
+   result taken at the transfer or later is never used. Two translation port
+   cycles then read the set of the host page in all four ways and write 0 into
+   every way whose valid tag matches. In the read cycle an entry whose result
+   is already in is closed, so no new request joins it.
 3. The write-data entries busy at that point are recorded. They are every write
    taken before the shootdown and every later write that may have used the old
    translation.
