@@ -112,6 +112,7 @@ module fmc_xlate (
   logic [ENTRIES-1:0]   entry_sent;     // walk request issued
   logic [ENTRIES-1:0]   entry_reissue;  // drop the next result and walk again
   logic [ENTRIES-1:0]   entry_closed;   // shot down while replaying
+  logic [ENTRIES-1:0]   entry_youngest; // list allocated last
   logic [24:0]          entry_page [ENTRIES];
   logic [18:0]          entry_pool [ENTRIES];
   logic [SLOT_BITS-1:0] entry_head [ENTRIES];
@@ -121,6 +122,10 @@ module fmc_xlate (
   logic [2:0]           match_index;
   logic [2:0]           free_entry;
   logic                 entry_free_any;
+  logic                 table_empty;
+  logic [ENTRIES-1:0]   lookup_match;
+  logic [ENTRIES-1:0]   stage_lists;    // lists that matched the request on its way in
+  logic                 order_hold;
 
   // REQUEST STORE
   logic [SLOTS-1:0]     slot_valid;
@@ -166,6 +171,11 @@ module fmc_xlate (
   logic [18:0]          result_page;
   logic                 result_fault;
   logic                 result_applies;
+  logic                 result_fill;
+  logic                 result_looked;  // the set of the fill was read in the cycle before
+  logic                 result_done;
+  logic [3:0]           way_empty;
+  logic [3:0]           fill_way;
 
   // SHOOTDOWN
   sd_phase_t            sd_phase;
@@ -241,18 +251,32 @@ module fmc_xlate (
 
   assign match_index = first_of_eight(entry_match);
 
+  // ORDER HOLD
+  // A request must not join a list that has a younger list behind it, since
+  // it would pass that list's requests, which can reach the same pool line.
+  // The incoming page is compared one cycle early, so the hold is a few
+  // gates on registers. While the stage is full no other list is made.
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++)
+      lookup_match[entry] = entry_valid[entry] && !entry_closed[entry] && entry_page[entry] == lookup_addr[45:21];
+  end
+
+  assign order_hold = (stage_lists & entry_valid & ~entry_youngest) != '0;
+
   assign match_any = |entry_match;
 
   assign free_entry = first_of_eight(~entry_valid);
 
   assign entry_free_any = entry_valid != '1;
 
+  assign table_empty = entry_valid == '0;
+
   assign free_slot = first_of_eight(~slot_valid);
 
   assign slot_free_any = slot_valid != '1;
 
   // REPLAY HEAD
-  assign replay_active = replay_count != 4'd0;
+  assign replay_active = replay_count != 4'd0 && entry_replay[replay_entry];
   assign replay_slot = entry_head[replay_entry];
   assign replay_last = replay_slot == entry_tail[replay_entry];
   assign replay_to_dist = replay_active && !entry_fault[replay_entry];
@@ -268,23 +292,30 @@ module fmc_xlate (
 
   // LOOKUP STAGE DECISION
   // The stage stalls on any full table even for a hit, so the decision does
-  // not wait for the SRAM compare. Replayed lists go ahead of it.
+  // not wait for the SRAM compare. Replayed lists go ahead of it. A hit goes
+  // straight out only while no list waits. Otherwise it takes a list of its
+  // own with the translation already in, so it leaves in acceptance order.
   assign can_move = stage_valid && !replay_active && !marker_ready && dist_ready && slot_free_any && entry_free_any;
   assign refresh_needed = stage_valid && stage_stale && !stage_hit_held;
-  assign stage_moves = can_move && !refresh_needed;
+  assign stage_moves = can_move && !refresh_needed && !order_hold;
   assign stage_append = stage_moves && match_any;
-  assign stage_to_dist = stage_moves && !match_any && stage_hit;
-  assign stage_allocate = stage_moves && !match_any && !stage_hit;
+  assign stage_to_dist = stage_moves && !match_any && stage_hit && table_empty;
+  assign stage_allocate = stage_moves && !match_any && !(stage_hit && table_empty);
 
   // SRAM PORT OWNER
   assign op_init = !init_done;
   assign op_sd_read = !op_init && sd_phase == SD_READ;
   assign op_sd_write = !op_init && sd_phase == SD_WRITE;
-  assign op_result = !op_init && !op_sd_read && !op_sd_write && result_valid;
+  assign op_result = !op_init && !op_sd_read && !op_sd_write && !sd_start && result_valid;
   assign op_refresh = !op_init && !op_sd_read && !op_sd_write && !result_valid && refresh_needed;
 
+  // A fill reads its set first and writes in the next cycle, into an empty
+  // way if the set has one. The valid bits come straight from the SRAM, so
+  // only a priority pick lies between the read data and the enables.
   assign result_applies = entry_valid[result_entry] && !entry_replay[result_entry] && entry_sent[result_entry];
-  assign result_writes = op_result && result_applies && !entry_reissue[result_entry] && !result_fault;
+  assign result_fill = result_applies && !entry_reissue[result_entry] && !result_fault;
+  assign result_done = op_result && (!result_fill || result_looked);
+  assign result_writes = result_done && result_fill;
 
   assign lookup_ready = init_done && (sd_phase == SD_IDLE || sd_phase == SD_MARKER) && !result_valid && !refresh_needed && (!stage_valid || stage_moves);
 
@@ -313,8 +344,8 @@ module fmc_xlate (
       tlb_addr = sd_host_page[6:0];
     end
     else if (op_result) begin
-      tlb_ce = result_writes ? 4'b0001 << victim : 4'b0000;
-      tlb_we = 1'b1;
+      tlb_ce = result_writes ? fill_way : result_fill ? 4'b1111 : 4'b0000;
+      tlb_we = result_looked;
       tlb_addr = entry_page[result_entry][6:0];
       tlb_wdata = {26'd0, result_page, entry_page[result_entry][24:7], 1'b1};
     end
@@ -328,11 +359,32 @@ module fmc_xlate (
 
   assign tlb_written = tlb_we && tlb_ce != 4'b0000;
 
+  // FILL WAY
+  always_comb begin
+    for (int way = 0; way < 4; way++)
+      way_empty[way] = !tlb_rdata[way][0];
+    if (way_empty[0])
+      fill_way = 4'b0001;
+    else if (way_empty[1])
+      fill_way = 4'b0010;
+    else if (way_empty[2])
+      fill_way = 4'b0100;
+    else if (way_empty[3])
+      fill_way = 4'b1000;
+    else
+      fill_way = 4'b0001 << victim;
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       victim <= 2'd0;
-    else if (result_writes)
-      victim <= victim + 2'd1;
+      result_looked <= 1'b0;
+    end
+    else begin
+      result_looked <= op_result && result_fill && !result_looked;
+      if (result_writes && way_empty == 4'b0000)
+        victim <= victim + 2'd1;
+    end
   end
 
   // LOOKUP STAGE
@@ -368,6 +420,7 @@ module fmc_xlate (
   );
 
   always_ff @(posedge stage_clock) begin
+    stage_lists <= lookup_match;
     stage_write <= lookup_write;
     stage_addr <= lookup_addr;
     stage_tag <= lookup_tag;
@@ -430,17 +483,19 @@ module fmc_xlate (
       entry_sent <= '0;
       entry_reissue <= '0;
       entry_closed <= '0;
+      entry_youngest <= '0;
       slot_valid <= '0;
     end
     else begin
-      // new list
+      // new list, ready at once for a hit
       if (stage_allocate) begin
         entry_valid[free_entry] <= 1'b1;
-        entry_replay[free_entry] <= 1'b0;
+        entry_replay[free_entry] <= stage_hit;
         entry_fault[free_entry] <= 1'b0;
         entry_sent[free_entry] <= 1'b0;
         entry_reissue[free_entry] <= 1'b0;
         entry_closed[free_entry] <= 1'b0;
+        entry_youngest <= ENTRIES'(1) << free_entry;
       end
 
       if (stage_append || stage_allocate)
@@ -458,7 +513,7 @@ module fmc_xlate (
         entry_sent[walk_pick] <= 1'b1;
 
       // walk result
-      if (op_result && result_applies) begin
+      if (result_done && result_applies) begin
         if (entry_reissue[result_entry]) begin
           entry_sent[result_entry] <= 1'b0;
           entry_reissue[result_entry] <= 1'b0;
@@ -469,18 +524,21 @@ module fmc_xlate (
         end
       end
 
-      // A walk already sent for the page is dropped and walked again. A list
-      // whose result is in keeps its old translation and is closed, so the
-      // marker can wait for it.
+      // A walk of the page sent before the shootdown is dropped and walked
+      // again. It is marked in the cycle of the start, in which no result is
+      // written, so a result taken at the transfer or later is never used.
+      if (sd_start) begin
+        for (int entry = 0; entry < ENTRIES; entry++)
+          if (entry_valid[entry] && !entry_replay[entry] && entry_sent[entry] && entry_page[entry] == sd_host_page)
+            entry_reissue[entry] <= 1'b1;
+      end
+
+      // A list whose result is in keeps its translation and is closed, so
+      // the marker can wait for it.
       if (op_sd_read) begin
-        for (int entry = 0; entry < ENTRIES; entry++) begin
-          if (entry_valid[entry] && entry_page[entry] == sd_host_page) begin
-            if (entry_replay[entry])
-              entry_closed[entry] <= 1'b1;
-            else if (entry_sent[entry])
-              entry_reissue[entry] <= 1'b1;
-          end
-        end
+        for (int entry = 0; entry < ENTRIES; entry++)
+          if (entry_valid[entry] && entry_replay[entry] && entry_page[entry] == sd_host_page)
+            entry_closed[entry] <= 1'b1;
       end
     end
   end
@@ -500,7 +558,10 @@ module fmc_xlate (
     if (replay_pop && !replay_last)
       entry_head[replay_entry] <= slot_next[replay_slot];
 
-    if (op_result && result_applies && !entry_reissue[result_entry])
+    if (stage_allocate)
+      entry_pool[free_entry] <= stage_page;
+
+    if (result_done && result_applies && !entry_reissue[result_entry])
       entry_pool[result_entry] <= result_page;
   end
 
@@ -538,7 +599,9 @@ module fmc_xlate (
   end
 
   // REPLAY QUEUE
-  assign replay_push = op_result && result_applies && !entry_reissue[result_entry];
+  // Lists are queued as they are made and replay in that order, each once
+  // its result is in.
+  assign replay_push = stage_allocate;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -557,7 +620,7 @@ module fmc_xlate (
 
   always_ff @(posedge clk) begin
     if (replay_push)
-      replay_queue[replay_tail] <= result_entry;
+      replay_queue[replay_tail] <= free_entry;
   end
 
   // The head entry is held in a register of its own, so that the replayed
@@ -566,8 +629,8 @@ module fmc_xlate (
   // entry pushed in the same cycle is taken directly when it becomes the head.
   assign replay_advance = replay_pop && replay_last;
   assign replay_head_next = replay_head + 3'd1;
-  assign replay_entry_same = replay_push && replay_tail == replay_head ? result_entry : replay_queue[replay_head];
-  assign replay_entry_next = replay_push && replay_tail == replay_head_next ? result_entry : replay_queue[replay_head_next];
+  assign replay_entry_same = replay_push && replay_tail == replay_head ? free_entry : replay_queue[replay_head];
+  assign replay_entry_next = replay_push && replay_tail == replay_head_next ? free_entry : replay_queue[replay_head_next];
 
   always_ff @(posedge clk) begin
     replay_entry <= replay_advance ? replay_entry_next : replay_entry_same;
@@ -632,10 +695,10 @@ module fmc_xlate (
       result_valid <= 1'b0;
     end
     else begin
-      rsp_ready_q <= rst_ahead_n && init_done && !(result_valid && !op_result) && !rsp_accept;
+      rsp_ready_q <= rst_ahead_n && init_done && !(result_valid && !result_done) && !rsp_accept;
       if (rsp_accept && walk_rsp_id[3] == generation)
         result_valid <= 1'b1;
-      else if (op_result)
+      else if (result_done)
         result_valid <= 1'b0;
     end
   end
