@@ -272,6 +272,9 @@ then raises ``sd_ack_valid`` and holds it until ``sd_ack_ready``. When
 * no fetch of a line of P is waiting for fill beats
 * no line of P is held in the cache
 
+Where a host page still maps P after the change, requests through it may
+fetch and cache lines of P again before ``sd_ack_valid`` rises.
+
 A request accepted between the shootdown transfer and the rise of
 ``sd_ack_valid`` may use either translation. Every request accepted from the
 cycle in which ``sd_ack_valid`` is first high uses the new one. Host traffic
@@ -387,8 +390,8 @@ Let R be the first edge at which ``rst_n`` is low.
 Let S be the first edge at which ``rst_n`` is high again. The core then runs an
 init walk that writes every tag and every translation entry to 0, so the cache
 and translation cache start empty. Every ready output stays low until init
-ends and is high (when the block can take a transfer) no later than edge
-S+140. A request offered from the first cycle after the release is taken at
+ends and is high (when the block can take a transfer) after edge S+140 at the
+latest. A request offered from the first cycle after the release is taken at
 the first edge at which ``host_req_ready`` is high, and is served normally.
 
 APB reset alone
@@ -443,7 +446,7 @@ Registers
 Outside reset the registers answer every access with no wait state. An
 access to an address outside the map completes with ``apb_pslverr`` set, reads
 0 and has no effect. A write to a read-only register or field is ignored
-without an error, and CTRL reads 0.
+without an error, and CTRL reads 0. Bits that the tables do not list read 0.
 
 =======  ========  =======  ===========  ===========================================================
 Address  Name      Access   Reset value  Contents
