@@ -126,6 +126,8 @@ APB clock
 every access with no wait state, except just after an APB reset. Status bits reach APB through
 synchronizers, so software sees them a few ``apb_pclk`` cycles late and must
 poll STATUS rather than expect a change in the cycle after a write.
+``apb_pclk`` may be stopped between APB accesses while ``apb_presetn`` is
+high. The core does not need it.
 
 Scan
 ----
@@ -142,10 +144,12 @@ netlist shifts.
 BIST
 ----
 
-BIST is started by writing 1 to bit 0 of CTRL and is finished when STATUS
-bit 3 reads 1. The run may be started during traffic. The block closes its host
-request and shootdown ports, finishes every request it has taken, and so needs
-the host to take its responses and the fabric and walker to answer. After the
-run every cache and translation entry is empty, so the first requests miss
-and walk again. A run is reported in the BIST and BISTTOP registers, by engine
-and by failing SRAM.
+BIST is started by writing 1 to bit 0 of CTRL and is finished when STATUS bit
+3 reads 1 in a read that starts at least 4 ``apb_pclk`` cycles after that
+write ends, since bits 3 and 4 can show the previous run until then. A dropped
+command sets bit 5 instead. The run may be started during traffic. The block
+closes its host request and shootdown ports, finishes every request it has
+taken, and so needs the host to take its responses and the fabric and walker
+to answer. After the run every cache and translation entry is empty, so the
+first requests miss and walk again. A run is reported in the BIST and BISTTOP
+registers, by engine and by failing SRAM.
