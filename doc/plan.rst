@@ -358,10 +358,14 @@ Bank port flow control
 Port        Rule
 ==========  ======================================================================================
 req         ready from a flop, high outside reset, init and BIST when the request queue will hold
-            at most 2 entries after this edge, so one more request can arrive after it falls
+            at most 2 entries after this edge, so one more request can arrive after it falls.
+            A request is taken at an edge at which ``req_valid`` and ``req_ready`` are both high.
+            ``req_op`` is 0 for a read, 1 for a write and 2 for a marker, which carries its pool
+            page P in ``req_line[31:13]``
 rsp         the output register is the head of the 6-beat response queue
 rr          the output register is the head of the 19-entry remote queue
-fill        no ready, every beat is taken
+fill        no ready, every beat is taken, and ``fill_buf`` names the fetch's fill buffer (its
+            ``rr_buf``)
 ==========  ======================================================================================
 
 The response queue is sized to the round trip of the bank response link,
