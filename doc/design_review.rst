@@ -114,7 +114,7 @@ The runs named in the table are these:
        the round trip, the rate stated for reads spread over the banks and
        the single-bank rate reported.
      - test=workload passes, hit_interval_cycles 2.00 and
-       bank_hit_interval_cycles 2.00
+       bank_hit_interval_cycles 2.49
    * - R11
      - The tag SRAMs cannot lie within 60 um of every data SRAM address pin,
        because those pins sit at one end of an 84 um pin edge.
