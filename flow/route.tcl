@@ -29,9 +29,9 @@ set_dont_use $dont_use_cells
 
 # GLOBAL ROUTE
 # A few crowded edges are left to the detailed router, which clears them in
-# its first passes. More than 20 stop the run here, and the congestion report
-# then holds the crowded tiles for the DRC viewer. The router writes the
-# report only when overflow is left.
+# its first passes. More than CONGESTION_LIMIT stop the run here, and the
+# congestion report then holds the crowded tiles for the DRC viewer. The
+# router writes the report only when overflow is left.
 proc check_congestion {report} {
   if {![file exists $report]} {
     return
@@ -40,7 +40,7 @@ proc check_congestion {report} {
   set edges [regexp -all -line {^violation type:} [read $channel]]
   close $channel
   puts "global route: $edges congested edges left to detailed routing ($report)"
-  if {$edges > 20} {
+  if {$edges > $::env(CONGESTION_LIMIT)} {
     error "global route left $edges congested edges"
   }
 }

@@ -11,10 +11,14 @@ top_CTS_SETTINGS := $(CTS_SETTINGS) POST_TREE_TCL=flow/top_tree.tcl
 top_CTS_SCRIPTS := flow/top_tree.tcl flow/scan_reorder.tcl
 ROUTE_ADJUSTMENTS := LOWER_ADJUSTMENT=0.25 UPPER_ADJUSTMENT=0.05
 ROUTE_REPAIR := REPAIR_ROUNDS=2 SETUP_MARGIN=15 HOLD_MARGIN=15 HOLD_BUFFER_PERCENT=40 SLEW_MARGIN=20 CAP_MARGIN=20
-bank_ROUTE_SETTINGS := ROUTE_THREADS=$(ROUTE_THREADS) $(ROUTE_ADJUSTMENTS) $(ROUTE_REPAIR)
+# The bank's global route leaves 84 edges with an overflow of 1 to 4 tracks
+# (94 in all) over the tag SRAMs, over data SRAM 2 and in the 2 um gap
+# between the response box and tag way 0, where only M5 and M6 or few tracks
+# pass. The detailed router takes them with the rest.
+bank_ROUTE_SETTINGS := ROUTE_THREADS=$(ROUTE_THREADS) $(ROUTE_ADJUSTMENTS) $(ROUTE_REPAIR) CONGESTION_LIMIT=100
 # The top's first detailed pass took 41 minutes on 8 threads (three times
 # the wire of a bank over a die five times as long), so it takes 12.
-top_ROUTE_SETTINGS := ROUTE_THREADS=12 $(ROUTE_ADJUSTMENTS) $(ROUTE_REPAIR)
+top_ROUTE_SETTINGS := ROUTE_THREADS=12 $(ROUTE_ADJUSTMENTS) $(ROUTE_REPAIR) CONGESTION_LIMIT=20
 ECO_SETTINGS := $(ROUTE_ADJUSTMENTS) ECO_SETUP_MARGIN=10 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 # On the routed bank every register clock pin but one lies within 27.7 um
 # of its leaf driver, and that one is 45 um away. Moving the seven pins
