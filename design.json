@@ -71,18 +71,16 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=hits",
+      "+test=hits+xlate",
       "+test=misses",
-      "+test=collide",
-      "+test=xlate",
+      "+test=collide+wdb_full",
       "+test=shootdown",
-      "+test=reset_core",
-      "+test=reset_apb",
+      "+test=reset_core+reset_apb",
       "+test=bist",
       "+test=bist_fault +fmc_sram_fault=u_data.g_ram[1].u_sram",
       "+test=bist_fault_top +fmc_sram_fault=u_wdb.u_sram",
-      "+test=wdb_full",
-      "+test=workload"
+      "+test=workload",
+      "+test=line_victim"
     ],
     "timescale": "1ns/1ps"
   },

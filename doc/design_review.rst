@@ -6,13 +6,16 @@ statement of work and the plan (findings R1 to R13), and again later on the
 ordering and reset rules (cases C1 to C4). Every finding below held, and the
 plan was changed for it. Findings made while the design was built and run
 that changed the architecture or its budgets are reviewed the same way (L1 to
-L10). A row is open until the test or run that covers it exists and passes.
+L11). A row is open until the test or run that covers it exists and passes.
 
 The runs named in the table are these:
 
-* The 12 bench runs (``test=NAME``) all pass in ``signoff run
-  signoff/fmc_top.toml --only design,bench`` on the full RTL, and the bank
-  level passes its own bench items. Sign-off's coverage check passes at both
+* The 10 bench runs are made by ``signoff run signoff/fmc_top.toml --only
+  design,bench``, and the bank level runs the same list. A run takes one or
+  more cases (``+test=A+B`` runs case A, then case B after a power-on reset),
+  and a row names its case (``test=NAME``). Every run passes on the full RTL
+  except the one that holds the case of L11, which stays open until the RTL
+  keeps that rule. Sign-off's coverage check passes at both
   levels (100% of lines and branches at both on the frozen RTL of 4240ffa),
   and its mutant check passes at both levels (28 of 30 at the top and 29 of
   30 in the bank on the frozen RTL).
@@ -294,6 +297,16 @@ The runs named in the table are these:
      - scripts/collar_rule.py passes 16 of 16 on the final netlists of B9
        and R14 (runs/bank_route.rst, B9), the 12 bench runs pass with a hit
        latency of 9, and fmc_bank_pipe.m passes with the read stage
+   * - L11
+     - Two lines of one set miss close together, or wait as pending lines
+       while both fill buffers are busy, and are given the same victim way.
+       One of them is fetched again after both are installed.
+     - medium
+     - No two lines in flight in one set, pending or in a busy buffer, hold
+       the same victim way.
+     - test=line_victim (two lines 1 to 5 cycles apart, two pending lines 1
+       to 100 cycles apart, four lines back to back, each pair read again
+       with no fetch)
 
 Lesser points, fixed in the plan:
 

@@ -982,11 +982,16 @@ translation, around a shootdown, a case carries both answers.
 Bench runs
 ~~~~~~~~~~
 
-Sign-off's bench check runs the 12 cases at the top, and the bank level runs
-the same bench with ``u_bank0`` as its instance.
+Sign-off's bench check makes 10 runs at the top, and the bank level runs the
+same bench with ``u_bank0`` as its instance. Sign-off allows no more than 12
+runs, so one run can take several cases. ``+test=hits+xlate`` runs case
+``hits``, gives both resets together as at power-on, clears the far-end models
+and runs ``xlate``. The runs are ``hits+xlate``, ``misses``,
+``collide+wdb_full``, ``shootdown``, ``reset_core+reset_apb``, ``bist``,
+``bist_fault``, ``bist_fault_top``, ``workload`` and ``line_victim``.
 
 =================================  ===================================================================================
-Bench run                          What it covers
+Case                               What it covers
 =================================  ===================================================================================
 test=hits                          read hits on all banks and both beats, response back-pressure, write invalidation,
                                    APB reads, read-only writes ignored, unmapped reads and writes
@@ -1028,6 +1033,9 @@ test=wdb_full                      one bank's write quota used with the remote p
                                    buffer is full, with read hits answered (R13, L1), hits going on past a write held
                                    behind unrelated misses at a stalled remote port
 test=workload                      256 lines filled, then the latency and throughput figures, activity for power
+test=line_victim                   two lines of one empty set 1 to 5 cycles apart, two lines waiting as pending lines
+                                   behind held fills 1 to 100 cycles apart, four lines of one set back to back, each
+                                   group installed by later misses and read again with no fetch (L11)
 =================================  ===================================================================================
 
 Every run also checks every response beat (tag outstanding, data, beat order,

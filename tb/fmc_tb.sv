@@ -800,13 +800,12 @@ module fmc_tb;
   endtask
 
   // RUN
-  initial begin
-    string name;
+  // +test=A+B runs case A, then case B after a power-on reset of the block
+  // and of every far-end model.
+  task automatic run_case(input string name);
     logic [159:0] header;
     int records;
 
-    if (!$value$plusargs("test=%s", name))
-      bench_fail("no +test=NAME given");
     test_name = name;
     $readmemh({"tests/cases/", name, ".hex"}, script);
     $readmemh({"tests/cases/", name, ".data.hex"}, case_data);
@@ -819,7 +818,6 @@ module fmc_tb;
     if (case_data[0] !== initial_beat(CHECK_BEAT_INDEX, 32'(header[143:128])))
       bench_fail({"tests/cases/", name, ".data.hex does not match the memory contents function"});
 
-    power_on();
     for (int index = 1; index < records - 1; index++)
       execute(script[index]);
 
@@ -829,9 +827,35 @@ module fmc_tb;
       bench_fail("a shootdown is still in progress at the end");
     end_watch = 1;
     wait_cycles(200);
+    end_watch = 0;
     $display("bench %s: %0d requests taken, %0d writes withdrawn after refusal (%0d optional writes taken), %0d fetches, %0d remote writes, %0d walks, %0d shootdowns acknowledged, %0d cycles",
              name, host.taken_count, host.withdrawn_count, host.optional_taken, fabric.fetches, fabric.writes,
              walker.walk_total, requester.completed, cycle);
+  endtask
+
+  initial begin
+    string names;
+    string name;
+
+    if (!$value$plusargs("test=%s", names))
+      bench_fail("no +test=NAME given");
+    power_on();
+    name = "";
+    for (int position = 0; position <= names.len(); position++)
+      if (position == names.len() || names[position] == "+") begin
+        if (name == "")
+          bench_fail({"empty case name in +test=", names});
+        if (test_name != "") begin
+          core_reset(20, 8'h08);
+          fabric.clear();
+          walker.clear();
+          host.clear();
+        end
+        run_case(name);
+        name = "";
+      end
+      else
+        name = {name, names.substr(position, position)};
     $display("BENCH PASS");
     $finish;
   end

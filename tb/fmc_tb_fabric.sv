@@ -123,6 +123,15 @@ module fmc_tb_fabric
       end while (memory.next(index));
   endtask
 
+  // Remote memory back to its initial contents, between cases of one run
+  function automatic void clear();
+    memory.delete();
+    epoch.delete();
+    history.delete();
+    fetches = 0;
+    writes = 0;
+  endfunction
+
   // STATE QUERIES
   function automatic bit page_busy(input logic [18:0] page);
     foreach (pending[index])

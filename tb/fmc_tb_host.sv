@@ -109,11 +109,7 @@ module fmc_tb_host
     host_rsp_ready = 1'b1;
     for (int tag = 0; tag < 1024; tag++)
       outstanding[tag] = '{default: 0};
-    for (int group = 0; group < 16; group++) begin
-      group_first[group] = -1;
-      group_last[group] = -1;
-      group_reads[group] = 0;
-    end
+    clear();
   end
 
   // SCRIPT INTERFACE
@@ -168,6 +164,20 @@ module fmc_tb_host
       if (!write_log[index].fault && write_log[index].accepted < edge_number)
         count++;
     return count;
+  endfunction
+
+  // counts and measured groups, between cases of one run
+  function automatic void clear();
+    taken_count = 0;
+    withdrawn_count = 0;
+    optional_taken = 0;
+    latency_max = -1;
+    latency_reads = 0;
+    for (int group = 0; group < 16; group++) begin
+      group_first[group] = -1;
+      group_last[group] = -1;
+      group_reads[group] = 0;
+    end
   endfunction
 
   // RESPONSE CHECK

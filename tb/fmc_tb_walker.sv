@@ -73,6 +73,12 @@ module fmc_tb_walker
     walk_total = 0;
   endfunction
 
+  function automatic void clear();
+    page_table.delete();
+    walk_count.delete();
+    walk_total = 0;
+  endfunction
+
   function automatic int walks_of(input logic [24:0] host_page);
     return walk_count.exists(host_page) ? walk_count[host_page] : 0;
   endfunction

@@ -1667,6 +1667,59 @@ def case_workload(script):
         script.read_lines(start, lines // 4, stride=4, group=GROUP_BANK)
     script.measure(GROUP_BANK)
 
+def settle_lines(script, lines, pushers):
+    """Misses in other sets install the given lines, which must then all hit."""
+    script.quiesce()
+    for address in pushers:
+        script.read(address)
+        script.quiesce()
+    script.fetch_mark()
+    for address in lines:
+        script.read(address)
+    script.quiesce()
+    script.fetch_expect(0)
+
+
+def case_line_victim(script):
+    script.fabric(2, 40)
+    script.walker(2, 20)
+    page = script.mapped_page()
+    base = page << PAGE_SHIFT
+    warm(script, [base | offset(1, 0, 0)])
+    test_sets = iter(range(1, 40))
+    pusher_high = iter(range(1, 200))
+
+    def pushers(count=3):
+        return [base | offset(0, 60 + step, next(pusher_high)) for step in range(count)]
+
+    # two lines of one empty set, 1 to 5 cycles apart
+    for spacing in range(1, 6):
+        set_index = next(test_sets)
+        lines = [base | offset(0, set_index, 1 + line) for line in range(2)]
+        script.read(lines[0])
+        script.read(lines[1], gap=spacing - 1)
+        settle_lines(script, lines, pushers())
+
+    # both fill buffers held, so the two lines wait without a buffer
+    for spacing in (1, 5, 30, 100):
+        set_index = next(test_sets)
+        lines = [base | offset(0, set_index, 1 + line) for line in range(2)]
+        script.fabric(2, 10, fetch_hold=300)
+        for step in range(2):
+            script.read(base | offset(0, 56 + step, next(pusher_high)))
+        script.idle(30)
+        script.fabric(2, 40)
+        script.read(lines[0])
+        script.read(lines[1], gap=spacing - 1)
+        settle_lines(script, lines, pushers())
+
+    # four lines of one empty set back to back
+    set_index = next(test_sets)
+    lines = [base | offset(0, set_index, 1 + line) for line in range(4)]
+    for address in lines:
+        script.read(address)
+    settle_lines(script, lines, pushers())
+
 
 CASES = {
     "hits": (case_hits, 11),
@@ -1681,6 +1734,7 @@ CASES = {
     "bist_fault_top": (case_bist_fault_top, 22),
     "wdb_full": (case_wdb_full, 20),
     "workload": (case_workload, 21),
+    "line_victim": (case_line_victim, 23),
 }
 
 
