@@ -80,7 +80,8 @@
       "+test=bist_fault +fmc_sram_fault=u_data.g_ram[1].u_sram",
       "+test=bist_fault_top +fmc_sram_fault=u_wdb.u_sram",
       "+test=workload",
-      "+test=line_victim"
+      "+test=line_victim",
+      "+test=alias_order+walk_shootdown+page_victim"
     ],
     "timescale": "1ns/1ps"
   },

@@ -6,16 +6,16 @@ statement of work and the plan (findings R1 to R13), and again later on the
 ordering and reset rules (cases C1 to C4). Every finding below held, and the
 plan was changed for it. Findings made while the design was built and run
 that changed the architecture or its budgets are reviewed the same way (L1 to
-L11). A row is open until the test or run that covers it exists and passes.
+L14). A row is open until the test or run that covers it exists and passes.
 
 The runs named in the table are these:
 
-* The 10 bench runs are made by ``signoff run signoff/fmc_top.toml --only
+* The 11 bench runs are made by ``signoff run signoff/fmc_top.toml --only
   design,bench``, and the bank level runs the same list. A run takes one or
   more cases (``+test=A+B`` runs case A, then case B after a power-on reset),
   and a row names its case (``test=NAME``). Every run passes on the full RTL
-  except the one that holds the case of L11, which stays open until the RTL
-  keeps that rule. Sign-off's coverage check passes at both
+  except the two that hold the cases of L11 to L14, which stay open until
+  the RTL keeps those rules. Sign-off's coverage check passes at both
   levels (100% of lines and branches at both on the frozen RTL of 4240ffa),
   and its mutant check passes at both levels (28 of 30 at the top and 29 of
   30 in the bank on the frozen RTL).
@@ -307,6 +307,34 @@ The runs named in the table are these:
      - test=line_victim (two lines 1 to 5 cycles apart, two pending lines 1
        to 100 cycles apart, four lines back to back, each pair read again
        with no fetch)
+   * - L12
+     - A translation fill takes a way that holds a valid translation while
+       its set still has an empty way, so a set holds fewer than four pages.
+     - medium
+     - A fill takes an empty way of its set when there is one.
+     - test=page_victim (512 consecutive pages read twice cost 512 walks, and
+       a page is walked once when a page of its set is filled four fills
+       later)
+   * - L13
+     - Two host pages map to one pool page. A request through the cached
+       page passes an earlier request to the same line that waits for the
+       walk of the other page.
+     - high
+     - No request passes an earlier one that still waits for its
+       translation, so the order of effect holds per pool line across host
+       pages.
+     - test=alias_order (write and write, write and read, read and write,
+       and a read whose walk a shootdown discards, with a 100-cycle walk)
+   * - L14
+     - The result of a walk requested before a shootdown of its page is
+       taken in the first edges after the shootdown transfer and used.
+     - high
+     - From the shootdown transfer on, the result of every earlier walk of
+       the page is dropped and the page is walked again.
+     - test=walk_shootdown (stale pages and faults taken 1 to 10 edges
+       after the transfer, stale pages 8 to 32 edges after it while held
+       responses keep a read in the lookup stage, and the pool pages read
+       back after each write)
 
 Lesser points, fixed in the plan:
 

@@ -982,13 +982,14 @@ translation, around a shootdown, a case carries both answers.
 Bench runs
 ~~~~~~~~~~
 
-Sign-off's bench check makes 10 runs at the top, and the bank level runs the
+Sign-off's bench check makes 11 runs at the top, and the bank level runs the
 same bench with ``u_bank0`` as its instance. Sign-off allows no more than 12
 runs, so one run can take several cases. ``+test=hits+xlate`` runs case
 ``hits``, gives both resets together as at power-on, clears the far-end models
 and runs ``xlate``. The runs are ``hits+xlate``, ``misses``,
 ``collide+wdb_full``, ``shootdown``, ``reset_core+reset_apb``, ``bist``,
-``bist_fault``, ``bist_fault_top``, ``workload`` and ``line_victim``.
+``bist_fault``, ``bist_fault_top``, ``workload``, ``line_victim`` and
+``alias_order+walk_shootdown+page_victim``.
 
 =================================  ===================================================================================
 Case                               What it covers
@@ -1036,6 +1037,14 @@ test=workload                      256 lines filled, then the latency and throug
 test=line_victim                   two lines of one empty set 1 to 5 cycles apart, two lines waiting as pending lines
                                    behind held fills 1 to 100 cycles apart, four lines of one set back to back, each
                                    group installed by later misses and read again with no fetch (L11)
+test=page_victim                   512 consecutive host pages read twice for exactly 512 walks, a page read again
+                                   after four fills of its translation set with no second walk (L12)
+test=alias_order                   two host pages of one pool page, one cached and one behind a 100-cycle walk: write
+                                   and write, write and read, read and write to one line at gaps 0 to 2, and a read
+                                   whose walk a shootdown discards (L13)
+test=walk_shootdown                a walk outstanding at a shootdown answered with a stale pool page or a fault 1 to 10
+                                   edges after the transfer, or 8 to 32 edges after it while held responses keep a
+                                   read in the lookup stage, then every pool page read back (L14)
 =================================  ===================================================================================
 
 Every run also checks every response beat (tag outstanding, data, beat order,

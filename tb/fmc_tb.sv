@@ -179,19 +179,22 @@ module fmc_tb;
   );
 
   fmc_tb_walker walker (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .apb_presetn    (apb_presetn),
-    .active         (active),
-    .walk_req_valid (walk_req_valid),
-    .walk_req_ready (walk_req_ready),
-    .walk_req_id    (walk_req_id),
-    .walk_req_page  (walk_req_page),
-    .walk_rsp_valid (walk_rsp_valid),
-    .walk_rsp_ready (walk_rsp_ready),
-    .walk_rsp_id    (walk_rsp_id),
-    .walk_rsp_page  (walk_rsp_page),
-    .walk_rsp_fault (walk_rsp_fault)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .apb_presetn      (apb_presetn),
+    .active           (active),
+    .walk_req_valid   (walk_req_valid),
+    .walk_req_ready   (walk_req_ready),
+    .walk_req_id      (walk_req_id),
+    .walk_req_page    (walk_req_page),
+    .walk_rsp_valid   (walk_rsp_valid),
+    .walk_rsp_ready   (walk_rsp_ready),
+    .walk_rsp_id      (walk_rsp_id),
+    .walk_rsp_page    (walk_rsp_page),
+    .walk_rsp_fault   (walk_rsp_fault),
+    .sd_req_valid     (sd_req_valid),
+    .sd_req_ready     (sd_req_ready),
+    .sd_req_host_page (sd_req_host_page)
   );
 
   fmc_tb_shootdown requester (
@@ -758,6 +761,9 @@ module fmc_tb;
 
       OP_WALK_MARK:
         walker.mark();
+
+      OP_WALK_LATE:
+        walker.arm_late(address[24:0], int'(value), address[43:25], flags[0]);
 
       OP_WALK_EXPECT:
         if (flags[0]) begin

@@ -21,6 +21,7 @@ package fmc_tb_pkg;
   localparam logic [7:0] OP_STALL       = 8'h31;
   localparam logic [7:0] OP_WALKER      = 8'h32;
   localparam logic [7:0] OP_HOST        = 8'h33;
+  localparam logic [7:0] OP_WALK_LATE   = 8'h34;
   localparam logic [7:0] OP_RESET_CORE  = 8'h40;
   localparam logic [7:0] OP_RESET_APB   = 8'h41;
   localparam logic [7:0] OP_APB_READ    = 8'h50;

@@ -15,7 +15,10 @@ module fmc_tb_walker
   input  logic        walk_rsp_ready,
   output logic [3:0]  walk_rsp_id,
   output logic [18:0] walk_rsp_page,
-  output logic        walk_rsp_fault
+  output logic        walk_rsp_fault,
+  input  logic        sd_req_valid,
+  input  logic        sd_req_ready,
+  input  logic [24:0] sd_req_host_page
 );
 
   typedef struct {
@@ -25,6 +28,7 @@ module fmc_tb_walker
     logic [18:0] pool_page;
     longint      due;
     bit          old;
+    bit          late;
   } walk_t;
 
   // PAGE TABLE
@@ -41,6 +45,15 @@ module fmc_tb_walker
   int hold = 0;
   bit random_ready = 0;
   longint ready_until = 0;    // walk_req_ready held low before this cycle
+
+  // Walks of late_page are held until a shootdown of that page is taken at
+  // edge s, then answered with stale_page (or a fault) so that the result is
+  // taken at edge s + late_offset if walk_rsp_ready is high.
+  bit          late_armed = 0;
+  logic [24:0] late_page;
+  int          late_offset = 1;
+  logic [18:0] stale_page;
+  bit          stale_fault = 0;
 
   bit driving = 0;
   logic [3:0] driving_id;
@@ -77,6 +90,7 @@ module fmc_tb_walker
     page_table.delete();
     walk_count.delete();
     walk_total = 0;
+    late_armed = 0;
   endfunction
 
   function automatic int walks_of(input logic [24:0] host_page);
@@ -113,9 +127,32 @@ module fmc_tb_walker
     walk.pool_page = walk.fault ? 19'd0 : page_table[walk_req_page];
     walk.due = cycle + $urandom_range(max_delay, min_delay) + hold;
     walk.old = 0;
+    walk.late = late_armed && walk_req_page == late_page;
+    if (walk.late)
+      walk.due = longint'(1) << 62;
     walks.push_back(walk);
     walk_count[walk_req_page] = walks_of(walk_req_page) + 1;
     walk_total++;
+  endtask
+
+  function automatic void arm_late(input logic [24:0] host_page, input int offset, input logic [18:0] page,
+                                   input bit fault);
+    late_armed = 1;
+    late_page = host_page;
+    late_offset = offset;
+    stale_page = page;
+    stale_fault = fault;
+  endfunction
+
+  task automatic shootdown_seen();
+    late_armed = 0;
+    foreach (walks[index])
+      if (walks[index].late) begin
+        walks[index].late = 0;
+        walks[index].due = cycle + late_offset - 1;
+        walks[index].fault = stale_fault;
+        walks[index].pool_page = stale_page;
+      end
   endtask
 
   task automatic result_taken();
@@ -184,6 +221,8 @@ module fmc_tb_walker
 
       if (walk_req_valid && walk_req_ready)
         accept();
+      if (late_armed && sd_req_valid && sd_req_ready && sd_req_host_page == late_page)
+        shootdown_seen();
       if (walk_rsp_valid && walk_rsp_ready)
         result_taken();
       if (!driving)

@@ -30,6 +30,7 @@ OP_FABRIC = 0x30
 OP_STALL = 0x31
 OP_WALKER = 0x32
 OP_HOST = 0x33
+OP_WALK_LATE = 0x34
 OP_RESET_CORE = 0x40
 OP_RESET_APB = 0x41
 OP_APB_READ = 0x50
@@ -249,6 +250,15 @@ class Script:
         """Walk delays; hold is added to every result and ready_hold keeps walk_req_ready low from now."""
         value = min_delay | (max_delay << 8) | (int(random_ready) << 16)
         self.record(OP_WALKER, address=hold | (ready_hold << 16), value=value)
+
+    def walk_late(self, host_page, offset_edges, stale_page=None):
+        """Walks of host_page taken from now are answered only after its next shootdown.
+
+        The answer is stale_page, or a fault for None, and is driven so that
+        it can be taken offset_edges edges after the shootdown transfer.
+        """
+        address = host_page | ((stale_page or 0) << 25)
+        self.record(OP_WALK_LATE, flags=int(stale_page is None), address=address, value=offset_edges)
 
     def host(self, stall_percent, cycles=0):
         """Hold back responses in stall_percent of the cycles, for that many cycles unless 0."""
@@ -1721,6 +1731,152 @@ def case_line_victim(script):
     settle_lines(script, lines, pushers())
 
 
+def case_page_victim(script):
+    script.fabric(2, 10)
+    script.walker(2, 2)
+
+    # 512 consecutive pages, four in every set, read twice
+    first = script.host_page()
+    first -= first % 128
+    pages = [first + index for index in range(512)]
+    script.used_host_pages.update(pages)
+    for page in pages:
+        script.map(page, script.pool_page())
+    script.walk_mark()
+    for round_index in range(2):
+        for index, page in enumerate(pages):
+            script.read((page << PAGE_SHIFT) | offset(index % 4, (index // 4) % 64, round_index))
+    script.quiesce()
+    script.walk_total(512)
+
+    # a page, three pages of other sets, a page of the first one's set, the first page again
+    script.reset_core(10)
+    script.apb_poll(REG_STATUS, STATUS_READY, mask=0x7F, timeout_cycles=2000)
+    script.walk_mark()
+    target = script.host_page(tlb_index=0x21)
+    others = [script.host_page(tlb_index=0x22 + step) for step in range(3)]
+    neighbour = target ^ 0x80
+    if neighbour in script.used_host_pages:
+        raise fmc_ref.ModelError("neighbour page already used")
+    script.used_host_pages.add(neighbour)
+    for page in [target, neighbour] + others:
+        script.map(page, script.pool_page())
+    for page in [target] + others + [neighbour, target]:
+        script.read((page << PAGE_SHIFT) | offset(2, 5, 5))
+        script.quiesce()
+    script.walk_expect(target, 1)
+    script.walk_total(5)
+
+
+def case_alias_order(script):
+    script.fabric(2, 10)
+    script.walker(2, 10)
+    shared = script.pool_page()
+    cached = script.host_page()
+    script.map(cached, shared)
+    warm(script, [(cached << PAGE_SHIFT) | offset(3, 63, 127)])
+
+    def fresh_alias():
+        page = script.host_page()
+        script.map(page, shared)
+        return page
+
+    def line_of(page, line):
+        return (page << PAGE_SHIFT) | line
+
+    script.walker(100, 100)
+    lines = iter(offset(bank, set_index, 9) for set_index in range(1, 60) for bank in range(4))
+    for gap in range(3):
+        # write through the slow page, write through the cached one, read
+        slow, line = fresh_alias(), next(lines)
+        script.write(line_of(slow, line))
+        script.write(line_of(cached, line), gap=gap + 1)
+        script.read(line_of(slow, line), gap=gap + 1)
+        script.quiesce()
+        script.read(line_of(slow, line))
+        script.read(line_of(cached, line))
+        script.quiesce()
+
+        # write through the slow page, read through the cached one
+        slow, line = fresh_alias(), next(lines)
+        script.write(line_of(slow, line))
+        script.read(line_of(cached, line), gap=gap)
+        script.quiesce()
+
+        # read through the slow page, write through the cached one
+        slow, line = fresh_alias(), next(lines)
+        script.read(line_of(slow, line))
+        script.write(line_of(cached, line), gap=gap)
+        script.quiesce()
+        script.read(line_of(slow, line))
+        script.quiesce()
+
+    # The walk of a read is discarded by a shootdown that moves its page onto
+    # the shared pool page, and a write through the cached page follows.
+    for gap in range(3):
+        moved, line = script.mapped_page(), next(lines)
+        script.read(line_of(moved, line))
+        script.idle(10)
+        script.shootdown(moved, shared, behind_host=False)
+        script.write(line_of(cached, line), gap=gap)
+        script.shootdown_wait(timeout=3000)
+        script.quiesce()
+        script.read(line_of(moved, line))
+        script.quiesce()
+
+
+def case_walk_shootdown(script):
+    script.fabric(2, 10)
+    script.walker(20, 20)
+    # hits of bank 0, which stop the distribution register while responses are held
+    busy = script.mapped_page()
+    busy_lines = [(busy << PAGE_SHIFT) | offset(0, 30 + index, 61) for index in range(16)]
+    warm(script, busy_lines)
+    rounds = [(edges, stale, False) for edges in (1, 2, 3, 4, 6, 10) for stale in (True, False)]
+    rounds += [(edges, True, True) for edges in (8, 16, 24, 32)]
+    for edges, stale, traffic in rounds:
+        page = script.mapped_page()
+        old = script.model.mapping(page)
+        new = script.pool_page()
+        discarded = script.pool_page() if stale else None
+        line = offset(edges % 4, 20 + edges, 3)
+        data = script.random_data()
+
+        # The write is kept out of the model, which cannot place it: it may land
+        # in the old or the new pool page, and in no other.
+        script.walk_late(page, edges, discarded)
+        script.record(OP_WRITE, tag=script.tag(), address=(page << PAGE_SHIFT) | line, value=FULL_MASK,
+                      first=script.beat_index(data))
+        script.idle(12)
+        if traffic:
+            script.host(100, cycles=150)
+            for address in busy_lines:
+                script.read(address)
+            script.idle(20)
+        script.shootdown(page, new, behind_host=False)
+        script.shootdown_wait(timeout=3000)
+        script.quiesce()
+
+        # each copy of the line holds the write or not, the discarded page never
+        script.walker(2, 10)
+        for pool_page in (new, old, discarded):
+            if pool_page is None:
+                continue
+            host_page = page
+            if pool_page != new:
+                host_page = script.host_page()
+                script.map(host_page, pool_page)
+            script.read((host_page << PAGE_SHIFT) | line)
+            if pool_page != discarded:
+                before = script.model.memory.read_line((pool_page << PAGE_SHIFT) | line)
+                script.records[-1][8][0].allow(fmc_ref.Reply("data", (data, before[1])))
+        script.quiesce()
+        for pool_page in (new, old):
+            beat = ((pool_page << PAGE_SHIFT) | line) >> 5
+            script.model.uncertain.update((beat, beat ^ 1))
+        script.walker(20, 20)
+
+
 CASES = {
     "hits": (case_hits, 11),
     "misses": (case_misses, 12),
@@ -1735,6 +1891,9 @@ CASES = {
     "wdb_full": (case_wdb_full, 20),
     "workload": (case_workload, 21),
     "line_victim": (case_line_victim, 23),
+    "page_victim": (case_page_victim, 24),
+    "alias_order": (case_alias_order, 25),
+    "walk_shootdown": (case_walk_shootdown, 26),
 }
 
 
