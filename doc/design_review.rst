@@ -6,15 +6,15 @@ statement of work and the plan (findings R1 to R13), and again later on the
 ordering and reset rules (cases C1 to C4). Every finding below held, and the
 plan was changed for it. Findings made while the design was built and run
 that changed the architecture or its budgets are reviewed the same way (L1 to
-L14). A row is open until the test or run that covers it exists and passes.
+L15). A row is open until the test or run that covers it exists and passes.
 
 The runs named in the table are these:
 
-* The 11 bench runs are made by ``signoff run signoff/fmc_top.toml --only
+* The 12 bench runs are made by ``signoff run signoff/fmc_top.toml --only
   design,bench``, and the bank level runs the same list. A run takes one or
   more cases (``+test=A+B`` runs case A, then case B after a power-on reset),
   and a row names its case (``test=NAME``). Every run passes on the full RTL
-  except the two that hold the cases of L11 to L14, which stay open until
+  except the three that hold the cases of L11 to L15, which stay open until
   the RTL keeps those rules. Sign-off's coverage check passes at both
   levels (100% of lines and branches at both on the frozen RTL of 4240ffa),
   and its mutant check passes at both levels (28 of 30 at the top and 29 of
@@ -335,6 +335,14 @@ The runs named in the table are these:
        after the transfer, stale pages 8 to 32 edges after it while held
        responses keep a read in the lookup stage, and the pool pages read
        back after each write)
+   * - L15
+     - STATUS bit 3 reads 1 with a BIST result that the core never held,
+       just after a command or a core reset clears the result.
+     - medium
+     - The APB side captures the results only while the core holds them.
+       While bit 3 reads 1, bit 4 and both BIST registers show the last run.
+     - test=bist_capture (STATUS, BIST and BISTTOP read back to back from a
+       command and from a core reset, at both ``apb_pclk`` phases)
 
 Lesser points, fixed in the plan:
 

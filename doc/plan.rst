@@ -982,14 +982,14 @@ translation, around a shootdown, a case carries both answers.
 Bench runs
 ~~~~~~~~~~
 
-Sign-off's bench check makes 11 runs at the top, and the bank level runs the
+Sign-off's bench check makes 12 runs at the top, and the bank level runs the
 same bench with ``u_bank0`` as its instance. Sign-off allows no more than 12
 runs, so one run can take several cases. ``+test=hits+xlate`` runs case
 ``hits``, gives both resets together as at power-on, clears the far-end models
 and runs ``xlate``. The runs are ``hits+xlate``, ``misses``,
 ``collide+wdb_full``, ``shootdown``, ``reset_core+reset_apb``, ``bist``,
-``bist_fault``, ``bist_fault_top``, ``workload``, ``line_victim`` and
-``alias_order+walk_shootdown+page_victim``.
+``bist_fault``, ``bist_fault_top``, ``workload``, ``line_victim``,
+``alias_order+walk_shootdown+page_victim`` and ``bist_capture``.
 
 =================================  ===================================================================================
 Case                               What it covers
@@ -1045,6 +1045,9 @@ test=alias_order                   two host pages of one pool page, one cached a
 test=walk_shootdown                a walk outstanding at a shootdown answered with a stale pool page or a fault 1 to 10
                                    edges after the transfer, or 8 to 32 edges after it while held responses keep a
                                    read in the lookup stage, then every pool page read back (L14)
+test=bist_capture                  a stuck bit in the tag SRAM of bank 1, STATUS, BIST and BISTTOP read back to back
+                                   from a command and from a core reset after the failing run, at both phases of
+                                   ``apb_pclk`` (L15)
 =================================  ===================================================================================
 
 Every run also checks every response beat (tag outstanding, data, beat order,

@@ -532,32 +532,17 @@ module fmc_tb;
   endtask
 
   // BIST
-  task automatic bist(input logic [31:0] expected, input logic [2:0] top_sram, input logic [7:0] flags);
-    realtime command_time;
-    realtime finished;
-    realtime first_running;
-    realtime last_running;
+  // STATUS lags the core by up to 4 pclk cycles, so the done bit of an
+  // earlier run counts only after this run has been seen to start.
+  task automatic wait_bist_done(output realtime finished, output realtime first_running,
+                                output realtime last_running);
     logic [31:0] status;
-    logic [31:0] data;
-    logic [31:0] mask;
     bit error;
     bit started;
     longint limit;
-    int cycles;
-
-    if (!flags[3])
-      wait_taken("before BIST");
-    apb_write_check(REG_CTRL, 32'h1, 1'b0, command_time);
-    if (flags[2])
-      apb_write_check(REG_CTRL, 32'h1, 1'b0, finished);
-    open_times.delete();
-    bist_watch = 1;
     first_running = -1.0;
     last_running = -1.0;
     limit = cycle + 40000;
-
-    // STATUS lags the core by up to 4 pclk cycles, so the done bit of an
-    // earlier run counts only after this run has been seen to start.
     started = 0;
     forever begin
       apb_read(REG_STATUS, status, error, finished);
@@ -573,6 +558,27 @@ module fmc_tb;
       if (cycle > limit)
         bench_fail($sformatf("BIST not done after 40000 cycles, STATUS %h", status));
     end
+  endtask
+
+  task automatic bist(input logic [31:0] expected, input logic [2:0] top_sram, input logic [7:0] flags);
+    realtime command_time;
+    realtime finished;
+    realtime first_running;
+    realtime last_running;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] mask;
+    bit error;
+    int cycles;
+
+    if (!flags[3])
+      wait_taken("before BIST");
+    apb_write_check(REG_CTRL, 32'h1, 1'b0, command_time);
+    if (flags[2])
+      apb_write_check(REG_CTRL, 32'h1, 1'b0, finished);
+    open_times.delete();
+    bist_watch = 1;
+    wait_bist_done(finished, first_running, last_running);
     bist_watch = 0;
     cycles = int'((finished - command_time) / period_ns + 0.5);
     $display("bench: BIST done %0d cycles after the command, %0d ready samples while it ran", cycles,
@@ -613,6 +619,96 @@ module fmc_tb;
       apb_write_check(REG_STATUS, 32'h20, 1'b0, finished);
       apb_read_check(REG_STATUS, 32'h00, 32'h20, 1'b0);
     end
+  endtask
+
+  // BIST RESULT CAPTURE
+  // A failing run has ended. CTRL bit 0 is written again, or the core is
+  // reset, and the registers are read back to back from then on. Whenever
+  // STATUS bit 3 reads 1, bit 4 must show the fault, and the BIST fields read
+  // either the last result or 0. With skew the reads start one apb_pclk cycle
+  // later, so that both phases of a short window are sampled.
+  task automatic bist_capture(input logic [31:0] expected, input logic [2:0] top_sram, input bit by_reset,
+                              input bit skew);
+    logic [11:0] addresses [$];
+    logic [31:0] values [$];
+    logic [11:0] address;
+    logic [31:0] mask;
+    realtime finished;
+    realtime first_running;
+    realtime last_running;
+    bit error;
+    bit after_done;
+    int last_status;
+    string cause;
+    string result;
+    string bracket;
+
+    cause = by_reset ? "core reset" : "command";
+    result = expected[12:8] != 0 ? "failed" : "passed";
+    bracket = " with STATUS bit 3 set before and after";
+    mask = 32'h00001F1F;
+    for (int engine = 0; engine < 4; engine++)
+      if (expected[8 + engine])
+        mask |= 32'h7 << (16 + 4 * engine);
+    if (!by_reset && !skew)
+      addresses.push_back(REG_CTRL);
+    repeat (12)
+      addresses.push_back(REG_STATUS);
+    repeat (6) begin
+      addresses.push_back(REG_STATUS);
+      addresses.push_back(REG_BIST);
+      addresses.push_back(REG_STATUS);
+      addresses.push_back(REG_BISTTOP);
+    end
+    addresses.push_back(REG_STATUS);
+
+    wait_taken("before BIST capture");
+    if (by_reset)
+      fork
+        core_reset(20, 8'h00);
+      join_none
+    else if (skew)
+      apb_write_check(REG_CTRL, 32'h1, 1'b0, finished);
+    if (by_reset && skew)
+      @(posedge apb_pclk);
+    apb.burst(addresses, !by_reset && !skew, 32'h1, values, error);
+    if (error)
+      bench_fail("pslverr in a burst of register reads");
+
+    // each read against the last result
+    last_status = -1;
+    foreach (addresses[index]) begin
+      if (!by_reset && !skew && index == 0)
+        continue;
+      address = addresses[index];
+      if (address == REG_STATUS) begin
+        if (values[index][3] && values[index][4] !== (expected[12:8] != 0))
+          bench_fail($sformatf("STATUS read %h at access %0d after the %s, the last run %s", values[index], index,
+                               cause, result));
+        last_status = index;
+        continue;
+      end
+      after_done = last_status >= 0 && values[last_status][3] && index + 1 < addresses.size()
+                   && addresses[index + 1] == REG_STATUS && values[index + 1][3];
+      if (address == REG_BIST && (after_done || values[index] != 0) && (values[index] & mask) !== (expected & mask))
+        bench_fail($sformatf("BIST read %h at access %0d after the %s, expected %h under mask %h%s", values[index],
+                             index, cause, expected, mask, after_done ? bracket : " or 0"));
+      if (address == REG_BISTTOP && expected[12] && (after_done || values[index] != 0)
+          && values[index][2:0] !== top_sram)
+        bench_fail($sformatf("BISTTOP read %h at access %0d after the %s, expected %0d", values[index], index,
+                             cause, top_sram));
+    end
+
+    // the run given by the command ends with the same result
+    if (!by_reset) begin
+      wait_bist_done(finished, first_running, last_running);
+      wait_cycles(50);
+      apb_read_check(REG_STATUS, {27'd0, expected[12:8] != 0, 4'b1010}, 32'h1E, 1'b0);
+      apb_read_check(REG_BIST, expected, mask, 1'b0);
+    end
+    else
+      while (!rst_n)
+        @(posedge clk);
   endtask
 
   // SCRIPT
@@ -758,6 +854,9 @@ module fmc_tb;
 
       OP_BIST:
         bist(value, tag[2:0], flags);
+
+      OP_BIST_CAPTURE:
+        bist_capture(value, tag[2:0], flags[0], flags[1]);
 
       OP_WALK_MARK:
         walker.mark();

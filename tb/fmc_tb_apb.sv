@@ -66,4 +66,40 @@ module fmc_tb_apb
     busy = 0;
   endtask
 
+  // Accesses back to back: psel stays high and each setup phase follows the
+  // previous access phase with no idle cycle. No wait states are allowed.
+  // With write_first the first access writes write_data, the rest read.
+  task automatic burst(input logic [11:0] addresses [$], input bit write_first, input logic [31:0] write_data,
+                       output logic [31:0] read_data [$], output bit error);
+    logic ready;
+    while (busy)
+      @(posedge apb_pclk);
+    busy = 1;
+    error = 0;
+    read_data.delete();
+    @(posedge apb_pclk);
+    foreach (addresses[index]) begin
+      #1;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = write_first && index == 0;
+      apb_paddr = addresses[index];
+      apb_pwdata = apb_pwrite ? write_data : '0;
+      @(posedge apb_pclk);
+      #1;
+      apb_penable = 1'b1;
+      @(negedge apb_pclk);
+      ready = apb_pready;
+      read_data.push_back(apb_prdata);
+      error |= apb_pslverr !== 1'b0;
+      @(posedge apb_pclk);
+      if (ready !== 1'b1)
+        bench_fail($sformatf("APB read of %h in a burst was not ready at once", addresses[index]));
+    end
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    busy = 0;
+  endtask
+
 endmodule

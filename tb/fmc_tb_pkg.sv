@@ -28,6 +28,7 @@ package fmc_tb_pkg;
   localparam logic [7:0] OP_APB_WRITE   = 8'h51;
   localparam logic [7:0] OP_BIST        = 8'h52;
   localparam logic [7:0] OP_APB_POLL    = 8'h53;
+  localparam logic [7:0] OP_BIST_CAPTURE = 8'h54;
   localparam logic [7:0] OP_WALK_MARK   = 8'h60;
   localparam logic [7:0] OP_WALK_EXPECT = 8'h61;
   localparam logic [7:0] OP_FETCH_MARK  = 8'h62;

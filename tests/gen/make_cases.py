@@ -37,6 +37,7 @@ OP_APB_READ = 0x50
 OP_APB_WRITE = 0x51
 OP_BIST = 0x52
 OP_APB_POLL = 0x53
+OP_BIST_CAPTURE = 0x54
 OP_WALK_MARK = 0x60
 OP_WALK_EXPECT = 0x61
 OP_FETCH_MARK = 0x62
@@ -71,6 +72,19 @@ GROUP_BANK = 2
 def offset(bank, set_index, high, beat=0):
     """Offset within a 2 MB page of a line in a given bank and set."""
     return (high << 14) | (set_index << 8) | (bank << 6) | (beat << 5)
+
+
+def bist_registers(fail_engines, fail_sram):
+    """BIST and BISTTOP after a run in which the listed engines fail (4 is the top)."""
+    value = 0x1F
+    top_sram = 0
+    for engine in fail_engines:
+        value |= 1 << (8 + engine)
+        if engine < 4:
+            value |= fail_sram << (16 + 4 * engine)
+        else:
+            top_sram = fail_sram
+    return value, top_sram
 
 
 class Script:
@@ -304,17 +318,21 @@ class Script:
         if not traffic:
             self.model.quiesce()
         self.model.bist()
-        value = 0x1F
-        top_sram = 0
-        for engine in fail_engines:
-            value |= 1 << (8 + engine)
-            if engine < 4:
-                value |= fail_sram << (16 + 4 * engine)
-            else:
-                top_sram = fail_sram
+        value, top_sram = bist_registers(fail_engines, fail_sram)
         flags = int(len(fail_engines) > 0) | (int(figure) << 1) | (int(second_command) << 2)
         flags |= int(traffic) << 3
         self.record(OP_BIST, flags=flags, tag=top_sram, value=value)
+
+    def bist_capture(self, fail_engines, fail_sram, by_reset=False, skew=False):
+        """Registers read back to back from a command or a core reset that follows a failing run."""
+        value, top_sram = bist_registers(fail_engines, fail_sram)
+        if by_reset:
+            self.model.reset_core()
+            self.shootdown_page = None
+        else:
+            self.model.quiesce()
+            self.model.bist()
+        self.record(OP_BIST_CAPTURE, flags=int(by_reset) | (int(skew) << 1), tag=top_sram, value=value)
 
     # COUNTS AND FIGURES
     def walk_mark(self):
@@ -1877,6 +1895,27 @@ def case_walk_shootdown(script):
         script.walker(20, 20)
 
 
+# The fault plusarg of bist_capture names the tag SRAM of bank 1 (SRAM 4 of that bank).
+CAPTURE_ENGINE = 1
+CAPTURE_SRAM = 4
+
+
+def case_bist_capture(script):
+    # The stuck tag bit would spoil lookups in bank 1, so the block takes no host traffic.
+    script.fabric(2, 20)
+    script.walker(2, 20)
+    failing = dict(fail_engines=(CAPTURE_ENGINE,), fail_sram=CAPTURE_SRAM)
+    script.apb_poll(REG_STATUS, STATUS_READY, mask=0x7F, timeout_cycles=2000)
+    script.bist(**failing)
+    script.bist_capture(**failing)
+    script.bist_capture(skew=True, **failing)
+    script.bist_capture(by_reset=True, **failing)
+    script.apb_poll(REG_STATUS, STATUS_READY, mask=0x7F, timeout_cycles=2000)
+    script.bist(**failing)
+    script.bist_capture(by_reset=True, skew=True, **failing)
+    script.apb_poll(REG_STATUS, STATUS_READY, mask=0x7F, timeout_cycles=2000)
+
+
 CASES = {
     "hits": (case_hits, 11),
     "misses": (case_misses, 12),
@@ -1894,6 +1933,7 @@ CASES = {
     "page_victim": (case_page_victim, 24),
     "alias_order": (case_alias_order, 25),
     "walk_shootdown": (case_walk_shootdown, 26),
+    "bist_capture": (case_bist_capture, 27),
 }
 
 
