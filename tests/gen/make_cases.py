@@ -1860,8 +1860,8 @@ def case_walk_shootdown(script):
         line = offset(edges % 4, 20 + edges, 3)
         data = script.random_data()
 
-        # The write is kept out of the model, which cannot place it: it may land
-        # in the old or the new pool page, and in no other.
+        # The write is kept out of the model, which cannot place it. It may land
+        # in the old or the new pool page and in no other.
         script.walk_late(page, edges, discarded)
         script.record(OP_WRITE, tag=script.tag(), address=(page << PAGE_SHIFT) | line, value=FULL_MASK,
                       first=script.beat_index(data))
