@@ -1003,11 +1003,17 @@ translation, around a shootdown, a case carries both answers.
 Bench runs
 ~~~~~~~~~~
 
-Sign-off's bench check runs the 12 cases at the top, and the bank level runs
-the same bench with ``u_bank0`` as its instance.
+Sign-off's bench check makes 12 runs at the top, and the bank level runs the
+same bench with ``u_bank0`` as its instance. Sign-off allows no more than 12
+runs, so one run can take several cases. ``+test=hits+xlate`` runs case
+``hits``, gives both resets together as at power-on, clears the far-end models
+and runs ``xlate``. The runs are ``hits+xlate``, ``misses``,
+``collide+wdb_full``, ``shootdown``, ``reset_core+reset_apb``, ``bist``,
+``bist_fault``, ``bist_fault_top``, ``workload``, ``line_victim``,
+``alias_order+walk_shootdown+page_victim`` and ``bist_capture``.
 
 =================================  ===================================================================================
-Bench run                          What it covers
+Case                               What it covers
 =================================  ===================================================================================
 test=hits                          read hits on all banks and both beats, response back-pressure, write invalidation,
                                    APB reads, read-only writes ignored, unmapped reads and writes
@@ -1049,6 +1055,20 @@ test=wdb_full                      one bank's write quota used with the remote p
                                    buffer is full, with read hits answered (R13, L1), hits going on past a write held
                                    behind unrelated misses at a stalled remote port
 test=workload                      256 lines filled, then the latency and throughput figures, activity for power
+test=line_victim                   two lines of one empty set 1 to 5 cycles apart, two lines waiting as pending lines
+                                   behind held fills 1 to 100 cycles apart, four lines of one set back to back, each
+                                   group installed by later misses and read again with no fetch (L11)
+test=page_victim                   512 consecutive host pages read twice for exactly 512 walks, a page read again
+                                   after four fills of its translation set with no second walk (L12)
+test=alias_order                   two host pages of one pool page, one cached and one behind a 100-cycle walk: write
+                                   and write, write and read, read and write to one line at gaps 0 to 2, and a read
+                                   whose walk a shootdown discards (L13)
+test=walk_shootdown                a walk outstanding at a shootdown answered with a stale pool page or a fault 1 to 10
+                                   edges after the transfer, or 8 to 32 edges after it while held responses keep a
+                                   read in the lookup stage, then every pool page read back (L14)
+test=bist_capture                  a stuck bit in the tag SRAM of bank 1, STATUS, BIST and BISTTOP read back to back
+                                   from a command and from a core reset after the failing run, at both phases of
+                                   ``apb_pclk`` (L15)
 =================================  ===================================================================================
 
 Every run also checks every response beat (tag outstanding, data, beat order,

@@ -179,19 +179,22 @@ module fmc_tb;
   );
 
   fmc_tb_walker walker (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .apb_presetn    (apb_presetn),
-    .active         (active),
-    .walk_req_valid (walk_req_valid),
-    .walk_req_ready (walk_req_ready),
-    .walk_req_id    (walk_req_id),
-    .walk_req_page  (walk_req_page),
-    .walk_rsp_valid (walk_rsp_valid),
-    .walk_rsp_ready (walk_rsp_ready),
-    .walk_rsp_id    (walk_rsp_id),
-    .walk_rsp_page  (walk_rsp_page),
-    .walk_rsp_fault (walk_rsp_fault)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .apb_presetn      (apb_presetn),
+    .active           (active),
+    .walk_req_valid   (walk_req_valid),
+    .walk_req_ready   (walk_req_ready),
+    .walk_req_id      (walk_req_id),
+    .walk_req_page    (walk_req_page),
+    .walk_rsp_valid   (walk_rsp_valid),
+    .walk_rsp_ready   (walk_rsp_ready),
+    .walk_rsp_id      (walk_rsp_id),
+    .walk_rsp_page    (walk_rsp_page),
+    .walk_rsp_fault   (walk_rsp_fault),
+    .sd_req_valid     (sd_req_valid),
+    .sd_req_ready     (sd_req_ready),
+    .sd_req_host_page (sd_req_host_page)
   );
 
   fmc_tb_shootdown requester (
@@ -529,32 +532,17 @@ module fmc_tb;
   endtask
 
   // BIST
-  task automatic bist(input logic [31:0] expected, input logic [2:0] top_sram, input logic [7:0] flags);
-    realtime command_time;
-    realtime finished;
-    realtime first_running;
-    realtime last_running;
+  // STATUS lags the core by up to 4 pclk cycles, so the done bit of an
+  // earlier run counts only after this run has been seen to start.
+  task automatic wait_bist_done(output realtime finished, output realtime first_running,
+                                output realtime last_running);
     logic [31:0] status;
-    logic [31:0] data;
-    logic [31:0] mask;
     bit error;
     bit started;
     longint limit;
-    int cycles;
-
-    if (!flags[3])
-      wait_taken("before BIST");
-    apb_write_check(REG_CTRL, 32'h1, 1'b0, command_time);
-    if (flags[2])
-      apb_write_check(REG_CTRL, 32'h1, 1'b0, finished);
-    open_times.delete();
-    bist_watch = 1;
     first_running = -1.0;
     last_running = -1.0;
     limit = cycle + 40000;
-
-    // STATUS lags the core by up to 4 pclk cycles, so the done bit of an
-    // earlier run counts only after this run has been seen to start.
     started = 0;
     forever begin
       apb_read(REG_STATUS, status, error, finished);
@@ -570,6 +558,27 @@ module fmc_tb;
       if (cycle > limit)
         bench_fail($sformatf("BIST not done after 40000 cycles, STATUS %h", status));
     end
+  endtask
+
+  task automatic bist(input logic [31:0] expected, input logic [2:0] top_sram, input logic [7:0] flags);
+    realtime command_time;
+    realtime finished;
+    realtime first_running;
+    realtime last_running;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] mask;
+    bit error;
+    int cycles;
+
+    if (!flags[3])
+      wait_taken("before BIST");
+    apb_write_check(REG_CTRL, 32'h1, 1'b0, command_time);
+    if (flags[2])
+      apb_write_check(REG_CTRL, 32'h1, 1'b0, finished);
+    open_times.delete();
+    bist_watch = 1;
+    wait_bist_done(finished, first_running, last_running);
     bist_watch = 0;
     cycles = int'((finished - command_time) / period_ns + 0.5);
     $display("bench: BIST done %0d cycles after the command, %0d ready samples while it ran", cycles,
@@ -610,6 +619,96 @@ module fmc_tb;
       apb_write_check(REG_STATUS, 32'h20, 1'b0, finished);
       apb_read_check(REG_STATUS, 32'h00, 32'h20, 1'b0);
     end
+  endtask
+
+  // BIST RESULT CAPTURE
+  // A failing run has ended. CTRL bit 0 is written again, or the core is
+  // reset, and the registers are read back to back from then on. Whenever
+  // STATUS bit 3 reads 1, bit 4 must show the fault, and the BIST fields read
+  // either the last result or 0. With skew the reads start one apb_pclk cycle
+  // later, so that both phases of a short window are sampled.
+  task automatic bist_capture(input logic [31:0] expected, input logic [2:0] top_sram, input bit by_reset,
+                              input bit skew);
+    logic [11:0] addresses [$];
+    logic [31:0] values [$];
+    logic [11:0] address;
+    logic [31:0] mask;
+    realtime finished;
+    realtime first_running;
+    realtime last_running;
+    bit error;
+    bit after_done;
+    int last_status;
+    string cause;
+    string result;
+    string bracket;
+
+    cause = by_reset ? "core reset" : "command";
+    result = expected[12:8] != 0 ? "failed" : "passed";
+    bracket = " with STATUS bit 3 set before and after";
+    mask = 32'h00001F1F;
+    for (int engine = 0; engine < 4; engine++)
+      if (expected[8 + engine])
+        mask |= 32'h7 << (16 + 4 * engine);
+    if (!by_reset && !skew)
+      addresses.push_back(REG_CTRL);
+    repeat (12)
+      addresses.push_back(REG_STATUS);
+    repeat (6) begin
+      addresses.push_back(REG_STATUS);
+      addresses.push_back(REG_BIST);
+      addresses.push_back(REG_STATUS);
+      addresses.push_back(REG_BISTTOP);
+    end
+    addresses.push_back(REG_STATUS);
+
+    wait_taken("before BIST capture");
+    if (by_reset)
+      fork
+        core_reset(20, 8'h00);
+      join_none
+    else if (skew)
+      apb_write_check(REG_CTRL, 32'h1, 1'b0, finished);
+    if (by_reset && skew)
+      @(posedge apb_pclk);
+    apb.burst(addresses, !by_reset && !skew, 32'h1, values, error);
+    if (error)
+      bench_fail("pslverr in a burst of register reads");
+
+    // each read against the last result
+    last_status = -1;
+    foreach (addresses[index]) begin
+      if (!by_reset && !skew && index == 0)
+        continue;
+      address = addresses[index];
+      if (address == REG_STATUS) begin
+        if (values[index][3] && values[index][4] !== (expected[12:8] != 0))
+          bench_fail($sformatf("STATUS read %h at access %0d after the %s, the last run %s", values[index], index,
+                               cause, result));
+        last_status = index;
+        continue;
+      end
+      after_done = last_status >= 0 && values[last_status][3] && index + 1 < addresses.size()
+                   && addresses[index + 1] == REG_STATUS && values[index + 1][3];
+      if (address == REG_BIST && (after_done || values[index] != 0) && (values[index] & mask) !== (expected & mask))
+        bench_fail($sformatf("BIST read %h at access %0d after the %s, expected %h under mask %h%s", values[index],
+                             index, cause, expected, mask, after_done ? bracket : " or 0"));
+      if (address == REG_BISTTOP && expected[12] && (after_done || values[index] != 0)
+          && values[index][2:0] !== top_sram)
+        bench_fail($sformatf("BISTTOP read %h at access %0d after the %s, expected %0d", values[index], index,
+                             cause, top_sram));
+    end
+
+    // the run given by the command ends with the same result
+    if (!by_reset) begin
+      wait_bist_done(finished, first_running, last_running);
+      wait_cycles(50);
+      apb_read_check(REG_STATUS, {27'd0, expected[12:8] != 0, 4'b1010}, 32'h1E, 1'b0);
+      apb_read_check(REG_BIST, expected, mask, 1'b0);
+    end
+    else
+      while (!rst_n)
+        @(posedge clk);
   endtask
 
   // SCRIPT
@@ -756,8 +855,14 @@ module fmc_tb;
       OP_BIST:
         bist(value, tag[2:0], flags);
 
+      OP_BIST_CAPTURE:
+        bist_capture(value, tag[2:0], flags[0], flags[1]);
+
       OP_WALK_MARK:
         walker.mark();
+
+      OP_WALK_LATE:
+        walker.arm_late(address[24:0], int'(value), address[43:25], flags[0]);
 
       OP_WALK_EXPECT:
         if (flags[0]) begin
@@ -800,13 +905,12 @@ module fmc_tb;
   endtask
 
   // RUN
-  initial begin
-    string name;
+  // +test=A+B runs case A, then case B after a power-on reset of the block
+  // and of every far-end model.
+  task automatic run_case(input string name);
     logic [159:0] header;
     int records;
 
-    if (!$value$plusargs("test=%s", name))
-      bench_fail("no +test=NAME given");
     test_name = name;
     $readmemh({"tests/cases/", name, ".hex"}, script);
     $readmemh({"tests/cases/", name, ".data.hex"}, case_data);
@@ -819,7 +923,6 @@ module fmc_tb;
     if (case_data[0] !== initial_beat(CHECK_BEAT_INDEX, 32'(header[143:128])))
       bench_fail({"tests/cases/", name, ".data.hex does not match the memory contents function"});
 
-    power_on();
     for (int index = 1; index < records - 1; index++)
       execute(script[index]);
 
@@ -829,9 +932,35 @@ module fmc_tb;
       bench_fail("a shootdown is still in progress at the end");
     end_watch = 1;
     wait_cycles(200);
+    end_watch = 0;
     $display("bench %s: %0d requests taken, %0d writes withdrawn after refusal (%0d optional writes taken), %0d fetches, %0d remote writes, %0d walks, %0d shootdowns acknowledged, %0d cycles",
              name, host.taken_count, host.withdrawn_count, host.optional_taken, fabric.fetches, fabric.writes,
              walker.walk_total, requester.completed, cycle);
+  endtask
+
+  initial begin
+    string names;
+    string name;
+
+    if (!$value$plusargs("test=%s", names))
+      bench_fail("no +test=NAME given");
+    power_on();
+    name = "";
+    for (int position = 0; position <= names.len(); position++)
+      if (position == names.len() || names[position] == "+") begin
+        if (name == "")
+          bench_fail({"empty case name in +test=", names});
+        if (test_name != "") begin
+          core_reset(20, 8'h08);
+          fabric.clear();
+          walker.clear();
+          host.clear();
+        end
+        run_case(name);
+        name = "";
+      end
+      else
+        name = {name, names.substr(position, position)};
     $display("BENCH PASS");
     $finish;
   end
