@@ -131,6 +131,7 @@ module fmc_bank #(
   logic        pending_room_two;
   logic [3:0]  pending_valid;
   logic [127:0] pending_lines;
+  logic [7:0]  pending_victims;
   logic        pending_waiting;
   logic        alloc_valid;
   logic        alloc_buffer;
@@ -252,6 +253,7 @@ module fmc_bank #(
     .rr_space              (rr_space),
     .pending_valid         (pending_valid),
     .pending_lines         (pending_lines),
+    .pending_victims       (pending_victims),
     .buffer_busy           (buffer_busy),
     .buffer_stale          (buffer_stale),
     .buffer_installing     (buffer_installing),
@@ -412,6 +414,7 @@ module fmc_bank #(
     .pending_room_two (pending_room_two),
     .pending_valid    (pending_valid),
     .pending_lines    (pending_lines),
+    .pending_victims  (pending_victims),
     .pending_waiting  (pending_waiting),
     .free_valid       (free_valid),
     .free_buffer      (free_buffer),

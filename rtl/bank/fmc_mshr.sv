@@ -22,6 +22,7 @@ module fmc_mshr #(
   output logic          pending_room_two,
   output logic [3:0]    pending_valid,
   output logic [127:0]  pending_lines,
+  output logic [7:0]    pending_victims,
   output logic          pending_waiting,
 
   // Buffer allocation and fetch
@@ -123,6 +124,7 @@ module fmc_mshr #(
 
   for (genvar index = 0; index < 4; index++) begin : g_pending
     assign pending_lines[32*index +: 32] = pending_line[index];
+    assign pending_victims[2*index +: 2] = pending_victim[index];
   end
 
   // ALLOCATION

@@ -25,6 +25,7 @@ module fmc_tag (
   input  logic              rr_space,
   input  logic [3:0]        pending_valid,
   input  logic [127:0]      pending_lines,
+  input  logic [7:0]        pending_victims,
 
   // Fill buffers
   input  logic [1:0]        buffer_busy,
@@ -136,6 +137,8 @@ module fmc_tag (
   logic        head_slot;
   logic        issue_head;
   logic        read_ok;
+  logic [2:0]  set_in_flight;
+  logic        set_room;
   logic        head_ok;
   logic        write_cancel;
   logic        holds_read;
@@ -172,11 +175,13 @@ module fmc_tag (
 
   // Pending lines and buffers by index
   logic [31:0] pending_line [4];
+  logic [1:0]  pending_victim [4];
   logic [31:0] buffer_line [2];
   logic [1:0]  buffer_victim [2];
 
   for (genvar index = 0; index < 4; index++) begin : g_pending
     assign pending_line[index] = pending_lines[32*index +: 32];
+    assign pending_victim[index] = pending_victims[2*index +: 2];
   end
 
   for (genvar index = 0; index < 2; index++) begin : g_buffer
@@ -200,8 +205,25 @@ module fmc_tag (
   assign holds_read = stage_valid && stage_kind == KIND_READ;
   assign holds_write = stage_valid && stage_kind == KIND_WRITE;
 
+  // A read waits at the head while four new lines of its set are in flight,
+  // counting a read in the tag stage, so that each of them keeps a way of
+  // its own. Only registers feed the count.
+  always_comb begin
+    set_in_flight = 3'd0;
+    for (int index = 0; index < 2; index++)
+      if (buffer_busy[index] && !buffer_stale[index] && buffer_line[index][5:0] == head_line[5:0])
+        set_in_flight = set_in_flight + 3'd1;
+    for (int index = 0; index < 4; index++)
+      if (pending_valid[index] && pending_line[index][5:0] == head_line[5:0])
+        set_in_flight = set_in_flight + 3'd1;
+    if (holds_read && stage_line[5:0] == head_line[5:0])
+      set_in_flight = set_in_flight + 3'd1;
+  end
+
+  assign set_room = set_in_flight < 3'd4;
+
   // A read in the tag stage may still claim an entry and a pending line.
-  assign read_ok = read_space && !reply_wait
+  assign read_ok = read_space && !reply_wait && set_room
                    && (holds_read ? entry_room_two : entry_room_one)
                    && (holds_read ? pending_room_two : pending_room_one);
 
@@ -417,13 +439,16 @@ module fmc_tag (
   assign entry_victim = take_counter ? counter_choice : invalid_choice;
 
   // VICTIM CHOICE
-  // Ways that a non-stale buffer of the same set will install are skipped,
-  // so two lines fetched for one set do not evict each other.
+  // Ways held by a pending line or a non-stale buffer of the same set are
+  // skipped, so two lines in flight for one set never share a way.
   always_comb begin
     excluded = 4'b0000;
     for (int index = 0; index < 2; index++)
       if (buffer_busy[index] && !buffer_stale[index] && buffer_line[index][5:0] == stage_line[5:0])
         excluded[buffer_victim[index]] = 1'b1;
+    for (int index = 0; index < 4; index++)
+      if (pending_valid[index] && pending_line[index][5:0] == stage_line[5:0])
+        excluded[pending_victim[index]] = 1'b1;
   end
 
   always_comb begin

@@ -114,12 +114,14 @@ module fmc_apb (
   end
 
   // BIST RESULTS
-  // The core holds the results still while bist_done is high, so they are
-  // captured under the synchronized flag and shown one cycle later. These
-  // copies of core state are not cleared by the APB reset.
+  // The core clears bist_done and the results at one edge, and the
+  // synchronized flag stays high for two more cycles, so the results are
+  // captured only at its rise, while the core holds them still. They are
+  // shown from the next cycle. These copies of core state are not cleared
+  // by the APB reset.
   always_ff @(posedge apb_pclk) begin
     done_seen <= done_apb;
-    if (done_apb) begin
+    if (done_apb && !done_seen) begin
       result_fail <= bist_engine_fail;
       result_sram <= bist_engine_sram;
     end
