@@ -197,8 +197,10 @@ Read
 
 A read issues only when the response queue has at least 3 free beats (it
 reserves 2 and one is kept for miss replies), when a miss entry and a pending
-line are free (counting one for a read already in T), and when the reply
-engine has not asked for a free cycle. In T it looks, in this order, for:
+line are free (counting one for a read already in T), when fewer than four
+new lines of its set are in flight (busy buffers that are not stale, pending
+lines and a read already in T), and when the reply engine has not asked for a
+free cycle. In T it looks, in this order, for:
 
 1. a valid way with an equal tag: an array hit, read from the data SRAMs
 2. a fill buffer of the line that is busy and neither stale nor installing:
@@ -283,11 +285,13 @@ The victim is chosen in T of the read that pushes the pending line:
 * else the way of the bank's round-robin counter, which is 0 after reset and
   moves to the way after the one it gave each time it is used
 
-A way is skipped in both cases when a busy buffer of the same set that is not
-stale already has it as victim, and the counter then gives the next way that
-is not skipped. Two lines fetched for one set therefore never evict each
-other, and two new lines installed one after the other into a full set take
-different ways. The testbench checks this rule through the number of fetches
+A way is skipped in both cases when a pending line of the same set, or a busy
+buffer of the same set that is not stale, already has it as victim, and the
+counter then gives the next way that is not skipped. Since a read waits while
+four new lines of its set are in flight, a way is always left. No two lines
+in flight in one set hold the same victim way, so two lines fetched for one
+set never evict each other, and two new lines installed one after the other
+into a full set take different ways. The testbench checks this rule through the number of fetches
 when such lines are read again.
 
 Miss replies
@@ -607,8 +611,8 @@ once it exists.
 Every signal that crosses between the domains goes through ``fmc_sync``:
 
 * single status bits of the core go through their own synchronizer
-* multi-bit status fields are held stable by the core and read only while a
-  synchronized flag says that they are valid
+* multi-bit status fields are held stable by the core while a flag says that
+  they are valid, and captured once, at the rise of the synchronized flag
 * the BIST command crosses by a request and acknowledge handshake
 
 In func and bist every path between ``clk`` and ``apb_pclk``, and every path

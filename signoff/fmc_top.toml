@@ -135,7 +135,7 @@ reason = "single-bit flags through a two-flop fmc_sync: the BIST command request
 [[crossing]]
 scheme = "qualified"
 from = ["bist_engine_fail*", "bist_engine_sram*", "u_apb.drop_reg"]
-reason = "the core holds the BIST results and the drop flag still while bist_done or the acknowledge is high, and the APB side captures them only under the synchronised copy of that flag"
+reason = "the core holds the BIST results still from the rise of bist_done until it clears them, and the APB side captures them once, at the rise of the synchronised copy of bist_done; it holds the drop flag still from the rise of the acknowledge until a new command, which waits for the synchronised acknowledge to fall, and the APB side takes it only while that copy is high"
 
 # The scan ports have no setup check outside shift mode, so the search takes them as asynchronous there.
 [[crossing]]
