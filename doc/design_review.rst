@@ -13,12 +13,11 @@ The runs named in the table are these:
 * The 12 bench runs are made by ``signoff run signoff/fmc_top.toml --only
   design,bench``, and the bank level runs the same list. A run takes one or
   more cases (``+test=A+B`` runs case A, then case B after a power-on reset),
-  and a row names its case (``test=NAME``). Every run passes on the full RTL
-  except the three that hold the cases of L11 to L15, which stay open until
-  the RTL keeps those rules. Sign-off's coverage check passes at both
-  levels (100% of lines and branches at both on the frozen RTL of 4240ffa),
-  and its mutant check passes at both levels (28 of 30 at the top and 29 of
-  30 in the bank on the frozen RTL).
+  and a row names its case (``test=NAME``). Every run passes on the full
+  RTL. Sign-off's coverage check passes at both levels (bank 100% of lines
+  and branches, top 99.85% of lines and branches), and its mutant check
+  passes at both levels (28 of 30 at the top, control 19 of 20, and 29 of
+  30 in the bank, control 20 of 20).
 * ``make model`` runs the two Murphi models, ``fmc_line_msg.m`` (message
   level) and ``fmc_bank_pipe.m`` (the bank pipeline cycle by cycle). Both
   pass. ``make model-broken`` breaks each rule in turn, and the checker

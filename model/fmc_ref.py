@@ -89,7 +89,8 @@ class BankPlacement:
     bank's round-robin counter, which then moves on. Lines are placed in the
     order of their tag reads. The hardware follows this exactly when every
     earlier line of the set is installed by the time of a tag read, or, while
-    the set still has an invalid way, at least holds a fill buffer.
+    the set still has an invalid way, is at least in flight as a pending line
+    or in a fill buffer.
     """
 
     WAYS = 4

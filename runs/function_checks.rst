@@ -179,3 +179,40 @@ mutants         29 of 30, control 20 of 20    28 of 30, control 18 of 20
 No coverage exclusion is used. The top's survivors are 0, 21, 103 and 109
 (see above), the bank's is 17. ``make model`` passes both Murphi models on
 the same commit (9,560,052 and 6,901,855 states).
+
+RTL mends after the freeze
+--------------------------
+
+Five rules of the interface specification and the plan failed on the frozen
+RTL, each shown by a bench case that fails on it: the order of effect across
+two host pages of one pool page (test=alias_order, L13), the drop of a walk
+result taken just after a shootdown of its page (test=walk_shootdown, L14),
+the translation fill's choice of an empty way (test=page_victim, L12), the
+line cache's victim for two lines in flight in one set (test=line_victim,
+L11) and the capture of the BIST results on the APB side
+(test=bist_capture, L15). Sign-off allows twelve bench runs, so a run now
+takes several cases, each after a power-on reset (``+test=A+B``).
+
+The mends are in ``fmc_xlate`` (3a2d615, 734be0a, e6a137c), ``fmc_tag`` and
+``fmc_mshr`` (df3ea15) and ``fmc_apb`` (95f1d85). Each commit names its
+failing case. On 95f1d85, ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants -j 3``:
+
+==============  ============================  ============================
+check           fmc_bank                      fmc_top
+==============  ============================  ============================
+bench           15 of 15 items                16 of 16 items
+lines           100% (567 of 567)             99.85% (1,333 of 1,335)
+branches        100% (301 of 301)             99.85% (656 of 657)
+mutants         29 of 30, control 20 of 20    28 of 30, control 19 of 20
+==============  ============================  ============================
+
+The figures of the workload run are unchanged: hit latency 9 cycles, one
+hit every 2 cycles over the banks and every 2.49 in one bank, and BIST in
+2,641 cycles. The top's one uncovered branch is the close of a list whose
+walk result is in while it waits to replay behind an older list, at the
+read phase of a shootdown of its page (``fmc_xlate`` line 540). The top's
+survivors are 0, 21 and 103, as in the frozen RTL's draw; the bank's is 17.
+Before the bench cases were added, a draw on the mended translation RTL
+also left mutant 104 (``result_writes`` stuck at 1), which the new cases
+catch.
