@@ -70,7 +70,7 @@
       "+test=bist_fault_top +fmc_sram_fault=u_wdb.u_sram",
       "+test=workload",
       "+test=line_victim",
-      "+test=alias_order+walk_shootdown+page_victim",
+      "+test=alias_order+walk_shootdown+page_victim+replay_shootdown",
       "+test=bist_capture +fmc_sram_fault=u_bank1.u_tag"
     ],
     "timescale": "1ns/1ps"

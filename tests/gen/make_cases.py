@@ -1895,6 +1895,52 @@ def case_walk_shootdown(script):
         script.walker(20, 20)
 
 
+def case_replay_shootdown(script):
+    script.fabric(2, 10)
+    script.apb_poll(REG_STATUS, STATUS_READY, mask=0x7F, timeout_cycles=2000)
+    for wait in (0, 3, 6, 9, 12, 15, 18, 24, 32, 48, 64, 80):
+        slow = script.mapped_page()
+        page = script.mapped_page()
+        old, new = script.model.mapping(page), script.pool_page()
+        line = offset(wait % 4, 10 + wait % 50, 7)
+        address = (page << PAGE_SHIFT) | line
+        data = script.random_data()
+
+        # an older list of another page that waits for a slow walk
+        script.walker(100, 100)
+        script.read((slow << PAGE_SHIFT) | line)
+        script.idle(12)
+
+        # A write and a read of the page, whose walk comes back at once. The
+        # write is kept out of the model, which cannot place it. Both wait for
+        # one walk, so the read returns the write through either pool page.
+        script.walker(2, 2)
+        script.record(OP_WRITE, tag=script.tag(), address=address, value=FULL_MASK,
+                      first=script.beat_index(data))
+        script.read(address)
+        joined = script.records[-1][8][0]
+        script.idle(wait)
+        script.shootdown(page, new, behind_host=False)
+        joined.replies = [fmc_ref.Reply("data", (data, script.model.memory.read_line(
+            (pool_page << PAGE_SHIFT) | line)[1])) for pool_page in (old, new)]
+        script.shootdown_wait(timeout=3000)
+        script.quiesce()
+
+        # The old pool page gets new contents, so a line of it left in the
+        # cache is read back wrong. The new one holds the write or not.
+        script.walker(2, 10)
+        script.replace(old)
+        alias = script.host_page()
+        script.map(alias, old)
+        script.read((alias << PAGE_SHIFT) | line)
+        script.read(address)
+        before = script.model.memory.read_line((new << PAGE_SHIFT) | line)
+        script.records[-1][8][0].allow(fmc_ref.Reply("data", (data, before[1])))
+        script.quiesce()
+        beat = ((new << PAGE_SHIFT) | line) >> 5
+        script.model.uncertain.update((beat, beat ^ 1))
+
+
 # The fault plusarg of bist_capture names the tag SRAM of bank 1 (SRAM 4 of that bank).
 CAPTURE_ENGINE = 1
 CAPTURE_SRAM = 4
@@ -1933,6 +1979,7 @@ CASES = {
     "page_victim": (case_page_victim, 24),
     "alias_order": (case_alias_order, 25),
     "walk_shootdown": (case_walk_shootdown, 26),
+    "replay_shootdown": (case_replay_shootdown, 28),
     "bist_capture": (case_bist_capture, 27),
 }
 
