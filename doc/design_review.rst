@@ -334,7 +334,10 @@ The runs named in the table are these:
      - test=walk_shootdown (stale pages and faults taken 1 to 10 edges
        after the transfer, stale pages 8 to 32 edges after it while held
        responses keep a read in the lookup stage, and the pool pages read
-       back after each write)
+       back after each write). test=replay_shootdown passes with the shootdown
+       taken 0 to 80 cycles after a write and a read of the page, whose walk
+       result is in while their list waits behind another page's 100-cycle
+       walk, and with the old pool page read back with new contents
    * - L15
      - STATUS bit 3 reads 1 with a BIST result that the core never held,
        just after a command or a core reset clears the result.

@@ -1014,7 +1014,8 @@ runs, so one run can take several cases. ``+test=hits+xlate`` runs case
 and runs ``xlate``. The runs are ``hits+xlate``, ``misses``,
 ``collide+wdb_full``, ``shootdown``, ``reset_core+reset_apb``, ``bist``,
 ``bist_fault``, ``bist_fault_top``, ``workload``, ``line_victim``,
-``alias_order+walk_shootdown+page_victim`` and ``bist_capture``.
+``alias_order+walk_shootdown+page_victim+replay_shootdown`` and
+``bist_capture``.
 
 =================================  ===================================================================================
 Case                               What it covers
@@ -1070,6 +1071,9 @@ test=alias_order                   two host pages of one pool page, one cached a
 test=walk_shootdown                a walk outstanding at a shootdown answered with a stale pool page or a fault 1 to 10
                                    edges after the transfer, or 8 to 32 edges after it while held responses keep a
                                    read in the lookup stage, then every pool page read back (L14)
+test=replay_shootdown              a write and a read of a page whose walk result is in while their list waits behind
+                                   another page's 100-cycle walk, the page shot down 0 to 80 cycles after them, the old
+                                   pool page given new contents and read through a new page (L14)
 test=bist_capture                  a stuck bit in the tag SRAM of bank 1, STATUS, BIST and BISTTOP read back to back
                                    from a command and from a core reset after the failing run, at both phases of
                                    ``apb_pclk`` (L15)
