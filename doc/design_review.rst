@@ -14,8 +14,8 @@ The runs named in the table are these:
   design,bench``, and the bank level runs the same list. A run takes one or
   more cases (``+test=A+B`` runs case A, then case B after a power-on reset),
   and a row names its case (``test=NAME``). Every run passes on the full
-  RTL. Sign-off's coverage check passes at both levels (bank 100% of lines
-  and branches, top 99.85% of lines and branches), and its mutant check
+  RTL. Sign-off's coverage check passes at both levels (100% of lines and
+  branches at both), and its mutant check
   passes at both levels (28 of 30 at the top, control 19 of 20, and 29 of
   30 in the bank, control 20 of 20).
 * ``make model`` runs the two Murphi models, ``fmc_line_msg.m`` (message

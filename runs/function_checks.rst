@@ -196,22 +196,24 @@ takes several cases, each after a power-on reset (``+test=A+B``).
 The mends are in ``fmc_xlate`` (3a2d615, 734be0a, e6a137c), ``fmc_tag`` and
 ``fmc_mshr`` (df3ea15) and ``fmc_apb`` (95f1d85). Each commit names its
 failing case. On 95f1d85, ``signoff run signoff/NAME.toml --only
-lock,design,bench,coverage,mutants -j 3``:
+lock,design,bench,coverage,mutants -j 3`` (the top again on fddbe9e, with
+test=replay_shootdown):
 
 ==============  ============================  ============================
 check           fmc_bank                      fmc_top
 ==============  ============================  ============================
 bench           15 of 15 items                16 of 16 items
-lines           100% (567 of 567)             99.85% (1,333 of 1,335)
-branches        100% (301 of 301)             99.85% (656 of 657)
+lines           100% (567 of 567)             100% (1,335 of 1,335)
+branches        100% (301 of 301)             100% (657 of 657)
 mutants         29 of 30, control 20 of 20    28 of 30, control 19 of 20
 ==============  ============================  ============================
 
 The figures of the workload run are unchanged: hit latency 9 cycles, one
 hit every 2 cycles over the banks and every 2.49 in one bank, and BIST in
-2,641 cycles. The top's one uncovered branch is the close of a list whose
-walk result is in while it waits to replay behind an older list, at the
-read phase of a shootdown of its page (``fmc_xlate`` line 540). The top's
+2,641 cycles. The top's coverage is taken with test=replay_shootdown,
+which reaches the close of a list whose walk result is in while it waits to
+replay behind an older list, at the read phase of a shootdown of its page
+(``fmc_xlate`` line 540). Without it that branch was the one left. The top's
 survivors are 0, 21 and 103, as in the frozen RTL's draw; the bank's is 17.
 Before the bench cases were added, a draw on the mended translation RTL
 also left mutant 104 (``result_writes`` stuck at 1), which the new cases
