@@ -19,7 +19,8 @@ MODEL_BROKEN := \
 	fmc_bank_pipe:4:read.returned.data.other.than \
 	fmc_bank_pipe:5:no.progress.while.work \
 	fmc_bank_pipe:6:no.progress.while.work \
-	fmc_bank_pipe:7:no.progress.while.work
+	fmc_bank_pipe:7:no.progress.while.work \
+	fmc_bank_pipe:8:no.two.lines.in.flight.hold.one.victim.way
 
 .PHONY: model model-broken
 .PRECIOUS: $(MODEL_DIR)/%.c $(MODEL_DIR)/%.bin

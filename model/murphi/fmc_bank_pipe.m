@@ -1,10 +1,10 @@
 -- SIZES
 const
   LINE_COUNT: 5;          -- all lines map to set 0
-  WAY_COUNT: 2;
+  WAY_COUNT: 4;
   BUFFER_COUNT: 2;
   ENTRY_COUNT: 3;         -- miss-table entries
-  PENDING_DEPTH: 2;
+  PENDING_DEPTH: 3;       -- two buffers and three pending lines can meet the way limit
   QUEUE_DEPTH: 2;         -- request queue, boundary register folded in
   RR_DEPTH: 4;            -- two kept free, as in the full-size queue
   RESPONSE_DEPTH: 6;
@@ -23,6 +23,7 @@ const
   --   5 a stale buffer is never freed
   --   6 busy buffers are marked stale only at the edge that starts BIST
   --   7 the writes-ahead count misses a transfer at the marker's edge
+  --   8 a new line's victim skips only the ways of busy buffers, not of pending lines
   FAULT: 0;
 
 type
@@ -271,12 +272,51 @@ end;
 
 function reserved_way(w: way_t): boolean;
 begin
-  return exists b: buffer_t do
-    prior.buffers[b].busy & !prior.buffers[b].stale & prior.buffers[b].victim = w
-  end;
+  return (exists b: buffer_t do
+            prior.buffers[b].busy & !prior.buffers[b].stale & prior.buffers[b].victim = w
+          end)
+    | (FAULT != 8 & exists i: 0..PENDING_DEPTH-1 do
+         i < prior.pending.count & prior.pending.item[i].victim = w
+       end);
+end;
+
+-- A read waits while WAY_COUNT new lines are in flight, counting a read in T,
+-- so that every line in flight keeps a victim way of its own.
+function lines_in_flight(): 0..BUFFER_COUNT+PENDING_DEPTH+1;
+var
+  count: 0..BUFFER_COUNT+PENDING_DEPTH+1;
+begin
+  count := prior.pending.count;
+  for c: buffer_t do
+    if prior.buffers[c].busy & !prior.buffers[c].stale then
+      count := count + 1;
+    endif;
+  endfor;
+  if prior.t.kind = T_READ then
+    count := count + 1;
+  endif;
+  return count;
 end;
 
 -- FUNCTIONS ON THE CURRENT STATE
+function victim_holders(w: way_t): 0..BUFFER_COUNT+PENDING_DEPTH;
+var
+  count: 0..BUFFER_COUNT+PENDING_DEPTH;
+begin
+  count := 0;
+  for c: buffer_t do
+    if bank.buffers[c].busy & !bank.buffers[c].stale & bank.buffers[c].victim = w then
+      count := count + 1;
+    endif;
+  endfor;
+  for i: 0..PENDING_DEPTH-1 do
+    if i < bank.pending.count & bank.pending.item[i].victim = w then
+      count := count + 1;
+    endif;
+  endfor;
+  return count;
+end;
+
 function quiescent(): boolean;
 begin
   return bank.queue.count = 0 & bank.t.kind = T_NONE & bank.d.kind = HIT_NONE & bank.s.kind = HIT_NONE
@@ -704,12 +744,7 @@ begin
               endif;
             endfor;
           endif;
-          -- Two ways and two buffers can reserve every way, which four ways never do.
-          -- The counter's way is then taken, since a double install only evicts a line.
-          if !found then
-            victim := prior.counter;
-            bank.counter := (prior.counter + 1) % WAY_COUNT;
-          endif;
+          assert found "no victim way left for a new line";
           assert bank.pending.count < PENDING_DEPTH "pending line overflow";
           bank.pending.item[bank.pending.count].line := prior.t.line;
           bank.pending.item[bank.pending.count].critical := prior.t.beat;
@@ -849,6 +884,7 @@ begin
       if free_beats() >= 3
          & free_entries() - (prior.t.kind = T_READ ? 1 : 0) >= 1
          & PENDING_DEPTH - prior.pending.count - (prior.t.kind = T_READ ? 1 : 0) >= 1
+         & lines_in_flight() < WAY_COUNT
          & !prior.reply_wait then
         load_lookup(T_READ, head);
         bank.reserved := bank.reserved + 2;
@@ -1056,9 +1092,12 @@ begin
 end;
 
 -- RESET AND WARM STARTS
--- Start 0 is an empty cache. Start 1 holds a line in each way and a full buffer
+-- Start 0 is an empty cache. Start 1 holds lines 1 and 2 in ways 0 and 1 and a full buffer
 -- waiting to install over way 0, so that one miss and one hit reach the install hazards.
-ruleset start: 0..1 do
+-- Start 2 holds lines 1, 2 and 4 in ways 1 to 3 and a full buffer waiting for way 1. A miss
+-- takes the empty way 0, and a write and a read of line 1 then reach the counter past
+-- both held ways.
+ruleset start: 0..2 do
   startstate "reset"
   begin
     clear_t();
@@ -1135,7 +1174,7 @@ ruleset start: 0..1 do
     undefine progress;
 
     if start = 1 then
-      for w: way_t do
+      for w: 0..1 do
         bank.tags[w].valid := true;
         bank.tags[w].line := w + 1;
         bank.data[w] := memory[w + 1];
@@ -1154,6 +1193,19 @@ ruleset start: 0..1 do
       bank.buffers[1].landed[1] := true;
       bank.buffers[1].data := memory[OLD_LINE];
       bank.buffers[1].victim := 1;
+    elsif start = 2 then
+      for w: 1..3 do
+        bank.tags[w].valid := true;
+        bank.tags[w].line := (w = 3 ? 4 : w);
+        bank.data[w] := memory[w = 3 ? 4 : w];
+      endfor;
+      bank.buffers[0].busy := true;
+      bank.buffers[0].line := 3;
+      bank.buffers[0].critical := 0;
+      bank.buffers[0].landed[0] := true;
+      bank.buffers[0].landed[1] := true;
+      bank.buffers[0].data := memory[3];
+      bank.buffers[0].victim := 1;
     endif;
   end;
 end;
@@ -1209,3 +1261,6 @@ invariant "one copy per line"
     (bank.buffers[c].busy & !bank.buffers[c].stale & !bank.buffers[c].installing)
     -> !(exists w: way_t do bank.tags[w].valid & bank.tags[w].line = bank.buffers[c].line end)
   end;
+
+invariant "no two lines in flight hold one victim way"
+  forall w: way_t do victim_holders(w) <= 1 end;
