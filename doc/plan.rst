@@ -291,8 +291,9 @@ counter then gives the next way that is not skipped. Since a read waits while
 four new lines of its set are in flight, a way is always left. No two lines
 in flight in one set hold the same victim way, so two lines fetched for one
 set never evict each other, and two new lines installed one after the other
-into a full set take different ways. The testbench checks this rule through the number of fetches
-when such lines are read again.
+into a full set take different ways. The testbench checks this rule through
+the number of fetches when such lines are read again, and the pipeline model
+checks it as an invariant.
 
 Miss replies
 ~~~~~~~~~~~~
@@ -1123,9 +1124,9 @@ Protocol models
 
 The line protocol of the bank is model-checked in Murphi twice, once at
 message level (``model/murphi/fmc_line_msg.m``) and once as the bank pipeline
-cycle by cycle (``model/murphi/fmc_bank_pipe.m``). Ways, buffers and entries
-are scalarsets, so symmetric states are counted once. ``make model`` runs both
-outside CI.
+cycle by cycle (``model/murphi/fmc_bank_pipe.m``). In the message model
+ways, buffers and entries are scalarsets, so symmetric states are counted
+once. ``make model`` runs both outside CI.
 
 The message model has one bank with 3 lines in one set, 2 ways, 2 fill
 buffers, 3 miss entries and a 2-entry remote queue. Its fabric holds 2
@@ -1157,7 +1158,7 @@ install tag and data, allocation against a read in T, write commit against
 allocation, a marker or BIST start against allocation, reply pick against a
 read in T, and the writes-ahead load against a remote transfer. Its size:
 
-* 5 lines in set 0, 2 ways, 2 fill buffers, 3 miss entries, 2 pending lines
+* 5 lines in set 0, 4 ways, 2 fill buffers, 3 miss entries, 3 pending lines
 * a request queue of 2 with the boundary register folded in
 * a remote queue of 4 with two entries kept free, a response queue of 6 beats
   and a fabric that holds 2 requests
@@ -1166,15 +1167,18 @@ read in T, and the writes-ahead load against a remote transfer. Its size:
 * an eager environment, except in at most 2 cycles in which it holds back the
   response, remote, fabric and fill ports all at once
 
-It starts from an empty cache and from a warm one (lines 1 and 2 in ways 0 and
-1, buffer 0 full with line 3, buffer 1 full with line 0 of the old page), in
-which one miss starts an install, so that R2, R4 and C2 are reached in two
-requests. Besides the data and response checks of the message model it checks
+It starts from an empty cache, from a warm one (lines 1 and 2 in ways 0 and
+1, buffer 0 full with line 3 for way 0, buffer 1 full with line 0 of the old
+page), in which one miss starts an install, so that R2, R4 and C2 are
+reached in two requests, and from one with lines 1, 2 and 4 in ways 1 to 3
+and a full buffer for way 1, where the victim counter passes the ways held
+by lines in flight. Besides the data and response checks of the message model it checks
 that hit beats and a miss reply never reach the response queue at one edge,
 that held and reserved beats never exceed 6, that no queue or table overflows,
 that fill beats and replies only use buffers and beats that are live, that an
 install never duplicates a valid line, that a live buffer's line is never
-valid in the array, and that work never stands still for 6 cycles while the
+valid in the array, that no two lines in flight hold one victim way and that
+a new line always finds a way, and that work never stands still for 6 cycles while the
 environment is eager.
 
 A buffer hit passes D and S as in the RTL. Its buffer must still be busy at
@@ -1189,15 +1193,15 @@ It leaves out reset and the init walk, the boundary register, the response
 queue payload, lines outside set 0, the March run (taken as one cycle), the
 round-robin reply arbiter (lowest entry first), the full sizes (the 19-entry
 remote queue and the write quota, 4 pending lines, 8 miss entries), and runs of
-more than 3 events or more than 2 held-back cycles. With only 2 ways and 2
-buffers every way can be reserved by a busy buffer, which 4 ways never allow,
-and the model then takes the counter's way.
+more than 3 events or more than 2 held-back cycles. It has the bank's 4 ways,
+since with fewer the limit of lines in flight per set leaves no read able to
+issue, and 3 pending lines, the fewest with which that limit is reached.
 
 =============  ==========  ===========  ======  ===============
 Model          States      Rules fired  Time    Result
 =============  ==========  ===========  ======  ===============
 fmc_line_msg   9,560,052   31,566,540   72 s    no error found
-fmc_bank_pipe  6,901,855   12,891,852   146 s   no error found
+fmc_bank_pipe  6,461,606   12,561,809   117 s   no error found
 =============  ==========  ===========  ======  ===============
 
 The times are for 4 threads on a loaded machine. ``make model-broken`` builds
@@ -1205,27 +1209,30 @@ each model again with one rule broken and passes only when the checker reports
 the expected violation. With 4 threads the state count at which the first
 error is found varies from run to run, so the counts below are from one run.
 Where a broken rule breaks two checks, either may be found first, and either
-passes (the message model's fault in C1 also shows as a wrong read, and the
-pipeline's stale-flag fault as a wrong read).
+passes (the message model's fault in C1 also shows as a wrong read, its
+stale-flag fault as an old line cached at ``sd_done``, and the pipeline's
+stale-flag fault as a wrong read).
 
 ===========  ==================================================  ===================================  ==========
 Model        Rule broken on purpose                              Check that fails                     States
 ===========  ==================================================  ===================================  ==========
-message      a write does not wait for a pending line (R2)       fetch queued behind a later write    4,268
-message      the install ignores the stale flag                  cached data is current               820,641
-message      the fabric reorders one line (C1)                   live buffer data is current          20,306
-message      a stale buffer is never freed (C3)                  deadlock                             280
-message      a buffer claimed in the BIST drain is live (L3)     deadlock                             30,245
-pipeline     a write takes one tag slot (R1)                     read returned old data               581,639
-pipeline     the install ignores the stale flag                  one copy per line                    1,371,980
-pipeline     the install writes tag and data at one edge (R4)    read of the victim got the new line  665,226
-pipeline     an install may take the slot after a write's        read returned old data               1,365,276
+message      a write does not wait for a pending line (R2)       fetch queued behind a later write    3,822
+message      the install ignores the stale flag                  cached data is current               100,877
+message      the fabric reorders one line (C1)                   live buffer data is current          14,882
+message      a stale buffer is never freed (C3)                  deadlock                             679
+message      a buffer claimed in the BIST drain is live (L3)     deadlock                             8,332
+pipeline     a write takes one tag slot (R1)                     read returned old data               638,848
+pipeline     the install ignores the stale flag                  one copy per line                    1,290,487
+pipeline     the install writes tag and data at one edge (R4)    read returned old data               676,166
+pipeline     an install may take the slot after a write's        read returned old data               1,329,624
              lookup (C2)
-pipeline     a stale buffer is never freed (C3)                  no progress, BIST drain hangs        943,481
-pipeline     busy buffers marked stale at the BIST edge only     no progress, BIST drain hangs        2,221,382
+pipeline     a stale buffer is never freed (C3)                  no progress, BIST drain hangs        961,898
+pipeline     busy buffers marked stale at the BIST edge only     no progress, BIST drain hangs        1,800,566
              (L3)
-pipeline     the writes-ahead load misses the same-edge          no progress, ``sd_done`` never       2,177,043
+pipeline     the writes-ahead load misses the same-edge          no progress, ``sd_done`` never       1,824,819
              transfer (L4)
+pipeline     a new line's victim skips only the buffers' ways    no two lines in flight hold one      3,788
+             (L11)                                               victim way
 ===========  ==================================================  ===================================  ==========
 
 The models settled three rules of the bank pipeline, each now in the sections

@@ -9,7 +9,7 @@ MODEL_TIME_LIMIT := 300
 # a + separates texts of which any one will do.
 MODEL_BROKEN := \
 	fmc_line_msg:1:fetch.queued.behind.a.later.write \
-	fmc_line_msg:2:cached.data.is.current \
+	fmc_line_msg:2:cached.data.is.current+old.page.still.cached.at.shootdown.done \
 	fmc_line_msg:3:live.buffer.data.is.current+read.returned.data.other.than \
 	fmc_line_msg:4:deadlock \
 	fmc_line_msg:5:deadlock \
