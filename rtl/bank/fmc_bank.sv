@@ -132,6 +132,9 @@ module fmc_bank #(
   logic [3:0]  pending_valid;
   logic [127:0] pending_lines;
   logic [7:0]  pending_victims;
+  logic        head_room;
+  logic [6:0]  flight_valid;
+  logic [41:0] flight_sets;
   logic        pending_waiting;
   logic        alloc_valid;
   logic        alloc_buffer;
@@ -221,6 +224,9 @@ module fmc_bank #(
     .req_wbuf  (req_wbuf),
     .open      (input_open),
     .head_take (head_take),
+    .flight_valid(flight_valid),
+    .flight_sets(flight_sets),
+    .head_room (head_room),
     .head_valid(head_valid),
     .head_op   (head_op),
     .head_line (head_line),
@@ -254,6 +260,9 @@ module fmc_bank #(
     .pending_valid         (pending_valid),
     .pending_lines         (pending_lines),
     .pending_victims       (pending_victims),
+    .head_room             (head_room),
+    .flight_valid          (flight_valid),
+    .flight_sets           (flight_sets),
     .buffer_busy           (buffer_busy),
     .buffer_stale          (buffer_stale),
     .buffer_installing     (buffer_installing),

@@ -14,6 +14,8 @@ module fmc_bank_in (
 
   input  logic        open,              // not in init or BIST
   input  logic        head_take,         // head leaves the queue
+  input  logic [6:0]  flight_valid,      // new lines in flight, a read in the tag stage last
+  input  logic [41:0] flight_sets,
 
   output logic        head_valid,
   output logic [1:0]  head_op,
@@ -22,11 +24,13 @@ module fmc_bank_in (
   output logic [9:0]  head_tag,
   output logic [31:0] head_wmask,
   output logic [5:0]  head_wbuf,
+  output logic        head_room,         // fewer than four new lines of the head's set in flight
   output logic        empty
 );
 
   localparam int DEPTH = 4;
   localparam int WIDTH = 2 + 32 + 1 + 10 + 32 + 6;
+  localparam int SET_LOW = 1 + 10 + 32 + 6;   // line bits [5:0] within an entry
 
   logic             boundary_valid;
   logic [WIDTH-1:0] boundary;
@@ -55,6 +59,26 @@ module fmc_bank_in (
   // HEAD SELECT
   assign head_valid = count != 3'd0 || boundary_valid;
   assign head = count != 3'd0 ? queue[read_index] : boundary;
+
+  // SET ROOM
+  // The lines in flight are compared with every entry's set in parallel
+  // with the head select, and the head's result is picked after it, so the
+  // count does not follow the select on the issue path.
+  function automatic logic room_for(input logic [5:0] set);
+    logic [2:0] lines;
+    lines = 3'd0;
+    for (int index = 0; index < 7; index++)
+      if (flight_valid[index] && flight_sets[6*index +: 6] == set)
+        lines = lines + 3'd1;
+    return lines < 3'd4;
+  endfunction
+
+  always_comb begin
+    head_room = room_for(boundary[SET_LOW +: 6]);
+    for (int index = 0; index < DEPTH; index++)
+      if (count != 3'd0 && read_index == 2'(index))
+        head_room = room_for(queue[index][SET_LOW +: 6]);
+  end
   assign {head_op, head_line, head_beat, head_tag, head_wmask, head_wbuf} = head;
 
   // The boundary entry is always written into the queue, and skipped on the

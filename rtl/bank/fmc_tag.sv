@@ -26,6 +26,9 @@ module fmc_tag (
   input  logic [3:0]        pending_valid,
   input  logic [127:0]      pending_lines,
   input  logic [7:0]        pending_victims,
+  input  logic              head_room,          // fewer than four new lines of the head's set in flight
+  output logic [6:0]        flight_valid,
+  output logic [41:0]       flight_sets,
 
   // Fill buffers
   input  logic [1:0]        buffer_busy,
@@ -137,8 +140,6 @@ module fmc_tag (
   logic        head_slot;
   logic        issue_head;
   logic        read_ok;
-  logic [2:0]  set_in_flight;
-  logic        set_room;
   logic        head_ok;
   logic        write_cancel;
   logic        holds_read;
@@ -207,23 +208,22 @@ module fmc_tag (
 
   // A read waits at the head while four new lines of its set are in flight,
   // counting a read in the tag stage, so that each of them keeps a way of
-  // its own. Only registers feed the count.
+  // its own. The request queue counts them for the head (head_room).
   always_comb begin
-    set_in_flight = 3'd0;
-    for (int index = 0; index < 2; index++)
-      if (buffer_busy[index] && !buffer_stale[index] && buffer_line[index][5:0] == head_line[5:0])
-        set_in_flight = set_in_flight + 3'd1;
-    for (int index = 0; index < 4; index++)
-      if (pending_valid[index] && pending_line[index][5:0] == head_line[5:0])
-        set_in_flight = set_in_flight + 3'd1;
-    if (holds_read && stage_line[5:0] == head_line[5:0])
-      set_in_flight = set_in_flight + 3'd1;
+    for (int index = 0; index < 2; index++) begin
+      flight_valid[index] = buffer_busy[index] && !buffer_stale[index];
+      flight_sets[6*index +: 6] = buffer_line[index][5:0];
+    end
+    for (int index = 0; index < 4; index++) begin
+      flight_valid[2 + index] = pending_valid[index];
+      flight_sets[6*(2 + index) +: 6] = pending_line[index][5:0];
+    end
+    flight_valid[6] = holds_read;
+    flight_sets[36 +: 6] = stage_line[5:0];
   end
 
-  assign set_room = set_in_flight < 3'd4;
-
   // A read in the tag stage may still claim an entry and a pending line.
-  assign read_ok = read_space && !reply_wait && set_room
+  assign read_ok = read_space && !reply_wait && head_room
                    && (holds_read ? entry_room_two : entry_room_one)
                    && (holds_read ? pending_room_two : pending_room_one);
 
