@@ -14,6 +14,12 @@ set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROU
 set_dont_use $dont_use_cells
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# With ROUTABILITY_DRIVEN set, the placer also spreads cells where its own
+# routing estimate overflows.
+set placement_options {}
+if {[info exists ::env(ROUTABILITY_DRIVEN)] && $::env(ROUTABILITY_DRIVEN)} {
+  lappend placement_options -routability_driven
+}
+global_placement -timing_driven {*}$placement_options -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 write_db $result_dir/global_place.odb

@@ -22,6 +22,11 @@ KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 BANK_MACRO_HALO := 2.0
 BANK_POWER_PIN_LAYER := M6
 BANK_PLACE_DENSITY := 0.70
+# Timing-driven placement alone put fill buffer data registers east of
+# data SRAMs 1 and 2 and their loads west of them, and global routing then
+# left 94 tracks of overflow over the SRAMs and the tag ways. With the
+# placement routability-driven too, 6 were left.
+BANK_ROUTABILITY := 1
 BANK_TOP_LAYER := M6
 BANK_IR_SOURCE := FULL
 # The response output registers and rsp_ready's gates stand in a box this
@@ -133,10 +138,10 @@ $(BANK)/scan.odb: $(BANK)/scan.sum
 	  > $(BANK)/logs/response_registers.log 2>&1 || { tail $(BANK)/logs/response_registers.log; exit 1; }
 
 $(BANK)/global_place.sum: $(BANK)/scan.odb flow-force
-	$(call stamp,$< flow/global_place.tcl flow/kit.tcl $(BANK_SDC),density $(BANK_PLACE_DENSITY) layers $(BANK_TOP_LAYER))
+	$(call stamp,$< flow/global_place.tcl flow/kit.tcl $(BANK_SDC),density $(BANK_PLACE_DENSITY) layers $(BANK_TOP_LAYER) routability $(BANK_ROUTABILITY))
 
 $(BANK)/global_place.odb: $(BANK)/global_place.sum
-	$(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/global_place.log flow/global_place.tcl
+	$(BANK_ENV) ROUTABILITY_DRIVEN=$(BANK_ROUTABILITY) $(OPENROAD) -log $(BANK)/logs/global_place.log flow/global_place.tcl
 
 $(BANK)/stitch.sum: $(BANK)/global_place.odb flow-force
 	$(call stamp,$< flow/scan_stitch.py)
