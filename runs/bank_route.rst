@@ -524,3 +524,51 @@ runs/signoff.csv, which held B8's: hit latency 9 and one bank's hit
 interval 2.49 cycles come from the read data register. The power is an
 estimate, since the SRAM models are typical only. The routed layout is in
 fmc_bank_b12_final.png.
+
+B13: the mended RTL on B12's flow
+---------------------------------
+
+The build machine was replaced again, and the bank was built from synthesis
+on the RTL whose victim rule skips the ways of pending lines and holds a
+read while four new lines of its set are in flight (df3ea15). Placement
+read -1.9 ps (TNS -2.8 ps) and the tree +0.0 ps at SS, as on B12, but the
+global route left 84 congested edges with 94 tracks of overflow, after two
+rounds of 50 extra iterations (24 minutes each), where B12 had none. The
+stage stopped on its limit of 20 edges; with the limit raised (65ae3dc) it
+went on:
+
+==========================  =============================================
+stage                       B13
+==========================  =============================================
+placement                   setup -1.9 ps, hold +7.8 ps, 34,058 cells
+tree                        SS setup 0.0 ps, FF hold +9.4 ps
+global route                84 congested edges, 94 tracks of overflow
+route stage, round 1        setup -27.2 ps, hold -0.3 ps
+route stage, round 2        setup -6.9 ps, hold +13.4 ps
+detailed route              15,892, 3,104, 2,760, 112, 29, 25, 25, 0
+                            violations in eight passes
+ECO, extracted              SS setup -23.3 ps before 49 swaps, -8.6 ps
+                            after; FF hold +8.0 ps; 3 slew pins (506 ps
+                            at _50106_/A and _48872_/A, 350 ps at
+                            wire8818/A)
+==========================  =============================================
+
+The congested edges lie over data SRAMs 1 and 2 (a row at y 34.8 um from
+x 89 to 100 um), over the tag ways and in the 2 um gap between the
+response box and tag way 0. The nets most often named in the report run
+from fill buffer data registers east of data SRAM 2 (x 115 um) to loads
+west of data SRAM 1 (x 64 to 68 um), across the two abutting SRAMs, where
+only M5 and M6 pass. The worst setup path of the final report runs from
+``u_in.read_index[0]_reg`` through the head select (134.8 ps in one net)
+and then the compare of the head's set with the lines in flight, the count,
+``read_ok`` and ``issue_head`` into ``rr_used[4]_reg``. From the pending
+lines themselves that endpoint has 145.3 ps to spare, so the count after
+the head select costs the path.
+
+Two changes follow, and B13 was not carried further: the placement is
+routability-driven as well (e7521e4), and the request queue counts the
+lines in flight for each entry in parallel with the head select
+(a8d7099). A trial of the first change alone on B13's netlist left 6
+congested edges with 6 tracks of overflow, and setup at -13.8 and then
+-56.6 ps after the two repair rounds on global-route estimates; it was
+stopped in detailed routing.
