@@ -71,7 +71,7 @@
       "+test=workload",
       "+test=line_victim",
       "+test=alias_order+walk_shootdown+page_victim+replay_shootdown",
-      "+test=bist_capture +fmc_sram_fault=u_bank1.u_tag"
+      "+test=bist_capture +fmc_sram_fault=u_bank1."
     ],
     "timescale": "1ns/1ps"
   },

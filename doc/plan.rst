@@ -1075,7 +1075,7 @@ test=walk_shootdown                a walk outstanding at a shootdown answered wi
 test=replay_shootdown              a write and a read of a page whose walk result is in while their list waits behind
                                    another page's 100-cycle walk, the page shot down 0 to 80 cycles after them, the old
                                    pool page given new contents and read through a new page (L14)
-test=bist_capture                  a stuck bit in the tag SRAM of bank 1, STATUS, BIST and BISTTOP read back to back
+test=bist_capture                  a stuck bit in every SRAM of bank 1, STATUS, BIST and BISTTOP read back to back
                                    from a command and from a core reset after the failing run, at both phases of
                                    ``apb_pclk`` (L15)
 =================================  ===================================================================================

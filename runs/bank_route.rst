@@ -572,3 +572,32 @@ lines in flight for each entry in parallel with the head select
 congested edges with 6 tracks of overflow, and setup at -13.8 and then
 -56.6 ps after the two repair rounds on global-route estimates; it was
 stopped in detailed routing.
+
+B15: routability-driven placement and the parallel set count
+------------------------------------------------------------
+
+B15 is the bank on a8d7099 (the request queue counts the lines in flight
+for each entry beside the head select) with the routability-driven
+placement of e7521e4, built from synthesis (``make bank-views bank-gds``).
+
+==========================  =============================================
+stage                       B15
+==========================  =============================================
+placement                   setup -1.5 ps (TNS -2.7 ps), hold +7.7 ps,
+                            34,972 cells (6,010 flops), SLVT 5.1%
+tree                        SS setup +0.5 ps, FF hold +9.3 ps
+global route                no overflow
+route stage, round 1        setup +11.1 ps, hold +12.7 ps
+route stage, round 2        setup +16.0 ps, hold +15.0 ps
+detailed route              15,996, 3,065, 2,492, 109 and 0 violations in
+                            five passes, 24.5 minutes on 8 threads
+ECO, extracted              SS setup -47.4 ps before 6 swaps, +11.6 ps
+                            after; FF hold +9.7 ps; no clock pin moved
+final report                SS setup +11.6 ps, hold +34.6 ps; FF hold
+                            +9.7 ps; no slew, capacitance or fanout miss
+==========================  =============================================
+
+B15 places 914 cells more than B13. The count now has five copies (one
+for each queue entry and one for the boundary register), where B13 had
+one. The routed layout is
+in fmc_bank_b15_final.png.

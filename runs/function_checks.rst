@@ -218,3 +218,11 @@ survivors are 0, 21 and 103, as in the frozen RTL's draw; the bank's is 17.
 Before the bench cases were added, a draw on the mended translation RTL
 also left mutant 104 (``result_writes`` stuck at 1), which the new cases
 catch.
+
+The bank's first layout of the mended RTL (runs/bank_route.rst, B13) put
+the count of lines in flight after the head select on its worst path, so
+the request queue now counts them for each entry beside the select
+(a8d7099). On that commit the bank's bench passes 15 of 15 items with 100%
+of lines (578) and branches (299), and the top's bench 16 of 16 items
+(``--only lock,design,bench,coverage`` and ``--only lock,design,bench``).
+Mutants were not drawn again on it.

@@ -1941,13 +1941,15 @@ def case_replay_shootdown(script):
         script.model.uncertain.update((beat, beat ^ 1))
 
 
-# The fault plusarg of bist_capture names the tag SRAM of bank 1 (SRAM 4 of that bank).
+# The fault plusarg of bist_capture names every SRAM of bank 1, a path that the
+# netlists keep, where the SRAMs' own instance names change. The engine reports
+# the lowest failing SRAM, data SRAM 0.
 CAPTURE_ENGINE = 1
-CAPTURE_SRAM = 4
+CAPTURE_SRAM = 0
 
 
 def case_bist_capture(script):
-    # The stuck tag bit would spoil lookups in bank 1, so the block takes no host traffic.
+    # The stuck bits would spoil lookups in bank 1, so the block takes no host traffic.
     script.fabric(2, 20)
     script.walker(2, 20)
     failing = dict(fail_engines=(CAPTURE_ENGINE,), fail_sram=CAPTURE_SRAM)
