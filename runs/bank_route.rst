@@ -601,3 +601,32 @@ B15 places 914 cells more than B13. The count now has five copies (one
 for each queue entry and one for the boundary register), where B13 had
 one. The routed layout is
 in fmc_bank_b15_final.png.
+
+The first whole sign-off run on B15 (``signoff run signoff/fmc_bank.toml
+--record -j 4``) failed gatesim on test=bist_capture alone, whose fault
+pattern matched no SRAM of the netlists (e970256). With the case's fault
+on every SRAM of bank 1, the second run ends in
+
+::
+
+    SIGNOFF PASS fmc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, record
+
+==========================  ==================  ==================
+figure                      B12 (sign-off)      B15 (sign-off)
+==========================  ==================  ==================
+setup, SS                   +9.1 ps             +11.6 ps
+hold                        +9.6 ps             +9.7 ps
+worst slew at SS            under 320 ps        319.9 ps
+IR drop, VDD and VSS        0.54%, 0.73%        0.52%, 0.41%
+cell area                   5,267.3 um2         5,353.6 um2
+wire length                 369,860 um          374,006 um
+power (TT, bench workload)  53.9 mW             53.9 mW
+bench, gatesim              15, 24 items        15, 24 items
+coverage                    100%, 100%          100% (578 lines,
+                                                299 branches)
+mutants                     29 of 30, 20 of 20  29 of 30, 20 of 20
+==========================  ==================  ==================
+
+The record check wrote B15's figures to runs/signoff.csv. The power and the
+IR drop are estimates, since the SRAM models are typical only. The worst
+slew at SS is 0.1 ps under the limit, on ``_40878_/A2``.

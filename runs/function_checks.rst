@@ -193,8 +193,9 @@ L11) and the capture of the BIST results on the APB side
 (test=bist_capture, L15). Sign-off allows twelve bench runs, so a run now
 takes several cases, each after a power-on reset (``+test=A+B``).
 
-The mends are in ``fmc_xlate`` (3a2d615, 734be0a, e6a137c), ``fmc_tag`` and
-``fmc_mshr`` (df3ea15) and ``fmc_apb`` (95f1d85). Each commit names its
+The mends are in ``fmc_xlate`` (3a2d615, 734be0a, e6a137c) and in
+``fmc_tag``, ``fmc_mshr`` and ``fmc_apb`` (df3ea15, whose ``fmc_apb``
+change is the one that 95f1d85's message describes). Each commit names its
 failing case. On 95f1d85, ``signoff run signoff/NAME.toml --only
 lock,design,bench,coverage,mutants -j 3`` (the top again on fddbe9e, with
 test=replay_shootdown):
