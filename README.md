@@ -25,9 +25,9 @@ design. On the mended RTL the bank was laid out again. B13, on the earlier
 flow, ended at SS setup -8.6 ps with three slew pins. B15, with a
 routability-driven placement and the read-issue count beside the head
 select, ends its whole sign-off run in SIGNOFF PASS with 28 checks: setup
-+11.6 ps at SS, hold +9.7 ps (runs/bank_route.rst, B15). The top R18 is
-laid out on B15's views (runs/top_route.rst, R18) and has no sign-off run
-yet.
++11.6 ps at SS, hold +9.7 ps (runs/bank_route.rst, B15). The top R18, on
+B15's views, is routed to zero violations (runs/top_route.rst, R18); its
+ECO steps, final stage and sign-off run are still to come.
 
 The earlier RTL's layouts stay on record: the bank B12 ended its whole
 sign-off run in SIGNOFF PASS with 28 checks (runs/bank_route.rst, B12), and
