@@ -69,7 +69,7 @@
       "+test=bist_fault +fmc_sram_fault=u_data.g_ram[1].u_sram",
       "+test=bist_fault_top +fmc_sram_fault=u_wdb.u_sram",
       "+test=workload",
-      "+test=line_victim",
+      "+test=line_victim+set_flood",
       "+test=alias_order+walk_shootdown+page_victim+replay_shootdown",
       "+test=bist_capture +fmc_sram_fault=u_bank1."
     ],

@@ -16,7 +16,7 @@ The runs named in the table are these:
   and a row names its case (``test=NAME``). Every run passes on the full
   RTL. Sign-off's coverage check passes at both levels (100% of lines and
   branches at both), and its mutant check
-  passes at both levels (28 of 30 at the top, control 19 of 20, and 29 of
+  passes at both levels (29 of 30 at the top, control 19 of 20, and 29 of
   30 in the bank, control 20 of 20).
 * ``make model`` runs the two Murphi models, ``fmc_line_msg.m`` (message
   level) and ``fmc_bank_pipe.m`` (the bank pipeline cycle by cycle). Both

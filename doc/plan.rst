@@ -1014,7 +1014,7 @@ runs, so one run can take several cases. ``+test=hits+xlate`` runs case
 ``hits``, gives both resets together as at power-on, clears the far-end models
 and runs ``xlate``. The runs are ``hits+xlate``, ``misses``,
 ``collide+wdb_full``, ``shootdown``, ``reset_core+reset_apb``, ``bist``,
-``bist_fault``, ``bist_fault_top``, ``workload``, ``line_victim``,
+``bist_fault``, ``bist_fault_top``, ``workload``, ``line_victim+set_flood``,
 ``alias_order+walk_shootdown+page_victim+replay_shootdown`` and
 ``bist_capture``.
 
@@ -1064,6 +1064,10 @@ test=workload                      256 lines filled, then the latency and throug
 test=line_victim                   two lines of one empty set 1 to 5 cycles apart, two lines waiting as pending lines
                                    behind held fills 1 to 100 cycles apart, four lines of one set back to back, each
                                    group installed by later misses and read again with no fetch (L11)
+test=set_flood                     five lines of one empty set, the fifth 1 to 4 cycles after the fourth so that it
+                                   also reaches an empty request queue and must wait there for a way: with in-order
+                                   fills the first line is replaced, with the first fetch held the second, and the
+                                   other four are read again with no fetch
 test=page_victim                   512 consecutive host pages read twice for exactly 512 walks, a page read again
                                    after four fills of its translation set with no second walk (L12)
 test=alias_order                   two host pages of one pool page, one cached and one behind a 100-cycle walk: write

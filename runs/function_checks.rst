@@ -226,4 +226,37 @@ the request queue now counts them for each entry beside the select
 (a8d7099). On that commit the bank's bench passes 15 of 15 items with 100%
 of lines (578) and branches (299), and the top's bench 16 of 16 items
 (``--only lock,design,bench,coverage`` and ``--only lock,design,bench``).
-Mutants were not drawn again on it.
+
+A draw on a8d7099 (``--only lock,design,bench,coverage,mutants -j 4``) left
+a new survivor at the top, 2: bit 2 of bank 0's count of lines in flight for
+the boundary register's set inverted after the fourth of its seven terms.
+The queue's entries have their own counts, so the mutant changes only a
+read that reaches an empty queue. A probe build of the RTL (a scratch copy,
+not committed), with the same mutation in every bank and a monitor on the
+queue, showed 82 such reads in test=line_victim, none with four lines of
+its set in flight: the mutant then holds each of them one cycle, with no
+effect at the ports, and the run passes.
+The new case test=set_flood (``tests/cases/set_flood.hex``, from
+``tests/gen/make_cases.py``) sends five lines of one empty set with the
+fifth 1 to 4 cycles after the fourth, so that it reaches an empty queue
+with four lines of its set in flight and must wait. The mutant lets it go,
+and with the first line's fetch held for 300 cycles the fifth line is
+installed first into the way of the first, which then replaces it; reading
+the four lines that must stay then costs a fetch. Run as
+``+test=line_victim+set_flood``, it fails on the mutant (``1 fetches since
+the mark, expected 0`` at cycle 5147, with ``+signoff_mutant=2`` on the
+draw's own build) and passes on the RTL.
+
+With it, on a8d7099 and the same command:
+
+==============  ============================  ============================
+check           fmc_bank                      fmc_top
+==============  ============================  ============================
+bench           15 of 15 items                16 of 16 items
+lines           100% (578 of 578)             100% (1,346 of 1,346)
+branches        100% (299 of 299)             100% (655 of 655)
+mutants         29 of 30, control 20 of 20    29 of 30, control 19 of 20
+==============  ============================  ============================
+
+The top's survivors are 0 and 103 and the bank's 17, each explained in the
+table above (103 is the mutation listed there as 102).

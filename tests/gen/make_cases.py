@@ -1749,6 +1749,68 @@ def case_line_victim(script):
     settle_lines(script, lines, pushers())
 
 
+def case_set_flood(script):
+    """Five new lines of one empty set, the fifth 1 to 4 cycles after the others.
+
+    The fifth read must wait at the head of the request queue while the four
+    lines before it are in flight (the plan, Victim choice). The gap before
+    it lets it also reach an empty queue, where its set's count is taken from
+    the boundary register rather than from a queue entry.
+
+    In-order fills, once in each bank: the first line is installed first and
+    the fifth takes its way, since the counter is at its reset value, 0, and
+    ways 1 to 3 are held by lines in flight.
+
+    First fetch held, with each gap in each bank: the first line's fetch is
+    held for 300 cycles, and the second line is installed first. The fifth
+    then finds ways 0, 2 and 3 held by lines in flight, so way 1, the second
+    line's, is the only one left whatever the counter holds.
+
+    Misses in other sets then take the fill buffers, so that the lines still
+    held there are installed. The four lines that stay must all hit, and the
+    one replaced must be fetched again.
+    """
+    script.walker(2, 20)
+    page = script.mapped_page()
+    base = page << PAGE_SHIFT
+    warm(script, [base | offset(1, 0, 0)])
+    pusher_high = iter(range(1, 200))
+    floods = [(False, bank, 1 + bank) for bank in range(4)]
+    floods += [(True, bank, gap) for gap in range(1, 5) for bank in range(4)]
+    for number, (held, bank, gap) in enumerate(floods):
+        set_index = 20 + number
+        lines = [base | offset(bank, set_index, 1 + line) for line in range(5)]
+        if held:
+            script.fabric(40, 40, fetch_hold=300)
+            script.read(lines[0])
+            script.idle(30)
+            script.fabric(40, 40)
+            replaced = 1
+        else:
+            script.fabric(40, 40, reorder=False)
+            script.read(lines[0])
+            replaced = 0
+            placed = [(set_index, 1 + line) for line in range(5)]
+            if placement(placed, 0).holds(set_index, 1):
+                raise fmc_ref.ModelError("the first line must be the fifth one's victim")
+        for address in lines[1:4]:
+            script.read(address)
+        script.read(lines[4], gap=gap)
+        script.quiesce()
+        for step in range(3):
+            script.read(base | offset(bank, 60 + step, next(pusher_high)))
+            script.quiesce()
+        script.fetch_mark()
+        for index in reversed(range(5)):
+            if index != replaced:
+                script.read(lines[index])
+        script.quiesce()
+        script.fetch_expect(0)
+        script.read(lines[replaced])
+        script.quiesce()
+        script.fetch_expect(1)
+
+
 def case_page_victim(script):
     script.fabric(2, 10)
     script.walker(2, 2)
@@ -1983,6 +2045,7 @@ CASES = {
     "walk_shootdown": (case_walk_shootdown, 26),
     "replay_shootdown": (case_replay_shootdown, 28),
     "bist_capture": (case_bist_capture, 27),
+    "set_flood": (case_set_flood, 29),
 }
 
 

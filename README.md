@@ -60,7 +60,7 @@ placement.
 | scan | 8 chains per instance and 8 at the top, within 10% | 40 chains of 744 to 752 flops (1.011) on B9 and T22; 685 to 745 (1.088) on B8 and T19; every bank chain shifted in B12's final netlist (make scan-sim-bank: 8 chains, 6,010 flops, 1,568 shift cycles); the top's chain shift not run on R10 | flow scan reports on B9 and T22, B8 and T19; make scan-sim-bank on B12 |
 | static IR drop | 3% per rail: 1.0% in a bank, 2.0% at the top | bank 0.52% VDD, 0.41% VSS (sign-off on B15; 0.54% and 0.73% on B12); top R14 1.79% VDD, 1.63% VSS (sign-off ir, passes; estimate, since the SRAM powers rest on typical models); R10 on the old grid 4.26% VDD | sign-off on B15 and B12; sign-off run with --only on R14, 2bc42b0 |
 | coverage | 90% of lines and branches | bank 100% of lines (578) and branches (299) on a8d7099; top 100% of lines (1,335) and branches (657) on fddbe9e; no exclusion (sign-off coverage on the mended RTL) | runs/function_checks.rst, RTL mends after the freeze |
-| mutants | 85% of 30, 70% of 20 in control | bank 29 of 30, control 20 of 20; top 28 of 30, control 19 of 20 (sign-off mutants on the mended RTL of 95f1d85 and fddbe9e); frozen RTL: top control 18 of 20 | runs/function_checks.rst, RTL mends after the freeze and RTL freeze |
+| mutants | 85% of 30, 70% of 20 in control | bank 29 of 30, control 20 of 20; top 29 of 30, control 19 of 20 (sign-off mutants on the mended RTL of a8d7099, with test=set_flood); frozen RTL: top control 18 of 20 | runs/function_checks.rst, RTL mends after the freeze and RTL freeze |
 | sign-off | SIGNOFF PASS at every level | mended RTL: bank B15: SIGNOFF PASS, 28 checks (the bank's rows in runs/signoff.csv); top: no run yet; earlier RTL: bank B12: SIGNOFF PASS, 28 checks (gatesim, equiv, rtl, drc, lvs, ir, clocks and mutants among them); bank B9: SIGNOFF FAIL on slack, electrical and record; top R17 (--only slack, clocks, electrical): slack and clocks pass, electrical open on 1 slew pin at SS (place17972/A 334.5 ps); top R16a (on B12's views, whole run with --record, the top's rows in runs/signoff.csv): SIGNOFF OPEN, 27 passed (faults and levels among them), slack (setup -30.9 ps, FF hold -20.5 ps), clocks (port skew 50.9 ps, clock-pin slew 64.3 ps at TT) and electrical (11 slew pins) open; top R16c (--only slack, clocks, electrical): setup -15.9 ps, hold -7.4 ps (SS), -14.8 ps (FF), clocks passes (port skew 44.8 ps at most, at TT; clock-pin slew 40.0 ps at TT), 2 slew pins at SS; top R16b (--only slack, clocks, electrical): setup -23.4 ps, FF hold -19.5 ps, port skew 51.1 ps, clock-pin slew passes, 15 slew pins; top R15 (on B12's views, whole run): SIGNOFF FAIL, 25 passed (drc, lvs, equiv, gatesim, rtl, mutants, crossings, ir, sdc, constrained among them), slack, clocks and electrical open, faults open on the own target check, levels failed on a pending row left with nothing under it, no --record; top R14 (on B9's views): runs with --only, placement, grid, lvs, parasitics, corners, power, macros, routing, drc (258 rules), ir (1.79% VDD, 1.63% VSS), sdc, constrained and exceptions pass; clocks fails on clock-pin slew at TT (102 ps, merge leaves) while its port-register items pass (45.5 ps); slack fails (setup -0.3 ps, hold -14.4 ps at FF) and electrical (19 slew pins at SS below the merge's bank 3 gates); the rest had not ended by landing; top R10: no whole run; in runs with --only, lock, size, structure, equiv, rtl, gatesim, placement, power, lvs, crossings, parasitics, corners and grid pass; slack fails on hold (FF -25.7 ps, TT -2.6 ps), electrical on slew (test_mode net), ir at 4.26% on VDD and 3.49% on VSS (2% share); drc and the rest had not ended by landing | runs/bank_route.rst B15, B12 and B9; runs/top_route.rst R17, R16c, R16, R15, R14 and R10; runs/signoff.csv; signoff/pending |
 
 Closed so far: the specification and review table, the Murphi models of the
