@@ -342,22 +342,46 @@ proc slew_pins {} {
 }
 set slew_limit $::env(SLEW_LIMIT)
 set_max_transition [expr {$slew_limit * (100 - $::env(ECO_SLEW_MARGIN)) / 100.0}] [current_design]
+# A driver's own pin can be listed too (its output slew). On R18 the step
+# passed such a pin to insert_buffer as a load, which left the driver on the
+# buffer's output net and the old net with the buffer's input alone, and the
+# route stopped at the end on a net without wires. A listed driver now stands
+# for all its loads, and only input pins are buffered.
 set slew_nets {}
+set slew_drivers {}
+set clock_slew_nets {}
 foreach name [slew_pins] {
   set pin [get_pins $name]
   set net [get_nets -of_objects $pin]
   set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-  if {$driver eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
-    puts $summary "slew: $name left, its net has no cell driver or is a clock"
+  if {$driver eq ""} {
+    puts $summary "slew: $name left, its net has no cell driver"
     continue
   }
-  dict lappend slew_nets [get_full_name $net] [list $pin $driver]
+  set net_name [get_full_name $net]
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    if {[get_property $pin direction] eq "input"} {
+      dict set clock_slew_nets $net_name [get_full_name $pin] [sta::sta_to_db_pin $pin]
+    } else {
+      puts $summary "slew: $name left, a clock driver"
+    }
+    continue
+  }
+  dict set slew_drivers $net_name $driver
+  if {[get_property $pin direction] eq "input"} {
+    set loads [list $pin]
+  } else {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+  }
+  foreach load $loads {
+    dict set slew_nets $net_name [get_full_name $load] $load
+  }
 }
 set_max_transition $slew_limit [current_design]
 set slew_cell [lindex [get_lib_cells */$::env(FIX_SLEW_BUFFER)] 0]
-dict for {name entries} $slew_nets {
-  set pins [lmap entry $entries {lindex $entry 0}]
-  lassign [pin_location [lindex $entries 0 1]] driver_x driver_y
+dict for {name loads} $slew_nets {
+  set pins [dict values $loads]
+  lassign [pin_location [dict get $slew_drivers $name]] driver_x driver_y
   set sum_x 0.0
   set sum_y 0.0
   foreach pin $pins {
@@ -371,6 +395,60 @@ dict for {name entries} $slew_nets {
   insert_buffer -buffer_cell $slew_cell -load_pins $pins -location [list $x $y] -buffer_name eco_fix_slew_ -net_name eco_fix_slew_net_
 }
 puts $summary "slew: [dict size $slew_nets] nets buffered"
+
+# CLOCK SLEW
+# On R18 the rerouted database read up to 385.6 ps at SS, against the 320 ps
+# limit, at the inputs of clock buffers: upper nets of the merge's gated
+# clocks that each feed up to 19 BUFx12 over 130 um, after the tree step's
+# leaf split had hung its new buffers there. Those nets had passed on
+# placement estimates. The far pins of such a net, over the limit less
+# ECO_SLEW_MARGIN percent on the extracted wires, are taken in groups no
+# wider than FIX_CLOCK_SPAN um along x, and each group takes a clock buffer
+# at its mean position. The hold rounds below then time the new clock
+# arrivals.
+set clock_cell [lindex [get_lib_cells */$::env(FIX_CLOCK_BUFFER)] 0]
+set span $::env(FIX_CLOCK_SPAN)
+set clock_buffers 0
+dict for {name loads} $clock_slew_nets {
+  set sinks [lsort -command {apply {{a b} {
+    expr {[lindex [location $a] 0] < [lindex [location $b] 0] ? -1 : 1}
+  }}} [dict values $loads]]
+  set groups {}
+  set group {}
+  foreach iterm $sinks {
+    set x [lindex [location $iterm] 0]
+    if {[llength $group] && $x - [lindex [location [lindex $group 0]] 0] > $span} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $iterm
+  }
+  lappend groups $group
+  foreach group $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $group {
+      lassign [location $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set net [[lindex $group 0] getNet]
+    insert_buffer -buffer_cell $clock_cell -load_pins [lmap iterm $group {pin_of $iterm}] \
+      -location [list $x $y] -buffer_name eco_fix_clock_ -net_name eco_fix_clock_net_
+    set new_net [[lindex $group 0] getNet]
+    set new_driver [$new_net getFirstOutput]
+    if {$new_net eq $net || $new_driver eq "NULL" || ![string match eco_fix_clock_* [[$new_driver getInst] getName]]} {
+      error "insert_buffer put no clock buffer between $name and its far pins"
+    }
+    $new_net setSigType CLOCK
+    incr clock_buffers
+    puts $summary [format "clock slew: %s takes %s at (%.1f, %.1f) for %s" $name [[$new_driver getInst] getName] $x $y \
+      [join [lmap iterm $group {[$iterm getInst] getName}] {, }]]
+  }
+}
+puts $summary "clock slew: [dict size $clock_slew_nets] nets, $clock_buffers buffers"
 
 # HOLD
 # One hold buffer in front of each endpoint under the margin in each round,
@@ -432,6 +510,29 @@ if {[dict size $changed]} {
   legalize $changed
 }
 puts $summary "[dict size $changed] cells added or changed, [dict size $rerouted] nets to reroute"
+# Each net to reroute has one driver and at least one load, so that no
+# edit above is found only at the end of the route.
+dict for {name net} $rerouted {
+  set drivers 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  if {$drivers != 1 || $loads < 1} {
+    error "$name has $drivers drivers and $loads loads after the repairs"
+  }
+}
 dict for {name net} $rerouted {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -61,8 +61,10 @@ top_ECO_ROUTE_SCRIPT := flow/eco_route_top.tcl
 # the bank's fill registers, so the setup repair aims 15 ps over zero.
 # A chained buffer stays when its input slew is over half the limit, since
 # its driver takes on the wire below it (see flow/eco_fix_top.tcl).
+# Clock nets over the slew limit less ECO_SLEW_MARGIN take a buffer of the
+# tree's cell for each group of far pins no wider than 50 um.
 top_FIX_SETTINGS := FIX_HOLD_MARGIN=8 FIX_SETUP_MARGIN=15 FIX_CHAIN_DISTANCE=5 FIX_CHAIN_SLEW=160 SLEW_LIMIT=320 \
-  FIX_SLEW_BUFFER=BUFx6f_ASAP7_75t_L
+  FIX_SLEW_BUFFER=BUFx6f_ASAP7_75t_L FIX_CLOCK_BUFFER=BUFx12_ASAP7_75t_L FIX_CLOCK_SPAN=50
 bank_FINAL_INPUT := eco.odb
 top_FINAL_INPUT := fix.odb
 top_ECO_ROUTE_FILES := flow/eco_window.tcl
