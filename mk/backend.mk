@@ -66,7 +66,12 @@ top_ECO_ROUTE_SCRIPT := flow/eco_route_top.tcl
 top_FIX_SETTINGS := FIX_HOLD_MARGIN=8 FIX_SETUP_MARGIN=15 FIX_CHAIN_DISTANCE=5 FIX_CHAIN_SLEW=160 SLEW_LIMIT=320 \
   FIX_SLEW_BUFFER=BUFx6f_ASAP7_75t_L FIX_CLOCK_BUFFER=BUFx12_ASAP7_75t_L FIX_CLOCK_SPAN=50
 bank_FINAL_INPUT := eco.odb
-top_FINAL_INPUT := fix.odb
+top_FINAL_INPUT := swap.odb
+# R18's sign-off run read hold -5.5 ps at SS in every mode from
+# sd_req_pool_page[16] to sd_pool_page[16]_reg/D, whose last data cell is
+# place23640, a BUFx3 in LVT that drives only that pin; its RVT twin is
+# slower and keeps the wires.
+top_VT_SWAPS := place23640:BUFx3_ASAP7_75t_R
 top_ECO_ROUTE_FILES := flow/eco_window.tcl
 top_ECO_EXTRACT := 1
 # Threshold swaps: the bank lets the resizer choose them (flow/eco.tcl),
@@ -135,6 +140,14 @@ $(2)/fix.sum: $(2)/eco.odb $(6) flow-force
 
 $(2)/fix.odb: $(2)/fix.sum
 	$$($(3)) $$($(1)_ECO_ROUTE_SETTINGS) $$($(1)_FIX_SETTINGS) $$(OPENROAD) -log $(2)/logs/eco_fix.log flow/eco_fix_top.tcl
+
+# Threshold swaps named from a sign-off report, on the last timing ECO's
+# routed database (see flow/eco_vt_swap.tcl).
+$(2)/swap.sum: $(2)/fix.odb flow-force
+	$$(call stamp,$$(filter-out flow-force,$$^) flow/eco_vt_swap.tcl,$$($(1)_VT_SWAPS))
+
+$(2)/swap.odb: $(2)/swap.sum
+	$$($(3)) VT_SWAPS="$$($(1)_VT_SWAPS)" $$(OPENROAD) -log $(2)/logs/swap.log flow/eco_vt_swap.tcl
 
 $(2)/final.sum: $(2)/$$($(1)_FINAL_INPUT) $(6) flow-force
 	$$(call stamp,$$(filter-out flow-force,$$^) flow/finish.tcl flow/kit.tcl $$($(4)),$$(FINISH_SETTINGS))
