@@ -630,3 +630,8 @@ mutants                     29 of 30, 20 of 20  29 of 30, 20 of 20
 The record check wrote B15's figures to runs/signoff.csv. The power and the
 IR drop are estimates, since the SRAM models are typical only. The worst
 slew at SS is 0.1 ps under the limit, on ``_40878_/A2``.
+
+The whole run was made again on a4d37a0, whose bench adds test=set_flood to
+the line_victim run (``signoff run signoff/fmc_bank.toml -j 4 --record``,
+about 18 minutes while the top's ECO routed): SIGNOFF PASS with 28 checks,
+and its figures in runs/signoff.csv are the same as the first run's.

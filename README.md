@@ -26,8 +26,16 @@ flow, ended at SS setup -8.6 ps with three slew pins. B15, with a
 routability-driven placement and the read-issue count beside the head
 select, ends its whole sign-off run in SIGNOFF PASS with 28 checks: setup
 +11.6 ps at SS, hold +9.7 ps (runs/bank_route.rst, B15). The top R18, on
-B15's views, is routed to zero violations (runs/top_route.rst, R18); its
-ECO steps, final stage and sign-off run are still to come.
+B15's views, went to GDS with the last timing ECO mended for driver pins
+and clock-net slew (3677bde) and one threshold swap on its routed database
+(R18b, b8e9a41). R18b's whole sign-off run passed every check that had
+ended but electrical, which failed only on a pending row with nothing left
+under it (the row is now removed, and electrical alone then passes): setup
++5.9 ps at SS, hold +4.5 ps (SS) and +2.5 ps (FF), 0 slew pins, drc and lvs
+pass. Its faults and record checks had not ended when the records were
+written, and its verdict cannot be SIGNOFF PASS. Flat timing across both
+levels passes func and bist and misses hold in shift on input-port paths
+by up to 6.3 ps (runs/top_route.rst, R18 and R18b).
 
 The earlier RTL's layouts stay on record: the bank B12 ended its whole
 sign-off run in SIGNOFF PASS with 28 checks (runs/bank_route.rst, B12), and
@@ -49,7 +57,7 @@ placement.
 |---|---|---|---|
 | core clock, bank | 1.0 GHz, placed worst slack at least -50 ps | mended RTL: -1.5 ps (TNS -2.7 ps) on B15; earlier RTL: 0.0 ps with the response box (B11, B12); -0.2 ps (TNS -0.2 ps) with the read data register alone | runs/bank_route.rst B15, e970256; B12, bcb6b13; B9, 4240ffa |
 | core clock, top | 1.0 GHz, placed worst slack at least -50 ps | mended RTL: -4.4 ps (TNS -5.7 ps) on R18's placement; earlier RTL: -9.0 ps (TNS -11.0 ps) with the fill data registers in their column; -14.4 ps (TNS -22.6 ps) on T20; -1.3 ps (TNS -2.0 ps) on the earlier views | runs/top_route.rst R18; T22, 1f98053; R11 (placement T20), 67ae97f; R10 (T19), d740f7d |
-| setup and hold at SS and FF, every mode, routed | slack not negative | mended RTL: bank B15 (sign-off): setup +11.6 ps at SS, hold +9.7 ps; bank B13 (final report): setup -8.6 ps; earlier RTL: bank B12 (sign-off): setup +9.1 ps at SS, hold +9.6 ps at FF; top R17 on B12 (sign-off run with --only): setup +10.8 ps at SS, hold +6.3 ps, every item of the slack check passes; top R16c on B12 (sign-off run with --only): setup -15.9 ps at SS (2 endpoints, fill take register into bank 0), hold -7.4 ps (SS, 7 endpoints, shootdown page inputs), -2.9 ps (TT), -14.8 ps (FF, 3 endpoints, a merge scan path); top R16b on B12 (sign-off run with --only): setup -23.4 ps at SS (2 endpoints, fill id into bank 0), hold -0.2 ps (TT), -19.5 ps (FF, 7 endpoints, fill inputs); flat across both levels on R16b and B12: SS setup -34.5 ps (160 endpoints into bank 0's fill registers), FF hold -18.8 ps, shift FF hold -30.0 ps; top R15 on B12 (whole sign-off run): setup -20.2 ps at SS (5 endpoints, fill data inputs), hold -7.3 ps (SS), -3.4 ps (TT), -25.8 ps (FF, 19 endpoints); flat across both levels on R15 and B12: SS setup -20.2 ps, FF hold -25.8 ps (func), -31.7 ps (shift, scan_in into bank 0); top R14 on B9 (sign-off run with --only): setup -0.3 ps at SS (2 endpoints), hold -5.5 ps (SS), -14.4 ps (FF); flat across both levels on R14 and B9: SS setup -2.2 ps, boundary setup at least +5.9 ps; bank B9 (read data register, no response box): setup -62.1 ps at SS from rsp_ready (sign-off); top R10 (its own final report, extracted): SS setup +6.1 ps, FF hold -25.7 ps (TNS -134.8 ps); flat across both levels: SS setup -86.7 ps in func and bist (fill data into bank 0), FF hold -25.7 ps | runs/bank_route.rst B15, e970256, and B13; runs/top_route.rst R17, b00f699; runs/bank_route.rst B12, bcb6b13; runs/top_route.rst R16c, 62e7039; runs/top_route.rst R16, 13fd597; runs/top_route.rst R15, 2bb15e7; scripts/flat_timing.py on R16b, R15 and B12; runs/top_route.rst R14, f88a1a5; runs/bank_route.rst B9; runs/top_route.rst R10, d740f7d; scripts/flat_timing.py on R14 and B9, R10 and B8 |
+| setup and hold at SS and FF, every mode, routed | slack not negative | mended RTL: top R18b on B15 (whole sign-off run): setup +5.9 ps at SS, hold +4.5 ps (SS), +8.7 ps (TT), +2.5 ps (FF), every mode; flat across both levels on R18b and B15: func and bist pass (setup +5.9 ps, hold +2.5 ps at FF), shift hold -5.6 ps (SS, 7 endpoints) and -6.3 ps (FF, 25 endpoints) on input-port paths; top R18 (whole sign-off run): hold -5.5 ps at SS on one input path; bank B15 (sign-off): setup +11.6 ps at SS, hold +9.7 ps; bank B13 (final report): setup -8.6 ps; earlier RTL: bank B12 (sign-off): setup +9.1 ps at SS, hold +9.6 ps at FF; top R17 on B12 (sign-off run with --only): setup +10.8 ps at SS, hold +6.3 ps, every item of the slack check passes; top R16c on B12 (sign-off run with --only): setup -15.9 ps at SS (2 endpoints, fill take register into bank 0), hold -7.4 ps (SS, 7 endpoints, shootdown page inputs), -2.9 ps (TT), -14.8 ps (FF, 3 endpoints, a merge scan path); top R16b on B12 (sign-off run with --only): setup -23.4 ps at SS (2 endpoints, fill id into bank 0), hold -0.2 ps (TT), -19.5 ps (FF, 7 endpoints, fill inputs); flat across both levels on R16b and B12: SS setup -34.5 ps (160 endpoints into bank 0's fill registers), FF hold -18.8 ps, shift FF hold -30.0 ps; top R15 on B12 (whole sign-off run): setup -20.2 ps at SS (5 endpoints, fill data inputs), hold -7.3 ps (SS), -3.4 ps (TT), -25.8 ps (FF, 19 endpoints); flat across both levels on R15 and B12: SS setup -20.2 ps, FF hold -25.8 ps (func), -31.7 ps (shift, scan_in into bank 0); top R14 on B9 (sign-off run with --only): setup -0.3 ps at SS (2 endpoints), hold -5.5 ps (SS), -14.4 ps (FF); flat across both levels on R14 and B9: SS setup -2.2 ps, boundary setup at least +5.9 ps; bank B9 (read data register, no response box): setup -62.1 ps at SS from rsp_ready (sign-off); top R10 (its own final report, extracted): SS setup +6.1 ps, FF hold -25.7 ps (TNS -134.8 ps); flat across both levels: SS setup -86.7 ps in func and bist (fill data into bank 0), FF hold -25.7 ps | runs/top_route.rst R18b, b8e9a41, and R18, 3677bde; scripts/flat_timing.py on R18b and B15; runs/bank_route.rst B15, e970256, and B13; runs/top_route.rst R17, b00f699; runs/bank_route.rst B12, bcb6b13; runs/top_route.rst R16c, 62e7039; runs/top_route.rst R16, 13fd597; runs/top_route.rst R15, 2bb15e7; scripts/flat_timing.py on R16b, R15 and B12; runs/top_route.rst R14, f88a1a5; runs/bank_route.rst B9; runs/top_route.rst R10, d740f7d; scripts/flat_timing.py on R14 and B9, R10 and B8 |
 | read-hit throughput | one 64-byte hit every 2 cycles | 2.00 cycles per hit (2.49 for a stream that stays in one bank) | sign-off bench figures on B12, runs/signoff.csv |
 | read-hit latency | at most 11 cycles | 9 cycles | sign-off bench figures on B12, runs/signoff.csv |
 | BIST of all 37 SRAMs | within 30,000 cycles | 2,641 cycles on RTL; the bench passes on the bank's final netlist (gatesim on B12, 24 of 24 items) and on the top's synthesis and final netlists (gatesim on R10, 24 of 24 items) | bench bist, d740f7d; sign-off gatesim on B12 and R10 |
@@ -61,7 +69,7 @@ placement.
 | static IR drop | 3% per rail: 1.0% in a bank, 2.0% at the top | bank 0.52% VDD, 0.41% VSS (sign-off on B15; 0.54% and 0.73% on B12); top R14 1.79% VDD, 1.63% VSS (sign-off ir, passes; estimate, since the SRAM powers rest on typical models); R10 on the old grid 4.26% VDD | sign-off on B15 and B12; sign-off run with --only on R14, 2bc42b0 |
 | coverage | 90% of lines and branches | bank 100% of lines (578) and branches (299) on a8d7099; top 100% of lines (1,335) and branches (657) on fddbe9e; no exclusion (sign-off coverage on the mended RTL) | runs/function_checks.rst, RTL mends after the freeze |
 | mutants | 85% of 30, 70% of 20 in control | bank 29 of 30, control 20 of 20; top 29 of 30, control 19 of 20 (sign-off mutants on the mended RTL of a8d7099, with test=set_flood); frozen RTL: top control 18 of 20 | runs/function_checks.rst, RTL mends after the freeze and RTL freeze |
-| sign-off | SIGNOFF PASS at every level | mended RTL: bank B15: SIGNOFF PASS, 28 checks (the bank's rows in runs/signoff.csv); top: no run yet; earlier RTL: bank B12: SIGNOFF PASS, 28 checks (gatesim, equiv, rtl, drc, lvs, ir, clocks and mutants among them); bank B9: SIGNOFF FAIL on slack, electrical and record; top R17 (--only slack, clocks, electrical): slack and clocks pass, electrical open on 1 slew pin at SS (place17972/A 334.5 ps); top R16a (on B12's views, whole run with --record, the top's rows in runs/signoff.csv): SIGNOFF OPEN, 27 passed (faults and levels among them), slack (setup -30.9 ps, FF hold -20.5 ps), clocks (port skew 50.9 ps, clock-pin slew 64.3 ps at TT) and electrical (11 slew pins) open; top R16c (--only slack, clocks, electrical): setup -15.9 ps, hold -7.4 ps (SS), -14.8 ps (FF), clocks passes (port skew 44.8 ps at most, at TT; clock-pin slew 40.0 ps at TT), 2 slew pins at SS; top R16b (--only slack, clocks, electrical): setup -23.4 ps, FF hold -19.5 ps, port skew 51.1 ps, clock-pin slew passes, 15 slew pins; top R15 (on B12's views, whole run): SIGNOFF FAIL, 25 passed (drc, lvs, equiv, gatesim, rtl, mutants, crossings, ir, sdc, constrained among them), slack, clocks and electrical open, faults open on the own target check, levels failed on a pending row left with nothing under it, no --record; top R14 (on B9's views): runs with --only, placement, grid, lvs, parasitics, corners, power, macros, routing, drc (258 rules), ir (1.79% VDD, 1.63% VSS), sdc, constrained and exceptions pass; clocks fails on clock-pin slew at TT (102 ps, merge leaves) while its port-register items pass (45.5 ps); slack fails (setup -0.3 ps, hold -14.4 ps at FF) and electrical (19 slew pins at SS below the merge's bank 3 gates); the rest had not ended by landing; top R10: no whole run; in runs with --only, lock, size, structure, equiv, rtl, gatesim, placement, power, lvs, crossings, parasitics, corners and grid pass; slack fails on hold (FF -25.7 ps, TT -2.6 ps), electrical on slew (test_mode net), ir at 4.26% on VDD and 3.49% on VSS (2% share); drc and the rest had not ended by landing | runs/bank_route.rst B15, B12 and B9; runs/top_route.rst R17, R16c, R16, R15, R14 and R10; runs/signoff.csv; signoff/pending |
+| sign-off | SIGNOFF PASS at every level | mended RTL: bank B15: SIGNOFF PASS, 28 checks (the bank's rows in runs/signoff.csv; again on a4d37a0 with test=set_flood); top R18b (whole run with --record): 29 checks passed (slack, clocks, drc, lvs, ir, routing, gatesim, mutants among them), electrical failed only on its stale pending row (removed since; --only electrical then passes 19 of 19), faults and record not ended at landing, so no verdict; top R18: slack missed hold by 5.5 ps at SS on one input path, electrical as in R18b; earlier RTL: bank B12: SIGNOFF PASS, 28 checks (gatesim, equiv, rtl, drc, lvs, ir, clocks and mutants among them); bank B9: SIGNOFF FAIL on slack, electrical and record; top R17 (--only slack, clocks, electrical): slack and clocks pass, electrical open on 1 slew pin at SS (place17972/A 334.5 ps); top R16a (on B12's views, whole run with --record, the top's rows in runs/signoff.csv): SIGNOFF OPEN, 27 passed (faults and levels among them), slack (setup -30.9 ps, FF hold -20.5 ps), clocks (port skew 50.9 ps, clock-pin slew 64.3 ps at TT) and electrical (11 slew pins) open; top R16c (--only slack, clocks, electrical): setup -15.9 ps, hold -7.4 ps (SS), -14.8 ps (FF), clocks passes (port skew 44.8 ps at most, at TT; clock-pin slew 40.0 ps at TT), 2 slew pins at SS; top R16b (--only slack, clocks, electrical): setup -23.4 ps, FF hold -19.5 ps, port skew 51.1 ps, clock-pin slew passes, 15 slew pins; top R15 (on B12's views, whole run): SIGNOFF FAIL, 25 passed (drc, lvs, equiv, gatesim, rtl, mutants, crossings, ir, sdc, constrained among them), slack, clocks and electrical open, faults open on the own target check, levels failed on a pending row left with nothing under it, no --record; top R14 (on B9's views): runs with --only, placement, grid, lvs, parasitics, corners, power, macros, routing, drc (258 rules), ir (1.79% VDD, 1.63% VSS), sdc, constrained and exceptions pass; clocks fails on clock-pin slew at TT (102 ps, merge leaves) while its port-register items pass (45.5 ps); slack fails (setup -0.3 ps, hold -14.4 ps at FF) and electrical (19 slew pins at SS below the merge's bank 3 gates); the rest had not ended by landing; top R10: no whole run; in runs with --only, lock, size, structure, equiv, rtl, gatesim, placement, power, lvs, crossings, parasitics, corners and grid pass; slack fails on hold (FF -25.7 ps, TT -2.6 ps), electrical on slew (test_mode net), ir at 4.26% on VDD and 3.49% on VSS (2% share); drc and the rest had not ended by landing | runs/bank_route.rst B15, B12 and B9; runs/top_route.rst R18b, R18, R17, R16c, R16, R15, R14 and R10; runs/signoff.csv; signoff/pending |
 
 Closed so far: the specification and review table, the Murphi models of the
 line protocol, the full RTL with 37 collared SRAMs, the bench and its mutant
@@ -71,12 +79,11 @@ balanced across both levels, the bank to GDS and views with SIGNOFF PASS
 (B8), and the top routed with no violation to its final database and GDS
 (R10).
 
-Open: the layout of the mended RTL at both levels and a whole sign-off
-run at each level on it (runs/bank_route.rst, B13 and B15). The rows of
-signoff/pending say what each check lacks. On the earlier RTL, R17 left one
-slew pin at SS (place17972/A at 334.5 ps against 320) and flat timing
-passed 5 of 6 sessions, missing hold by 5.8 ps in shift at SS on five
-shootdown page inputs.
+Open: a whole sign-off run of the top R18b that ends, with its pending
+row on electrical gone, and flat timing in shift, which misses hold by up to
+6.3 ps on input-port paths where the script counts port budgets from
+another register than sign-off does (runs/top_route.rst, R18b). The rows of
+signoff/pending say what each check lacks.
 
 The RTL was frozen at 4240ffa (runs/function_checks.rst, RTL freeze) and
 changed since only for failing bench cases and one timing report, each
