@@ -117,11 +117,6 @@ if {$::clock_tree_built} {
   }
   set_disable_timing $clock_pins
 }
-set text [captured {read_sdc $::env(TOP_SDC)}]
-if {[llength $clock_pins]} {
-  unset_disable_timing $clock_pins
-}
-
 # OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
 # which leaves every register behind a gate untimed in shift. The test inputs
 # are therefore held at their loads, and the gates' SE pins stay free.
@@ -154,11 +149,35 @@ proc hold_except_gates {port value} {
   return $held
 }
 
-if {$mode eq "shift"} {
-  foreach port {scan_en test_mode} {
-    unset_case_analysis [get_ports $port]
-    record held $port [hold_except_gates $port 1]
+# The SDC picks its reference register right after its case analysis, so in
+# shift the test inputs are held at their loads while it is read. Held at the
+# ports instead, they would stop the clock at every gate, and the reference
+# would come from the ungated registers alone (on R18b, rf_req_write_reg at SS,
+# whose clock comes about 10 ps before the func reference's), while sign-off's
+# timer passes the clock through the gates in shift and takes the same
+# reference as in func.
+proc names {objects} {
+  set found {}
+  foreach object $objects {
+    lappend found [get_full_name $object]
   }
+  return [lsort $found]
+}
+rename set_case_analysis sdc_case_analysis
+proc set_case_analysis {value objects} {
+  if {$::mode eq "shift" && $value == 1 && [names $objects] eq {scan_en test_mode}} {
+    foreach port [names $objects] {
+      record held $port [hold_except_gates $port 1]
+    }
+  } else {
+    sdc_case_analysis $value $objects
+  }
+}
+set text [captured {read_sdc $::env(TOP_SDC)}]
+rename set_case_analysis {}
+rename sdc_case_analysis set_case_analysis
+if {[llength $clock_pins]} {
+  unset_disable_timing $clock_pins
 }
 
 # The top's SDC derates only its own SRAMs. The banks' SRAMs have the same

@@ -34,8 +34,9 @@ under it (the row is now removed, and electrical alone then passes): setup
 +5.9 ps at SS, hold +4.5 ps (SS) and +2.5 ps (FF), 0 slew pins, drc and lvs
 pass. Its faults and record checks had not ended when the records were
 written, and its verdict cannot be SIGNOFF PASS. Flat timing across both
-levels passes func and bist and misses hold in shift on input-port paths
-by up to 6.3 ps (runs/top_route.rst, R18 and R18b).
+levels passes all three modes at SS and FF (setup +5.9 ps, hold +2.5 ps at
+FF), now that its shift session picks the port reference register as
+sign-off does (runs/top_route.rst, R18 and R18b).
 
 The earlier RTL's layouts stay on record: the bank B12 ended its whole
 sign-off run in SIGNOFF PASS with 28 checks (runs/bank_route.rst, B12), and
@@ -57,7 +58,7 @@ placement.
 |---|---|---|---|
 | core clock, bank | 1.0 GHz, placed worst slack at least -50 ps | mended RTL: -1.5 ps (TNS -2.7 ps) on B15; earlier RTL: 0.0 ps with the response box (B11, B12); -0.2 ps (TNS -0.2 ps) with the read data register alone | runs/bank_route.rst B15, e970256; B12, bcb6b13; B9, 4240ffa |
 | core clock, top | 1.0 GHz, placed worst slack at least -50 ps | mended RTL: -4.4 ps (TNS -5.7 ps) on R18's placement; earlier RTL: -9.0 ps (TNS -11.0 ps) with the fill data registers in their column; -14.4 ps (TNS -22.6 ps) on T20; -1.3 ps (TNS -2.0 ps) on the earlier views | runs/top_route.rst R18; T22, 1f98053; R11 (placement T20), 67ae97f; R10 (T19), d740f7d |
-| setup and hold at SS and FF, every mode, routed | slack not negative | mended RTL: top R18b on B15 (whole sign-off run): setup +5.9 ps at SS, hold +4.5 ps (SS), +8.7 ps (TT), +2.5 ps (FF), every mode; flat across both levels on R18b and B15: func and bist pass (setup +5.9 ps, hold +2.5 ps at FF), shift hold -5.6 ps (SS, 7 endpoints) and -6.3 ps (FF, 25 endpoints) on input-port paths; top R18 (whole sign-off run): hold -5.5 ps at SS on one input path; bank B15 (sign-off): setup +11.6 ps at SS, hold +9.7 ps; bank B13 (final report): setup -8.6 ps; earlier RTL: bank B12 (sign-off): setup +9.1 ps at SS, hold +9.6 ps at FF; top R17 on B12 (sign-off run with --only): setup +10.8 ps at SS, hold +6.3 ps, every item of the slack check passes; top R16c on B12 (sign-off run with --only): setup -15.9 ps at SS (2 endpoints, fill take register into bank 0), hold -7.4 ps (SS, 7 endpoints, shootdown page inputs), -2.9 ps (TT), -14.8 ps (FF, 3 endpoints, a merge scan path); top R16b on B12 (sign-off run with --only): setup -23.4 ps at SS (2 endpoints, fill id into bank 0), hold -0.2 ps (TT), -19.5 ps (FF, 7 endpoints, fill inputs); flat across both levels on R16b and B12: SS setup -34.5 ps (160 endpoints into bank 0's fill registers), FF hold -18.8 ps, shift FF hold -30.0 ps; top R15 on B12 (whole sign-off run): setup -20.2 ps at SS (5 endpoints, fill data inputs), hold -7.3 ps (SS), -3.4 ps (TT), -25.8 ps (FF, 19 endpoints); flat across both levels on R15 and B12: SS setup -20.2 ps, FF hold -25.8 ps (func), -31.7 ps (shift, scan_in into bank 0); top R14 on B9 (sign-off run with --only): setup -0.3 ps at SS (2 endpoints), hold -5.5 ps (SS), -14.4 ps (FF); flat across both levels on R14 and B9: SS setup -2.2 ps, boundary setup at least +5.9 ps; bank B9 (read data register, no response box): setup -62.1 ps at SS from rsp_ready (sign-off); top R10 (its own final report, extracted): SS setup +6.1 ps, FF hold -25.7 ps (TNS -134.8 ps); flat across both levels: SS setup -86.7 ps in func and bist (fill data into bank 0), FF hold -25.7 ps | runs/top_route.rst R18b, b8e9a41, and R18, 3677bde; scripts/flat_timing.py on R18b and B15; runs/bank_route.rst B15, e970256, and B13; runs/top_route.rst R17, b00f699; runs/bank_route.rst B12, bcb6b13; runs/top_route.rst R16c, 62e7039; runs/top_route.rst R16, 13fd597; runs/top_route.rst R15, 2bb15e7; scripts/flat_timing.py on R16b, R15 and B12; runs/top_route.rst R14, f88a1a5; runs/bank_route.rst B9; runs/top_route.rst R10, d740f7d; scripts/flat_timing.py on R14 and B9, R10 and B8 |
+| setup and hold at SS and FF, every mode, routed | slack not negative | mended RTL: top R18b on B15 (whole sign-off run): setup +5.9 ps at SS, hold +4.5 ps (SS), +8.7 ps (TT), +2.5 ps (FF), every mode; flat across both levels on R18b and B15: func, bist and shift pass (setup +5.9 ps at SS, hold +4.5 ps at SS and +2.5 ps at FF); before the shift session's reference was mended, shift hold -5.6 ps (SS) and -6.3 ps (FF) on input-port paths; top R18 (whole sign-off run): hold -5.5 ps at SS on one input path; bank B15 (sign-off): setup +11.6 ps at SS, hold +9.7 ps; bank B13 (final report): setup -8.6 ps; earlier RTL: bank B12 (sign-off): setup +9.1 ps at SS, hold +9.6 ps at FF; top R17 on B12 (sign-off run with --only): setup +10.8 ps at SS, hold +6.3 ps, every item of the slack check passes; top R16c on B12 (sign-off run with --only): setup -15.9 ps at SS (2 endpoints, fill take register into bank 0), hold -7.4 ps (SS, 7 endpoints, shootdown page inputs), -2.9 ps (TT), -14.8 ps (FF, 3 endpoints, a merge scan path); top R16b on B12 (sign-off run with --only): setup -23.4 ps at SS (2 endpoints, fill id into bank 0), hold -0.2 ps (TT), -19.5 ps (FF, 7 endpoints, fill inputs); flat across both levels on R16b and B12: SS setup -34.5 ps (160 endpoints into bank 0's fill registers), FF hold -18.8 ps, shift FF hold -30.0 ps; top R15 on B12 (whole sign-off run): setup -20.2 ps at SS (5 endpoints, fill data inputs), hold -7.3 ps (SS), -3.4 ps (TT), -25.8 ps (FF, 19 endpoints); flat across both levels on R15 and B12: SS setup -20.2 ps, FF hold -25.8 ps (func), -31.7 ps (shift, scan_in into bank 0); top R14 on B9 (sign-off run with --only): setup -0.3 ps at SS (2 endpoints), hold -5.5 ps (SS), -14.4 ps (FF); flat across both levels on R14 and B9: SS setup -2.2 ps, boundary setup at least +5.9 ps; bank B9 (read data register, no response box): setup -62.1 ps at SS from rsp_ready (sign-off); top R10 (its own final report, extracted): SS setup +6.1 ps, FF hold -25.7 ps (TNS -134.8 ps); flat across both levels: SS setup -86.7 ps in func and bist (fill data into bank 0), FF hold -25.7 ps | runs/top_route.rst R18b, b8e9a41, and R18, 3677bde; scripts/flat_timing.py on R18b and B15; runs/bank_route.rst B15, e970256, and B13; runs/top_route.rst R17, b00f699; runs/bank_route.rst B12, bcb6b13; runs/top_route.rst R16c, 62e7039; runs/top_route.rst R16, 13fd597; runs/top_route.rst R15, 2bb15e7; scripts/flat_timing.py on R16b, R15 and B12; runs/top_route.rst R14, f88a1a5; runs/bank_route.rst B9; runs/top_route.rst R10, d740f7d; scripts/flat_timing.py on R14 and B9, R10 and B8 |
 | read-hit throughput | one 64-byte hit every 2 cycles | 2.00 cycles per hit (2.49 for a stream that stays in one bank) | sign-off bench figures on B12, runs/signoff.csv |
 | read-hit latency | at most 11 cycles | 9 cycles | sign-off bench figures on B12, runs/signoff.csv |
 | BIST of all 37 SRAMs | within 30,000 cycles | 2,641 cycles on RTL; the bench passes on the bank's final netlist (gatesim on B12, 24 of 24 items) and on the top's synthesis and final netlists (gatesim on R10, 24 of 24 items) | bench bist, d740f7d; sign-off gatesim on B12 and R10 |
@@ -80,10 +81,8 @@ balanced across both levels, the bank to GDS and views with SIGNOFF PASS
 (R10).
 
 Open: a whole sign-off run of the top R18b that ends, with its pending
-row on electrical gone, and flat timing in shift, which misses hold by up to
-6.3 ps on input-port paths where the script counts port budgets from
-another register than sign-off does (runs/top_route.rst, R18b). The rows of
-signoff/pending say what each check lacks.
+row on electrical gone (runs/top_route.rst, R18b). signoff/pending is
+empty.
 
 The RTL was frozen at 4240ffa (runs/function_checks.rst, RTL freeze) and
 changed since only for failing bench cases and one timing report, each
