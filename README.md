@@ -62,11 +62,11 @@ placement.
 | read-hit throughput | one 64-byte hit every 2 cycles | 2.00 cycles per hit (2.49 for a stream that stays in one bank) | sign-off bench figures on B12, runs/signoff.csv |
 | read-hit latency | at most 11 cycles | 9 cycles | sign-off bench figures on B12, runs/signoff.csv |
 | BIST of all 37 SRAMs | within 30,000 cycles | 2,641 cycles on RTL; the bench passes on the bank's final netlist (gatesim on B12, 24 of 24 items) and on the top's synthesis and final netlists (gatesim on R10, 24 of 24 items) | bench bist, d740f7d; sign-off gatesim on B12 and R10 |
-| placed cells | about 112,000 (estimate) | mended RTL: 169,812 after placement on B15 and R18 (4 x 34,972 + 29,924); earlier RTL: 164,218 after placement on B9 and T22 (4 x 33,810 + 28,978); 161,474 on B8 and T19 (4 x 33,707 + 26,646); 189,870 in the final databases of R14 and B9 with the tree, repair and hold buffers (scripts/level_targets.py; 184,410 on R10 and B8), with `MISS_ENTRIES` at its lower bound of 8 | B15, R18 (flow reports); B9, T22; B8 (placement of B7), T19, R10 |
-| partition utilization | 56% | 55.5% placed, 57% routed | scripts/check_targets.py on B5 |
-| channels between partitions | at most 10 um | 10.0 um | scripts/check_targets.py on T12; the banks stand as before on T16 |
-| SLVT share | at most 32% of cells | 5.7% of 209,585 cells over all levels, final (scripts/level_targets.py on R14 with B9; 6.4% on R10 with B8); bank 5.0%, top 4.3% placed | R14 with B9, R10 with B8; flow reports on B11 and T22 |
-| scan | 8 chains per instance and 8 at the top, within 10% | 40 chains of 744 to 752 flops (1.011) on B9 and T22; 685 to 745 (1.088) on B8 and T19; every bank chain shifted in B12's final netlist (make scan-sim-bank: 8 chains, 6,010 flops, 1,568 shift cycles); the top's chain shift not run on R10 | flow scan reports on B9 and T22, B8 and T19; make scan-sim-bank on B12 |
+| placed cells | about 112,000 (estimate) | mended RTL: 169,812 after placement on B15 and R18 (4 x 34,972 + 29,924); 191,604 in the final databases of R18b and B15 with the tree, repair and hold buffers (4 x 38,422 + 37,916, scripts/level_targets.py); earlier RTL: 164,218 after placement on B9 and T22 (4 x 33,810 + 28,978); 161,474 on B8 and T19 (4 x 33,707 + 26,646); 189,870 in the final databases of R14 and B9 with the tree, repair and hold buffers (scripts/level_targets.py; 184,410 on R10 and B8), with `MISS_ENTRIES` at its lower bound of 8 | B15, R18 (flow reports); B9, T22; B8 (placement of B7), T19, R10 |
+| partition utilization | 56% | mended RTL: 55.9% placed (B15); earlier RTL: 55.5% placed, 57% routed | scripts/check_targets.py on B15 (through scripts/level_targets.py) and on B5 |
+| channels between partitions | at most 10 um | 10.0 um | scripts/check_targets.py on R18 (through scripts/level_targets.py) and T12 |
+| SLVT share | at most 32% of cells | mended RTL: 5.3% of 211,319 cells over all levels, final (scripts/level_targets.py on R18b with B15); earlier RTL: 5.7% of 209,585 cells (R14 with B9; 6.4% on R10 with B8); bank 5.0%, top 4.3% placed | R18b with B15; R14 with B9, R10 with B8; flow reports on B11 and T22 |
+| scan | 8 chains per instance and 8 at the top, within 10% | 40 chains of 744 to 752 flops (1.011) on B9 and T22; 685 to 745 (1.088) on B8 and T19; every chain shifted in the final netlists of B15 and R18b (make scan-sim-bank, scan-sim-top: 8 chains of 6,010 flops in the bank, 40 chains of 30,013 flops from the top's ports, 1,568 shift cycles); earlier RTL: every bank chain shifted in B12's final netlist | flow scan reports on B9 and T22, B8 and T19; make scan-sim-bank and scan-sim-top on B15 and R18b; make scan-sim-bank on B12 |
 | static IR drop | 3% per rail: 1.0% in a bank, 2.0% at the top | bank 0.52% VDD, 0.41% VSS (sign-off on B15; 0.54% and 0.73% on B12); top R14 1.79% VDD, 1.63% VSS (sign-off ir, passes; estimate, since the SRAM powers rest on typical models); R10 on the old grid 4.26% VDD | sign-off on B15 and B12; sign-off run with --only on R14, 2bc42b0 |
 | coverage | 90% of lines and branches | bank 100% of lines (578) and branches (299) on a8d7099; top 100% of lines (1,335) and branches (657) on fddbe9e; no exclusion (sign-off coverage on the mended RTL) | runs/function_checks.rst, RTL mends after the freeze |
 | mutants | 85% of 30, 70% of 20 in control | bank 29 of 30, control 20 of 20; top 29 of 30, control 19 of 20 (sign-off mutants on the mended RTL of a8d7099, with test=set_flood); frozen RTL: top control 18 of 20 | runs/function_checks.rst, RTL mends after the freeze and RTL freeze |
