@@ -19,16 +19,16 @@ fmc_top,bench_bank_hit_interval_cycles,2.49
 fmc_top,bench_bist_cycles,2641
 fmc_top,bench_hit_interval_cycles,2
 fmc_top,bench_hit_latency_cycles,9
-fmc_top,cell_area_um2,5332.15
+fmc_top,cell_area_um2,5528.47
 fmc_top,core_area_um2,146409
 fmc_top,die_area_um2,147647
 fmc_top,excepted_endpoints,310
 fmc_top,exceptions,12
-fmc_top,hold_slack_ns,-0.020482
+fmc_top,hold_slack_ns,0.002538
 fmc_top,max_delays_ns,1
 fmc_top,period_ns,1
-fmc_top,power_mw,257.084
-fmc_top,setup_slack_ns,-0.030934
-fmc_top,synth_cells,19474
-fmc_top,timed_endpoints,43715
-fmc_top,wire_length_um,1.10767e+06
+fmc_top,power_mw,257.647
+fmc_top,setup_slack_ns,0.005941
+fmc_top,synth_cells,20027
+fmc_top,timed_endpoints,43811
+fmc_top,wire_length_um,1.12982e+06

@@ -10,9 +10,14 @@ translations and lines of a pool page. Memory BIST (March C-) runs on all 37
 SRAMs, and the design has full scan. It is built in ASAP7 for a 1.0 GHz core
 clock as four hardened bank partitions (`fmc_bank`) under a top (`fmc_top`).
 
-![Routed top with its four banks as abstracts (R10, final.def)](runs/fmc_top_final.png)
+![Routed top with its four banks as abstracts (R18, final database; R18b changes one cell's threshold flavour and keeps every wire)](runs/fmc_top_r18_final.png)
 
-The design is **not signed off**. Five rules of the interface
+![Routed bank partition (B15, final database)](runs/fmc_bank_b15_final.png)
+
+The design is **signed off** at both levels on the mended RTL: the bank
+B15 and the top R18b each end a whole run of the `signoff` command in
+SIGNOFF PASS. Every SRAM figure rests on typical-only models, so the
+slacks, power and IR drop are estimates. Five rules of the interface
 specification and the plan failed on the RTL frozen at 4240ffa, each shown
 by a bench case that fails on it, and the RTL was mended for them: the
 order of effect across two host pages of one pool page, the drop of a walk
@@ -28,12 +33,12 @@ select, ends its whole sign-off run in SIGNOFF PASS with 28 checks: setup
 +11.6 ps at SS, hold +9.7 ps (runs/bank_route.rst, B15). The top R18, on
 B15's views, went to GDS with the last timing ECO mended for driver pins
 and clock-net slew (3677bde) and one threshold swap on its routed database
-(R18b, b8e9a41). R18b's whole sign-off run passed every check that had
-ended but electrical, which failed only on a pending row with nothing left
-under it (the row is now removed, and electrical alone then passes): setup
-+5.9 ps at SS, hold +4.5 ps (SS) and +2.5 ps (FF), 0 slew pins, drc and lvs
-pass. Its faults and record checks had not ended when the records were
-written, and its verdict cannot be SIGNOFF PASS. Flat timing across both
+(R18b, b8e9a41). R18b's whole sign-off run on 338d802 ends in SIGNOFF
+PASS with 30 checks: setup +5.9 ps at SS, hold +4.5 ps (SS) and +2.5 ps
+(FF) in every mode, 0 slew pins, IR drop 1.79% (estimate), drc, lvs and
+faults pass (runs/top_route.rst, R18b; the top's rows in
+runs/signoff.csv). Both levels of the mended design are therefore signed
+off. Flat timing across both
 levels passes all three modes at SS and FF (setup +5.9 ps, hold +2.5 ps at
 FF), now that its shift session picks the port reference register as
 sign-off does (runs/top_route.rst, R18 and R18b).
@@ -67,10 +72,10 @@ placement.
 | channels between partitions | at most 10 um | 10.0 um | scripts/check_targets.py on R18 (through scripts/level_targets.py) and T12 |
 | SLVT share | at most 32% of cells | mended RTL: 5.3% of 211,319 cells over all levels, final (scripts/level_targets.py on R18b with B15); earlier RTL: 5.7% of 209,585 cells (R14 with B9; 6.4% on R10 with B8); bank 5.0%, top 4.3% placed | R18b with B15; R14 with B9, R10 with B8; flow reports on B11 and T22 |
 | scan | 8 chains per instance and 8 at the top, within 10% | 40 chains of 744 to 752 flops (1.011) on B9 and T22; 685 to 745 (1.088) on B8 and T19; every chain shifted in the final netlists of B15 and R18b (make scan-sim-bank, scan-sim-top: 8 chains of 6,010 flops in the bank, 40 chains of 30,013 flops from the top's ports, 1,568 shift cycles); earlier RTL: every bank chain shifted in B12's final netlist | flow scan reports on B9 and T22, B8 and T19; make scan-sim-bank and scan-sim-top on B15 and R18b; make scan-sim-bank on B12 |
-| static IR drop | 3% per rail: 1.0% in a bank, 2.0% at the top | bank 0.52% VDD, 0.41% VSS (sign-off on B15; 0.54% and 0.73% on B12); top R14 1.79% VDD, 1.63% VSS (sign-off ir, passes; estimate, since the SRAM powers rest on typical models); R10 on the old grid 4.26% VDD | sign-off on B15 and B12; sign-off run with --only on R14, 2bc42b0 |
+| static IR drop | 3% per rail: 1.0% in a bank, 2.0% at the top | bank 0.52% VDD, 0.41% VSS (sign-off on B15; 0.54% and 0.73% on B12); top R18b 1.79% VDD, 1.63% VSS (sign-off ir on 338d802, passes; estimate); earlier RTL: top R14 1.79% VDD, 1.63% VSS (sign-off ir, passes; estimate, since the SRAM powers rest on typical models); R10 on the old grid 4.26% VDD | sign-off on B15 and B12; sign-off on R18b, 338d802; sign-off run with --only on R14, 2bc42b0 |
 | coverage | 90% of lines and branches | bank 100% of lines (578) and branches (299) on a8d7099; top 100% of lines (1,335) and branches (657) on fddbe9e; no exclusion (sign-off coverage on the mended RTL) | runs/function_checks.rst, RTL mends after the freeze |
 | mutants | 85% of 30, 70% of 20 in control | bank 29 of 30, control 20 of 20; top 29 of 30, control 19 of 20 (sign-off mutants on the mended RTL of a8d7099, with test=set_flood); frozen RTL: top control 18 of 20 | runs/function_checks.rst, RTL mends after the freeze and RTL freeze |
-| sign-off | SIGNOFF PASS at every level | mended RTL: bank B15: SIGNOFF PASS, 28 checks (the bank's rows in runs/signoff.csv; again on a4d37a0 with test=set_flood); top R18b (whole run with --record): 29 checks passed (slack, clocks, drc, lvs, ir, routing, gatesim, mutants among them), electrical failed only on its stale pending row (removed since; --only electrical then passes 19 of 19), faults and record not ended at landing, so no verdict; top R18: slack missed hold by 5.5 ps at SS on one input path, electrical as in R18b; earlier RTL: bank B12: SIGNOFF PASS, 28 checks (gatesim, equiv, rtl, drc, lvs, ir, clocks and mutants among them); bank B9: SIGNOFF FAIL on slack, electrical and record; top R17 (--only slack, clocks, electrical): slack and clocks pass, electrical open on 1 slew pin at SS (place17972/A 334.5 ps); top R16a (on B12's views, whole run with --record, the top's rows in runs/signoff.csv): SIGNOFF OPEN, 27 passed (faults and levels among them), slack (setup -30.9 ps, FF hold -20.5 ps), clocks (port skew 50.9 ps, clock-pin slew 64.3 ps at TT) and electrical (11 slew pins) open; top R16c (--only slack, clocks, electrical): setup -15.9 ps, hold -7.4 ps (SS), -14.8 ps (FF), clocks passes (port skew 44.8 ps at most, at TT; clock-pin slew 40.0 ps at TT), 2 slew pins at SS; top R16b (--only slack, clocks, electrical): setup -23.4 ps, FF hold -19.5 ps, port skew 51.1 ps, clock-pin slew passes, 15 slew pins; top R15 (on B12's views, whole run): SIGNOFF FAIL, 25 passed (drc, lvs, equiv, gatesim, rtl, mutants, crossings, ir, sdc, constrained among them), slack, clocks and electrical open, faults open on the own target check, levels failed on a pending row left with nothing under it, no --record; top R14 (on B9's views): runs with --only, placement, grid, lvs, parasitics, corners, power, macros, routing, drc (258 rules), ir (1.79% VDD, 1.63% VSS), sdc, constrained and exceptions pass; clocks fails on clock-pin slew at TT (102 ps, merge leaves) while its port-register items pass (45.5 ps); slack fails (setup -0.3 ps, hold -14.4 ps at FF) and electrical (19 slew pins at SS below the merge's bank 3 gates); the rest had not ended by landing; top R10: no whole run; in runs with --only, lock, size, structure, equiv, rtl, gatesim, placement, power, lvs, crossings, parasitics, corners and grid pass; slack fails on hold (FF -25.7 ps, TT -2.6 ps), electrical on slew (test_mode net), ir at 4.26% on VDD and 3.49% on VSS (2% share); drc and the rest had not ended by landing | runs/bank_route.rst B15, B12 and B9; runs/top_route.rst R18b, R18, R17, R16c, R16, R15, R14 and R10; runs/signoff.csv; signoff/pending |
+| sign-off | SIGNOFF PASS at every level | mended RTL: top R18b: SIGNOFF PASS, 30 checks (whole run on 338d802 with --record); bank B15: SIGNOFF PASS, 28 checks (the bank's rows in runs/signoff.csv; again on a4d37a0 with test=set_flood); top R18b (whole run with --record): 29 checks passed (slack, clocks, drc, lvs, ir, routing, gatesim, mutants among them), electrical failed only on its stale pending row (removed since; --only electrical then passes 19 of 19), faults and record not ended at landing, so no verdict; top R18b again on 338d802 (whole run with --record, the top's rows in runs/signoff.csv): SIGNOFF PASS, 30 checks; top R18: slack missed hold by 5.5 ps at SS on one input path, electrical as in R18b; earlier RTL: bank B12: SIGNOFF PASS, 28 checks (gatesim, equiv, rtl, drc, lvs, ir, clocks and mutants among them); bank B9: SIGNOFF FAIL on slack, electrical and record; top R17 (--only slack, clocks, electrical): slack and clocks pass, electrical open on 1 slew pin at SS (place17972/A 334.5 ps); top R16a (on B12's views, whole run with --record, the top's rows in runs/signoff.csv): SIGNOFF OPEN, 27 passed (faults and levels among them), slack (setup -30.9 ps, FF hold -20.5 ps), clocks (port skew 50.9 ps, clock-pin slew 64.3 ps at TT) and electrical (11 slew pins) open; top R16c (--only slack, clocks, electrical): setup -15.9 ps, hold -7.4 ps (SS), -14.8 ps (FF), clocks passes (port skew 44.8 ps at most, at TT; clock-pin slew 40.0 ps at TT), 2 slew pins at SS; top R16b (--only slack, clocks, electrical): setup -23.4 ps, FF hold -19.5 ps, port skew 51.1 ps, clock-pin slew passes, 15 slew pins; top R15 (on B12's views, whole run): SIGNOFF FAIL, 25 passed (drc, lvs, equiv, gatesim, rtl, mutants, crossings, ir, sdc, constrained among them), slack, clocks and electrical open, faults open on the own target check, levels failed on a pending row left with nothing under it, no --record; top R14 (on B9's views): runs with --only, placement, grid, lvs, parasitics, corners, power, macros, routing, drc (258 rules), ir (1.79% VDD, 1.63% VSS), sdc, constrained and exceptions pass; clocks fails on clock-pin slew at TT (102 ps, merge leaves) while its port-register items pass (45.5 ps); slack fails (setup -0.3 ps, hold -14.4 ps at FF) and electrical (19 slew pins at SS below the merge's bank 3 gates); the rest had not ended by landing; top R10: no whole run; in runs with --only, lock, size, structure, equiv, rtl, gatesim, placement, power, lvs, crossings, parasitics, corners and grid pass; slack fails on hold (FF -25.7 ps, TT -2.6 ps), electrical on slew (test_mode net), ir at 4.26% on VDD and 3.49% on VSS (2% share); drc and the rest had not ended by landing | runs/bank_route.rst B15, B12 and B9; runs/top_route.rst R18b, R18, R17, R16c, R16, R15, R14 and R10; runs/signoff.csv; signoff/pending |
 
 Closed so far: the specification and review table, the Murphi models of the
 line protocol, the full RTL with 37 collared SRAMs, the bench and its mutant
@@ -80,9 +85,10 @@ balanced across both levels, the bank to GDS and views with SIGNOFF PASS
 (B8), and the top routed with no violation to its final database and GDS
 (R10).
 
-Open: a whole sign-off run of the top R18b that ends, with its pending
-row on electrical gone (runs/top_route.rst, R18b). signoff/pending is
-empty.
+Open: nothing on the pending list; signoff/pending is empty. The targets
+that the design misses without a pending row are listed above: the cell
+count (an estimate) stands at 191,604 against about 112,000 with
+`MISS_ENTRIES` at its lower bound.
 
 The RTL was frozen at 4240ffa (runs/function_checks.rst, RTL freeze) and
 changed since only for failing bench cases and one timing report, each
