@@ -165,8 +165,9 @@ proc names {objects} {
 }
 rename set_case_analysis sdc_case_analysis
 proc set_case_analysis {value objects} {
-  if {$::mode eq "shift" && $value == 1 && [names $objects] eq {scan_en test_mode}} {
-    foreach port [names $objects] {
+  set tested [names $objects]
+  if {$::mode eq "shift" && $value == 1 && [llength $tested] && [llength [lsearch -all -inline -not -regexp $tested {^(scan_en|test_mode)$}]] == 0} {
+    foreach port $tested {
       record held $port [hold_except_gates $port 1]
     }
   } else {
