@@ -71,7 +71,7 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=hits+xlate",
+      "+test=hits+xlate+answer_share",
       "+test=misses",
       "+test=collide+wdb_full",
       "+test=shootdown",

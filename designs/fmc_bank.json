@@ -60,7 +60,7 @@
     ],
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=hits+xlate",
+      "+test=hits+xlate+answer_share",
       "+test=misses",
       "+test=collide+wdb_full",
       "+test=shootdown",

@@ -194,6 +194,15 @@ Responses do not follow the order of the requests. Beats of different reads
 can interleave at the host response port, and the host matches every beat to
 its request by tag. The two beats of one read always come in the order above.
 
+The response port takes its beats round robin over six sources: the read
+beats of each of the four banks, write completions and translation faults.
+Read beats therefore never hold back a write's completion for long. If a
+write leaves on the remote request port at edge T, and ``host_rsp_ready`` is
+high at every edge from T on with no core reset, its completion beat is taken
+at edge T+14 at the latest, whatever reads are in flight. The bound allows
+for one earlier completion still waiting when the write leaves, and for each
+of the two, a turn of the five other sources ahead of it.
+
 A read hit usually sends its two beats in consecutive cycles. A read that
 misses sends each beat as its fill beat lands, so the first beat can be
 answered before the second has come back from the fabric.
@@ -310,7 +319,7 @@ requests to one host page waiting for one walk         one walk, whose result th
 request waiting for a walk, then any later request     the later one leaves translation after it, even on a hit
 walk results of different walks                        order free
 fill beats of different fetches                        order and interleaving free
-responses of different requests                        order and interleaving of beats free
+responses of different requests                        order and interleaving of beats free, within the completion bound of `Reads and writes`_
 remote requests of one line                            leave in the order of the host requests that caused them
 shootdown and requests to its host page                as in `Shootdown`_
 second shootdown while one is in progress              not taken until the acknowledge of the first

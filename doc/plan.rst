@@ -1012,7 +1012,7 @@ Sign-off's bench check makes 12 runs at the top, and the bank level runs the
 same bench with ``u_bank0`` as its instance. Sign-off allows no more than 12
 runs, so one run can take several cases. ``+test=hits+xlate`` runs case
 ``hits``, gives both resets together as at power-on, clears the far-end models
-and runs ``xlate``. The runs are ``hits+xlate``, ``misses``,
+and runs ``xlate``. The runs are ``hits+xlate+answer_share``, ``misses``,
 ``collide+wdb_full``, ``shootdown``, ``reset_core+reset_apb``, ``bist``,
 ``bist_fault``, ``bist_fault_top``, ``workload``, ``line_victim+set_flood``,
 ``alias_order+walk_shootdown+page_victim+replay_shootdown`` and
@@ -1035,6 +1035,10 @@ test=collide                       R1, R2 (gaps 0 to 3), R4, the fabric order of
 test=xlate                         R5 walk counts, 12 pages over the 8-entry miss table, faults on reads and writes,
                                    walk results out of order, a faulting page that later gets a translation, 7 pages
                                    in one translation set
+test=answer_share                  16 lines of every bank filled, then 400 read hits to them back to back with 100
+                                   writes to other lines of every bank mixed in and ``host_rsp_ready`` held high, a
+                                   beat taken at every edge for 900 cycles, every write completion within the bound
+                                   of the interface's Reads and writes, no fetch
 test=shootdown                     reads of the old page queued in every bank, a walk outstanding at the shootdown, a
                                    miss and a shootdown offered -3 to +6 cycles apart and then nothing (L4), writes
                                    held in every remote queue at the marker, 16 shootdowns in dense traffic, an idle
@@ -1091,6 +1095,15 @@ the write quota at the host port, the shootdown acknowledge conditions, the
 reset timing at the ports and the ports closed during BIST. A run ends only
 when everything is answered, the far ends are empty and no output is valid for
 200 cycles.
+
+A case can arm the write completion bound of the interface specification
+(section Reads and writes) for part of its script. Tags cannot be matched to
+remote writes, so the bench holds the k-th write completion taken after
+arming to the k-th remote write, and a case arms the bound only when no write
+is unanswered. The bench also fails if ``host_rsp_ready`` is low or the
+core is reset while the bound is armed, if a write completion is taken before
+its remote write has left, or if no remote write leaves at all. It prints the
+longest wait when the bound is released.
 
 A bench run can plant a fault in any SRAM model with
 ``+fmc_sram_fault=TEXT``. Every model whose instance path contains TEXT then

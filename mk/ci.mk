@@ -8,6 +8,9 @@ CI_MUTANTS ?= 1
 comma := ,
 CI_FUNCTION_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
+# The top's goals are bench figures, so CI holds them to their limits too.
+CI_TOP_CHECKS := $(CI_FUNCTION_CHECKS),goals
+
 CI_STEPS := top-function bank-function bank-place bank-early bank-targets bank-abstract top-synth top-early
 
 # A step never stops make. It leaves a .pass or .fail mark and its log, and
@@ -42,7 +45,7 @@ ci-steps: $(addprefix ci-,$(CI_STEPS))
 
 # FUNCTION
 ci-top-function:
-	$(call ci_step,top-function,signoff run signoff/fmc_top.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_DIR)/top-function)
+	$(call ci_step,top-function,signoff run signoff/fmc_top.toml --only $(CI_TOP_CHECKS) -j $(CI_THREADS) --out $(CI_DIR)/top-function)
 
 ci-bank-function:
 	$(call ci_step,bank-function,signoff run signoff/fmc_bank.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_DIR)/bank-function)

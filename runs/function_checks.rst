@@ -260,3 +260,55 @@ mutants         29 of 30, control 20 of 20    29 of 30, control 19 of 20
 
 The top's survivors are 0 and 103 and the bank's 17, each explained in the
 table above (103 is the mutation listed there as 102).
+
+Sharing of the response port
+----------------------------
+
+A one-line fault in the merge's round robin passed every CI check. With
+``!= '1`` in place of ``!= '0`` in the mask of sources after the last grant
+(``fmc_merge`` line 161), the mask is all ones after every take, so the
+merge serves its six sources in a fixed order, lowest first. Read beats then
+hold back write completions and faults for as long as any bank has a beat
+waiting. The interface allowed any order of responses, and CI did not hold
+the bench figures to their goals, so nothing failed.
+
+The interface specification now bounds the wait of a write completion
+(section Reads and writes). A write that leaves on the remote request port
+at edge T is answered by edge T+14 while ``host_rsp_ready`` is high, which
+allows one earlier completion and a turn of the five other sources ahead of
+each. The new case test=answer_share, run as
+``+test=hits+xlate+answer_share``, fills 16 lines of every bank and then
+sends 400 read hits back to back with 100 writes to other lines mixed in.
+While the bound is armed, the bench holds the k-th write completion to the
+k-th remote write and fails if ``host_rsp_ready`` falls. The workload
+figure also shows the fault, since a fixed order slows the stream of hits
+over all banks, so CI now runs the sign-off goals check at the top as well.
+
+===============================  ==============================  ==============================================
+run                              RTL as it stands                RTL with the fault (scratch copy)
+===============================  ==============================  ==============================================
+test=hits+xlate+answer_share     pass, 100 remote writes,        ``0 write completions taken by edge 5640, but
+                                 longest wait 8 edges, a beat    1 remote writes left from edge 5610 to edge
+                                 taken at 900 edges in a row     5626`` (bound 14 edges)
+bench_hit_interval_cycles        2.00 (goal 2.0 at most)         2.05, goals fails
+===============================  ==============================  ==============================================
+
+With the bound set to 7 in a scratch copy of the bench, the run fails at
+edge 6314 on the RTL as it stands (73 completions taken for 74 remote
+writes), so the check trips just below the longest wait.
+
+On this commit, ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants -j 4`` gives the same draw as before:
+
+==============  ============================  ============================
+check           fmc_bank                      fmc_top
+==============  ============================  ============================
+bench           15 of 15 items                16 of 16 items
+lines           100% (578 of 578)             100% (1,346 of 1,346)
+branches        100% (299 of 299)             100% (655 of 655)
+mutants         29 of 30, control 20 of 20    29 of 30, control 19 of 20
+==============  ============================  ============================
+
+The survivors are again 0 and 103 at the top and 17 in the bank. The sign-off
+runs of the layouts (B15 and R18b) were made with the bench before this
+case. The new case has not been run on their netlists.

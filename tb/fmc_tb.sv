@@ -337,6 +337,75 @@ module fmc_tb;
       host.write_log_checked++;
     end
 
+  // WRITE COMPLETION BOUND
+  // The k-th write completion taken after arming is held to the k-th remote
+  // write, since tags cannot be matched to remote writes. Arming therefore
+  // requires that no write is unanswered, so every completion counted belongs
+  // to a write that left while the bound was armed.
+  localparam int COMPLETION_BOUND = 14;
+
+  bit     bound_armed = 0;
+  longint bound_from = 0;
+  longint bound_left [$];        // edges of the remote writes since arming
+  int     bound_answered = 0;
+  int     bound_wait = -1;       // longest wait seen, in edges
+  int     bound_busy = 0;        // edges in a row with a beat taken
+  int     bound_busy_longest = 0;
+
+  always @(posedge clk)
+    if (bound_armed) begin
+      if (!rst_n || !host_rsp_ready)
+        bench_fail($sformatf("host_rsp_ready %b and rst_n %b at edge %0d while the completion bound is armed",
+                             host_rsp_ready, rst_n, cycle));
+
+      if (host_rsp_valid && host_rsp_ready && host_rsp_last && !host_rsp_error && host.outstanding[host_rsp_tag].write)
+      begin
+        if (bound_answered >= bound_left.size())
+          bench_fail($sformatf("write completion %0d taken at edge %0d, before its remote write left",
+                               bound_answered + 1, cycle));
+        if (int'(cycle - bound_left[bound_answered]) > bound_wait)
+          bound_wait = int'(cycle - bound_left[bound_answered]);
+        bound_answered++;
+      end
+      if (rf_req_valid && rf_req_ready && rf_req_write)
+        bound_left.push_back(cycle);
+
+      if (bound_answered < bound_left.size() && bound_left[bound_answered] + COMPLETION_BOUND <= cycle) begin
+        int owed;
+        owed = 0;
+        foreach (bound_left[index])
+          if (bound_left[index] + COMPLETION_BOUND <= cycle)
+            owed++;
+        bench_fail($sformatf("%0d write completions taken by edge %0d, but %0d remote writes left from edge %0d to edge %0d, the first unanswered one at edge %0d (bound %0d edges)",
+                             bound_answered, cycle, owed, bound_from, cycle - COMPLETION_BOUND,
+                             bound_left[bound_answered], COMPLETION_BOUND));
+      end
+
+      bound_busy = host_rsp_valid && host_rsp_ready ? bound_busy + 1 : 0;
+      if (bound_busy > bound_busy_longest)
+        bound_busy_longest = bound_busy;
+    end
+
+  task automatic completion_bound(input bit arm);
+    if (arm) begin
+      if (host.writes_outstanding != 0)
+        bench_fail($sformatf("completion bound armed with %0d writes unanswered", host.writes_outstanding));
+      bound_left.delete();
+      bound_answered = 0;
+      bound_wait = -1;
+      bound_busy = 0;
+      bound_busy_longest = 0;
+      bound_from = cycle + 1;
+      bound_armed = 1;
+      return;
+    end
+    bound_armed = 0;
+    if (bound_left.size() == 0)
+      bench_fail("no remote write while the completion bound was armed");
+    $display("bench: %0d remote writes from edge %0d to %0d, longest wait for a completion %0d edges (bound %0d), beats taken at %0d edges in a row at most",
+             bound_left.size(), bound_from, cycle, bound_wait, COMPLETION_BOUND, bound_busy_longest);
+  endtask
+
   // NOTHING AFTER THE END
   bit end_watch = 0;
 
@@ -880,6 +949,9 @@ module fmc_tb;
         if (fabric.fetches - fetch_mark != int'(value))
           bench_fail($sformatf("%0d fetches since the mark, expected %0d", fabric.fetches - fetch_mark, value));
 
+      OP_COMPLETION_BOUND:
+        completion_bound(flags[0]);
+
       OP_MEASURE: begin
         int group;
         real interval;
@@ -925,6 +997,8 @@ module fmc_tb;
 
     for (int index = 1; index < records - 1; index++)
       execute(script[index]);
+    if (bound_armed)
+      bench_fail("the case ends with the completion bound armed");
 
     // everything answered, nothing left inside the block
     wait_drained(20000, "end of run");

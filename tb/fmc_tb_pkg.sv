@@ -33,6 +33,7 @@ package fmc_tb_pkg;
   localparam logic [7:0] OP_WALK_EXPECT = 8'h61;
   localparam logic [7:0] OP_FETCH_MARK  = 8'h62;
   localparam logic [7:0] OP_FETCH_EXPECT = 8'h63;
+  localparam logic [7:0] OP_COMPLETION_BOUND = 8'h64;
   localparam logic [7:0] OP_MEASURE     = 8'h70;
   localparam logic [7:0] OP_LATENCY     = 8'h71;
   localparam logic [7:0] OP_HEADER      = 8'hF0;

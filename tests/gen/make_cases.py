@@ -42,6 +42,7 @@ OP_WALK_MARK = 0x60
 OP_WALK_EXPECT = 0x61
 OP_FETCH_MARK = 0x62
 OP_FETCH_EXPECT = 0x63
+OP_COMPLETION_BOUND = 0x64
 OP_MEASURE = 0x70
 OP_LATENCY = 0x71
 OP_HEADER = 0xF0
@@ -349,6 +350,10 @@ class Script:
 
     def fetch_expect(self, count):
         self.record(OP_FETCH_EXPECT, value=count)
+
+    def completion_bound(self, armed):
+        """Hold write completions to the interface's bound from now on, or stop; arm only with no write unanswered."""
+        self.record(OP_COMPLETION_BOUND, flags=int(armed))
 
     def measure(self, group):
         self.model.quiesce()
@@ -2003,6 +2008,41 @@ def case_replay_shootdown(script):
         script.model.uncertain.update((beat, beat ^ 1))
 
 
+def case_answer_share(script):
+    script.fabric(2, 10)
+    script.walker(2, 10)
+    page = script.mapped_page()
+    base = page << PAGE_SHIFT
+
+    # Written lines differ from every read line in offset bits [20:14], so
+    # no write touches a cached line. Each read line has a set of its own.
+    hit_lines = []
+    written = []
+    for bank in range(4):
+        sets = script.random.sample(range(64), 16)
+        hit_lines += [base | offset(bank, set_index, script.random.randrange(64)) for set_index in sets]
+        written.append([base | offset(bank, script.random.randrange(64), 64 + script.random.randrange(64))
+                        for _ in range(8)])
+    warm(script, hit_lines)
+
+    # Hits back to back keep read beats of every bank waiting at the response
+    # port, with a write after every five reads and a second one after every
+    # fourth group, so that two completions can wait at once.
+    script.host(0)
+    script.fetch_mark()
+    script.completion_bound(True)
+    for step in range(80):
+        for _ in range(5):
+            script.read(script.random.choice(hit_lines) | (script.random.randrange(2) << 5))
+        banks = [step % 4, (step + 2) % 4] if step % 4 == 3 else [step % 4]
+        for bank in banks:
+            script.write(script.random.choice(written[bank]) | (script.random.randrange(2) << 5),
+                         mask=script.random_mask())
+    script.quiesce()
+    script.completion_bound(False)
+    script.fetch_expect(0)
+
+
 # The fault plusarg of bist_capture names every SRAM of bank 1, a path that the
 # netlists keep, where the SRAMs' own instance names change. The engine reports
 # the lowest failing SRAM, data SRAM 0.
@@ -2046,6 +2086,7 @@ CASES = {
     "replay_shootdown": (case_replay_shootdown, 28),
     "bist_capture": (case_bist_capture, 27),
     "set_flood": (case_set_flood, 29),
+    "answer_share": (case_answer_share, 30),
 }
 
 

@@ -100,9 +100,10 @@ review or a failing test, named in its commit.
 ## Using the repository
 
 The test command is `make ci`. It runs, for both levels, the sign-off
-command's lock, design, bench, coverage and mutant checks and its early constraint
-checks, takes the bank through placement, and holds the placed bank to the
-floorplan and scan targets.
+command's lock, design, bench, coverage and mutant checks and its early
+constraint checks, holds the top's bench figures to their goals, takes the
+bank through placement, and holds the placed bank to the floorplan and scan
+targets.
 
 | command | what it does |
 |---|---|
