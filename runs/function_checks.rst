@@ -311,4 +311,9 @@ mutants         29 of 30, control 20 of 20    29 of 30, control 19 of 20
 
 The survivors are again 0 and 103 at the top and 17 in the bank. The sign-off
 runs of the layouts (B15 and R18b) were made with the bench before this
-case. The new case has not been run on their netlists.
+case. The bank was built again from this commit (``make bank-gds
+bank-views``), and its final report repeats B15's figures (SS setup
++11.6 ps, FF hold +9.7 ps). On it, ``signoff run signoff/fmc_bank.toml
+--only gatesim -j 4`` passes 24 of 24 items, the new run among them, on the
+synthesis and final netlists. The new case has not been run on the top's
+netlists.
